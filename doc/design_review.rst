@@ -1,0 +1,68 @@
+Design review
+=============
+
+The architecture of the row was checked against the requirements alone before design work began. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the two levels and the corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the architecture was fixed before the specification was written. Finding R10 came later, while the shared priority order was being specified. It changes the architecture and is listed with the others.
+
+A covering run that does not exist yet names the stage that adds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Packet P at ``local`` and packet Q at ``west`` both branch east and north and hold VCs there. East grants P and north grants Q, so neither forks. Pointers that move only on a fork repeat this in every cycle, and pointers that move on every grant alternate out of step. The all-or-none VC choice can split the same way.
+     - high
+     - One priority order of the inputs, shared by every output arbiter and every output's VC choice. Its top-ranked requester wins all the outputs it needs.
+     - ``+test=collision`` (crossed multicast packets, both tails must leave within 20 cycles); ``murphi/pipeline.m`` (``make model``), deadlock check
+   * - R2
+     - The bitmap has one bit per tile, so router 0 never finds a destination west of column 0 and router 7 none east of column 7. ``west_out`` and ``east_out`` could carry nothing, while the throughput goal covers every output.
+     - high
+     - Head bits 64 and 65 address the west or east agent of a row. Such a packet is routed XY to tile (0, r) or (7, r) and leaves on the end port there.
+     - reference model self-check (``model/noc_model.py --check``), routes at ``coord_x`` 0 and 7; ``+test=end_agents``; ``+test=workload``, throughput of each output with the end ports included
+   * - R3
+     - At ``VC_COUNT`` = 3, class 0 has VC 0 only. A second class 0 packet to the same output gets its VC in the cycle after the first tail forks, so the output idles one cycle in six (83%). 64 / ``VC_COUNT`` is also not whole at 3, 5 and 6.
+     - medium
+     - Only 4 and 6 are used, and any other value fails elaboration. Each VC owns floor(64 / ``VC_COUNT``) entries, and the VC allocator rotates over the free VCs of a class.
+     - elaboration at 4 and 6 (``make synth``, ``make synth-vc6``); ``+test=one_class``, throughput with one class only, for each class
+   * - R4
+     - At start-up an input port returns 64 credits at one per cycle, while a packet forwarded downstream frees an entry around cycle 12. Two credits are then due on one credit return in the same cycle, and a dropped credit shrinks that VC for good.
+     - medium
+     - A count of owed credits per input VC, returned one per cycle, round robin over the VCs that are owed.
+     - ``+test=credits`` (traffic from the first credit, then each sender's count checked when idle); ``murphi/link.m`` (``make model``), credit conservation
+   * - R5
+     - A partner that leaves reset earlier than router 0 can receive data flits whose head it lost, then return a full allowance, after which router 0 can overwrite unread entries. Reset entry through an eight-stage synchronous spine also lagged the pin by eight cycles.
+     - medium
+     - Spine reset stages assert asynchronously and release synchronously with equal depth. ``rst_n`` stays low for at least 16 cycles, every link partner takes the same reset, the 16-cycle settling delay exceeds the largest skew of 12 cycles, and an input VC discards flits until it has returned its first credit.
+     - ``+test=core_reset`` (``rst_n`` pulses of 2, 5, 9 and 20 cycles in mid-traffic, with the scoreboard checking that no data flit leaves without its head and that each sender holds its full allowance when idle)
+   * - R6
+     - An APB read has its acknowledge captured in ``pclk``, then a 3-cycle ``rst_n`` pulse clears the read-data register. The ``clk`` side repeats the read while the ``pclk`` side completes OKAY on changing data. A ``pclk`` synchronizer on the core reset can miss such a pulse entirely.
+     - medium
+     - Holding registers without reset. The ``clk`` side starts a request only after it has seen the request low since its own reset. A ``pclk`` flag, set asynchronously by ``rst_n``, ends the access with ``apb_pslverr``.
+     - ``+test=core_reset`` (``rst_n`` pulses of 1 to 30 cycles across reads and writes, each followed by a back-to-back access that must return its own data); ``+test=apb_reset`` for ``presetn`` alone
+   * - R7
+     - A router that meets a 370 ps local budget drives its pin at 600 ps. The block's port buffer alone adds 22 to 34 ps against the block's 620 ps, before any clock offset between router and block registers.
+     - medium
+     - Router budgets of 400 ps (local) and 550 ps (north and south), and a block clock tree that puts router registers within 10 ps of the block's mean arrival.
+     - flat timing at SS and FF (added with the first routed row); a script comparing each router budget with the block budget plus the measured buffer, wire and clock offset (added with the first routed row)
+   * - R8
+     - West and east budgets of 500 ps let each router use 470 ps, which leaves about 30 ps for the link before the clock derate and the skew between adjacent routers. The westbound link misses.
+     - medium
+     - Budgets of 540 ps on each side, and a skew of at most 40 ps between adjacent router ``clk`` pins at every corner.
+     - flat timing of all 14 links between routers at SS and FF (added with the first routed row); a script checking the budget sum against the constraints (added with the block constraints)
+   * - R9
+     - About 0.2 W over 0.108 mm2, fed at points under bumps 50 um apart, gives about 3% in the block grid alone, while a router uses about 0.2% of its 1%.
+     - low
+     - 0.75% for the router and 2.25% for the block grid. Bumps at most 50 um apart for each rail, several source points along the M9 straps, and M7 straps across every router.
+     - ``signoff`` IR check of ``router`` at 0.75%; ``signoff`` IR check of ``noc_row`` with the real bump positions, the router's run power and 1.5 mW per SRAM (added with the block power grid)
+   * - R10
+     - The shared order rotated only when its top-ranked input moved a flit. With the top-ranked input idle, the order froze. A flow at the second rank then beat the third in every conflict, and the third starved.
+     - medium
+     - The order also rotates in a cycle in which its top-ranked input has no eligible request.
+     - ``murphi/pipeline.m`` (``make model``); ``+test=collision``
+
+The check also covered these and found them to hold: pin counts per edge against the layer pitches, the channels, the spine and the north band, the room from 44% to 48% utilization for the final drop, the SRAM read and crossbar stage, the five-cycle hop latency, and the credit round trip against 10 to 16 credits per VC. The fork loop's 150 ps reserve could not be settled by estimate and is judged at the first placement.

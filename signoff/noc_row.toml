@@ -1,0 +1,25 @@
+include = "signoff/noc_row.limits.toml"
+design = "designs/noc_row.json"
+
+[files]
+synth = "build/noc_row/synth/noc_row.v"
+odb = "build/noc_row/final.odb"
+gds = "build/noc_row/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "router"
+lef = "build/router/views/router.lef"
+gds = "build/router/final.gds"
+lib = { slow = "build/router/views/router_slow.lib", fast = "build/router/views/router_fast.lib", typical = "build/router/views/router_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/noc_row_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/noc_row_scan.sdc"]

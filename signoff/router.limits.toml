@@ -1,0 +1,26 @@
+# Router partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 0.75
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
