@@ -17,3 +17,71 @@ sdc = ["constraints/router_func.sdc"]
 [[mode]]
 name = "scan"
 sdc = ["constraints/router_scan.sdc"]
+
+# Router port budgets: the block's budget plus 40 ps of port buffer and wire and 10 ps of clock offset
+[[timing.port]]
+name = "local*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "north*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "south*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# West and east halves of one router-to-router period
+[[timing.port]]
+name = "west*"
+modes = ["func"]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "east*"
+modes = ["func"]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Scan chains run router to router across the west and east edges
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Configuration, events, reset, straps and test mode from the spine
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

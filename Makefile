@@ -1,0 +1,148 @@
+# Heliodor-NOC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Tools and shared settings
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+THREADS ?= 4
+VT_FLAVORS ?= L SL
+SYNTH_ARGS ?=
+export THREADS VT_FLAVORS
+
+# Keep Yosys and ABC scratch files in /tmp
+export TMPDIR := /tmp
+
+# Draw layout pictures without a display
+export QT_QPA_PLATFORM := offscreen
+
+BUILD := build
+OPENROAD_RUN = $(OPENROAD) -exit -no_splash -no_init -threads $(THREADS)
+
+.PHONY: all synth synth-vc6 router router-floorplan router-pdn router-global-place router-place router-report \
+        router-picture router-checks router-early ci-flow clean FORCE
+all: router
+
+# Write a stage's input hash to its stamp, touching the stamp only when the hash changes
+# A stage therefore reruns when the content of its inputs or settings changes, never on a date alone.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
+endef
+
+# Router partition
+ROUTER := $(BUILD)/router
+ROUTER_STAMPS := $(ROUTER)/stamps
+ROUTER_LOGS := $(ROUTER)/logs
+ROUTER_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/router/*.sv))
+ROUTER_SDC := constraints/router_func.sdc constraints/router_scan.sdc
+COMMON_TCL := flow/common/platform.tcl flow/common/session.tcl flow/common/layers.tcl
+ROUTER_NETLIST := $(ROUTER)/synth/router.v
+
+# Synthesize the router
+$(ROUTER_STAMPS)/synth: $(ROUTER_RTL) flow/router/synth.tcl flow/common/platform.tcl FORCE
+	$(call update_stamp,SYNTH_ARGS=$(SYNTH_ARGS) VT_FLAVORS=$(VT_FLAVORS))
+
+$(ROUTER_NETLIST): $(ROUTER_STAMPS)/synth
+	@test -n "$(filter %/router.sv,$(ROUTER_RTL))" || { echo "synth: rtl/router/router.sv is missing"; exit 1; }
+	@mkdir -p $(ROUTER_LOGS)
+	RTL_FILES="$(ROUTER_RTL)" SYNTH_DIR=$(ROUTER)/synth $(YOSYS) -q -l $(ROUTER_LOGS)/synth.log -c flow/router/synth.tcl
+	@python3 flow/router/cell_count.py $(ROUTER)/synth/stat.txt
+
+synth: $(ROUTER_NETLIST)
+
+# Count cells at six virtual channels from a build copy of the RTL
+ROUTER_VC6 := $(ROUTER)/vc6
+$(ROUTER_STAMPS)/synth-vc6: $(ROUTER_RTL) flow/router/synth.tcl flow/common/platform.tcl FORCE
+	$(call update_stamp,SYNTH_ARGS=$(SYNTH_ARGS) VT_FLAVORS=$(VT_FLAVORS))
+
+$(ROUTER_VC6)/synth/router.v: $(ROUTER_STAMPS)/synth-vc6
+	@mkdir -p $(ROUTER_VC6)/rtl $(ROUTER_LOGS)
+	cp $(ROUTER_RTL) $(ROUTER_VC6)/rtl/
+	sed -i -E 's/(localparam[[:space:]]+(int[[:space:]]+)?VC_COUNT[[:space:]]*=[[:space:]]*)4([^0-9])/\16\3/' $(ROUTER_VC6)/rtl/router.sv
+	@grep -Eq 'localparam[[:space:]]+(int[[:space:]]+)?VC_COUNT[[:space:]]*=[[:space:]]*6[^0-9]' $(ROUTER_VC6)/rtl/router.sv \
+	  || { echo "synth-vc6: the VC_COUNT localparam of router.sv was not changed"; exit 1; }
+	RTL_FILES="$(addprefix $(ROUTER_VC6)/rtl/,$(notdir $(ROUTER_RTL)))" SYNTH_DIR=$(ROUTER_VC6)/synth \
+	  $(YOSYS) -q -l $(ROUTER_LOGS)/synth-vc6.log -c flow/router/synth.tcl
+	@python3 flow/router/cell_count.py $(ROUTER_VC6)/synth/stat.txt
+
+synth-vc6: $(ROUTER_VC6)/synth/router.v
+
+# Floorplan, power grid and placement
+$(ROUTER_STAMPS)/floorplan: $(ROUTER_NETLIST) flow/router/floorplan.tcl $(COMMON_TCL) constraints/router_func.sdc FORCE
+	$(call update_stamp,VT_FLAVORS=$(VT_FLAVORS))
+
+$(ROUTER)/floorplan.odb: $(ROUTER_STAMPS)/floorplan
+	@mkdir -p $(ROUTER_LOGS)
+	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/floorplan.log flow/router/floorplan.tcl
+
+$(ROUTER_STAMPS)/pdn: $(ROUTER)/floorplan.odb flow/router/pdn.tcl $(COMMON_TCL) FORCE
+	$(call update_stamp,)
+
+$(ROUTER)/pdn.odb: $(ROUTER_STAMPS)/pdn
+	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/pdn.log flow/router/pdn.tcl
+
+$(ROUTER_STAMPS)/global_place: $(ROUTER)/pdn.odb flow/router/global_place.tcl $(COMMON_TCL) constraints/router_func.sdc FORCE
+	$(call update_stamp,THREADS=$(THREADS))
+
+$(ROUTER)/global_place.odb: $(ROUTER_STAMPS)/global_place
+	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/global_place.log flow/router/global_place.tcl
+
+$(ROUTER_STAMPS)/place: $(ROUTER)/global_place.odb flow/router/place.tcl $(COMMON_TCL) constraints/router_func.sdc FORCE
+	$(call update_stamp,THREADS=$(THREADS))
+
+$(ROUTER)/place.odb: $(ROUTER_STAMPS)/place
+	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/place.log flow/router/place.tcl
+
+$(ROUTER_STAMPS)/report: $(ROUTER)/place.odb flow/router/report.tcl $(COMMON_TCL) constraints/router_func.sdc FORCE
+	$(call update_stamp,)
+
+$(ROUTER)/reports/timing.txt: $(ROUTER_STAMPS)/report
+	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/report.log flow/router/report.tcl
+
+router-floorplan: $(ROUTER)/floorplan.odb
+router-pdn: $(ROUTER)/pdn.odb
+router-global-place: $(ROUTER)/global_place.odb
+router-place: $(ROUTER)/place.odb
+router-report: $(ROUTER)/reports/timing.txt
+router: router-place router-report
+
+# Copy the placement picture into the run records, reduced to 16 colours to keep the committed file small
+runs/router_place.png: $(ROUTER)/reports/timing.txt
+	convert $(ROUTER)/reports/router_place.png -colors 16 \
+	  -set comment "Placed router, generated by make router-picture (flow/router/report.tcl)" PNG8:$@
+
+router-picture: runs/router_place.png
+
+# Checks that CI holds the placed router to
+$(ROUTER_STAMPS)/checks: $(ROUTER)/global_place.odb flow/router/checks.tcl $(COMMON_TCL) $(ROUTER_SDC) FORCE
+	$(call update_stamp,)
+
+$(ROUTER)/checks.pass: $(ROUTER_STAMPS)/checks
+	CHECK_DATABASE=$(ROUTER)/global_place.odb CHECK_CONSTRAINTS=constraints/router_func.sdc \
+	  $(OPENROAD_RUN) -log $(ROUTER_LOGS)/checks-func.log flow/router/checks.tcl
+	CHECK_DATABASE=$(ROUTER)/global_place.odb CHECK_CONSTRAINTS=constraints/router_scan.sdc \
+	  $(OPENROAD_RUN) -log $(ROUTER_LOGS)/checks-scan.log flow/router/checks.tcl
+	@touch $@
+
+router-checks: $(ROUTER)/checks.pass
+
+router-early: $(ROUTER)/global_place.odb
+	$(SIGNOFF) run signoff/router.toml -j $(THREADS) --early $(ROUTER)/global_place.odb --out $(ROUTER)/early
+
+ci-flow: router-checks router-early
+
+# Row block (its targets live in their own file)
+-include flow/noc_row/noc_row.mk
+
+# Reference model, testbench and sign-off targets go below
+
+clean:
+	rm -rf $(ROUTER)
+
+FORCE:

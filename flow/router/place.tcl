@@ -1,0 +1,48 @@
+# Router detailed placement
+source flow/common/session.tcl
+read_libraries {slow fast}
+
+set build build/router
+read_db $build/global_place.odb
+read_constraints constraints/router_func.sdc
+
+set top_routing_layer M6
+set routing_adjustment 0.25
+source flow/common/layers.tcl
+set_dont_use $dont_use
+
+# Release the test controls for repair
+# Case analysis makes scan_en a constant in functional mode, which would leave its net to every clock gate
+# unbuffered for scan mode.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Repair slew, capacitance and fanout from placement
+estimate_parasitics -placement
+repair_design
+
+# Spread the tie cells next to their loads
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]] 0]
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]] 0]
+
+# Legalize
+detailed_placement
+
+# Size, buffer and swap to SLVT the paths that are slow on legal placement
+# Paths are repaired to 150 ps of slack, the reserve that the fork loop must keep for the final drop.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 150
+
+# Legalize the repaired cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $build/place.odb
+puts "place: wrote $build/place.odb"

@@ -1,0 +1,10 @@
+run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,fork_loop_ps,utilization_pct
+router-synth-vc4,synth,,,,,,5738.0,28335,,
+router-synth-vc6,synth,,,,,,6460.9,35079,,
+router-place-first,place,20.0,0.0,-11.9,0,,5812,27962,32.0,45.2
+router-place-keep-buffers,place,41.7,0.0,-14.3,0,,5818,28030,53.1,45.2
+router-place-repair-50,place,47.4,0.0,-11.9,0,,5813,27968,56.7,45.2
+router-place-repair-150-lvt,place,143.2,0.0,-14.3,0,,5840,28161,144.0,45.4
+router-place-repair-150-slvt,place,144.0,0.0,-13.0,0,,5875,28707,147.1,45.3
+router-place-repair-after-legalize,place,150.4,0.0,-11.5,0,,5884,28879,151.9,45.4
+router-place,place,151.5,0.0,-14.8,0,,5925,28943,152.3,45.0
