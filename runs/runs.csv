@@ -8,3 +8,8 @@ router-place-repair-150-lvt,place,143.2,0.0,-14.3,0,,5840,28161,144.0,45.4
 router-place-repair-150-slvt,place,144.0,0.0,-13.0,0,,5875,28707,147.1,45.3
 router-place-repair-after-legalize,place,150.4,0.0,-11.5,0,,5884,28879,151.9,45.4
 router-place,place,151.5,0.0,-14.8,0,,5925,28943,152.3,45.0
+noc_row-place-channels-filled,place,16.9,0.0,,,,2862,23095,,88
+noc_row-place-row-logic-fence,global_place,,,,,,,,,
+noc_row-place-row-id-unbounded,place,-475.6,,,,,,,,
+noc_row-place,place,131.2,0.0,,,,2811,22642,,87
+noc_row-place-resynth,place,183.8,0.0,,,,2809,22599,,87

@@ -23,3 +23,13 @@ sdc = ["constraints/noc_row_func.sdc"]
 [[mode]]
 name = "scan"
 sdc = ["constraints/noc_row_scan.sdc"]
+
+# Clocks, resets, strap and scan ports in func, which the specification gives no budget;
+# the SDC bounds each of them and states its reason
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,100 @@
+# Row block build, included by the top Makefile
+
+NOC_ROW := $(BUILD)/noc_row
+NOC_ROW_STAMPS := $(NOC_ROW)/stamps
+NOC_ROW_LOGS := $(NOC_ROW)/logs
+NOC_ROW_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/router/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+NOC_ROW_SDC := constraints/noc_row_func.sdc constraints/noc_row_scan.sdc
+NOC_ROW_TCL := flow/noc_row/config.tcl flow/common/platform.tcl flow/common/session.tcl
+NOC_ROW_NETLIST := $(NOC_ROW)/synth/noc_row.v
+
+# Router views, written from the router's latest database
+ROUTER_VIEWS := $(ROUTER)/views
+ROUTER_VIEW_FILES := $(ROUTER_VIEWS)/router.lef $(ROUTER_VIEWS)/router_slow.lib $(ROUTER_VIEWS)/router_fast.lib \
+  $(ROUTER_VIEWS)/router_typical.lib
+ROUTER_LATEST := $(firstword $(wildcard $(ROUTER)/final.odb $(ROUTER)/route.odb $(ROUTER)/cts.odb) $(ROUTER)/place.odb)
+
+.PHONY: noc_row noc_row-synth noc_row-views noc_row-floorplan noc_row-pdn noc_row-place noc_row-report \
+        noc_row-checks noc_row-early noc_row-image
+
+# Synthesize the row logic, with the routers as black boxes
+$(NOC_ROW_STAMPS)/synth: $(NOC_ROW_RTL) flow/noc_row/synth.tcl flow/noc_row/config.tcl flow/common/platform.tcl FORCE
+	$(call update_stamp,)
+
+$(NOC_ROW_NETLIST): $(NOC_ROW_STAMPS)/synth
+	@test -f rtl/top/noc_row.sv || { echo "synth: rtl/top/noc_row.sv is missing"; exit 1; }
+	@mkdir -p $(NOC_ROW_LOGS) $(NOC_ROW)/reports
+	$(YOSYS) -q -l $(NOC_ROW_LOGS)/synth.log -c flow/noc_row/synth.tcl
+
+noc_row-synth: $(NOC_ROW_NETLIST)
+
+# Write the router's LEF and its Liberty, one corner a session
+$(ROUTER_STAMPS)/views: $(ROUTER_LATEST) flow/router/abstract.tcl constraints/router_func.sdc $(COMMON_TCL) FORCE
+	$(call update_stamp,)
+
+$(ROUTER_VIEWS)/router_slow.lib: $(ROUTER_STAMPS)/views
+	@mkdir -p $(ROUTER_LOGS)
+	for corner in slow fast typical; do \
+	  CORNER=$$corner $(OPENROAD_RUN) -log $(ROUTER_LOGS)/abstract_$$corner.log flow/router/abstract.tcl || exit 1; \
+	done
+
+$(ROUTER_VIEWS)/router.lef $(ROUTER_VIEWS)/router_fast.lib $(ROUTER_VIEWS)/router_typical.lib: $(ROUTER_VIEWS)/router_slow.lib
+
+noc_row-views: $(ROUTER_VIEW_FILES)
+
+# Floorplan, power grid and placement
+$(NOC_ROW_STAMPS)/floorplan: $(NOC_ROW_NETLIST) $(ROUTER_VIEWS)/router.lef $(ROUTER_VIEWS)/router_slow.lib \
+    flow/noc_row/floorplan.tcl $(NOC_ROW_TCL) constraints/noc_row_func.sdc FORCE
+	$(call update_stamp,)
+
+$(NOC_ROW)/floorplan.odb: $(NOC_ROW_STAMPS)/floorplan
+	@mkdir -p $(NOC_ROW_LOGS)
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/floorplan.log flow/noc_row/floorplan.tcl
+
+$(NOC_ROW_STAMPS)/pdn: $(NOC_ROW)/floorplan.odb flow/noc_row/pdn.tcl $(NOC_ROW_TCL) FORCE
+	$(call update_stamp,)
+
+$(NOC_ROW)/pdn.odb: $(NOC_ROW_STAMPS)/pdn
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/pdn.log flow/noc_row/pdn.tcl
+
+$(NOC_ROW)/power_sources.toml: $(NOC_ROW)/pdn.odb
+
+$(NOC_ROW_STAMPS)/place: $(NOC_ROW)/pdn.odb flow/noc_row/place.tcl flow/common/layers.tcl $(NOC_ROW_TCL) \
+    constraints/noc_row_func.sdc FORCE
+	$(call update_stamp,THREADS=$(THREADS))
+
+$(NOC_ROW)/place.odb: $(NOC_ROW_STAMPS)/place
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/place.log flow/noc_row/place.tcl
+
+$(NOC_ROW_STAMPS)/report: $(NOC_ROW)/place.odb flow/noc_row/report.tcl $(NOC_ROW_TCL) constraints/noc_row_func.sdc FORCE
+	$(call update_stamp,)
+
+$(NOC_ROW)/reports/place_timing.rpt: $(NOC_ROW_STAMPS)/report
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/report.log flow/noc_row/report.tcl
+
+noc_row-floorplan: $(NOC_ROW)/floorplan.odb
+noc_row-pdn: $(NOC_ROW)/pdn.odb
+noc_row-place: $(NOC_ROW)/place.odb
+noc_row-report: $(NOC_ROW)/reports/place_timing.rpt
+noc_row: noc_row-place noc_row-report
+
+# Checks that CI holds the placed block to
+$(NOC_ROW_STAMPS)/checks: $(NOC_ROW)/place.odb $(ROUTER_LATEST) scripts/check_floorplan.tcl flow/noc_row/place.tcl \
+    flow/router/place.tcl FORCE
+	$(call update_stamp,)
+
+$(NOC_ROW)/checks.pass: $(NOC_ROW_STAMPS)/checks
+	$(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl 2>&1 | tee $(NOC_ROW_LOGS)/check_floorplan.log
+	@touch $@
+
+noc_row-checks: $(NOC_ROW)/checks.pass
+
+noc_row-early: $(NOC_ROW)/place.odb
+	$(SIGNOFF) run signoff/noc_row.toml --early $(NOC_ROW)/place.odb --out $(NOC_ROW)/early
+
+# Draw the placed block for the run records
+runs/noc_row_place.png: $(NOC_ROW)/place.odb flow/noc_row/image.tcl flow/noc_row/image.py
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/image.log flow/noc_row/image.tcl
+	python3 flow/noc_row/image.py $(NOC_ROW)/reports/place_boxes.csv $@
+
+noc_row-image: runs/noc_row_place.png

@@ -1,0 +1,132 @@
+# Row block power grid
+source flow/noc_row/config.tcl
+source flow/common/session.tcl
+read_libraries {slow}
+read_lef -library $router_lef
+read_db $build/floorplan.odb
+
+set block [ord::get_db_block]
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the block grid: rails on M1 and M2, straps on M7, M8 and M9, block pins on M9
+# M7 straps run north and south across every router at a 10.8 um pitch for each net, so that each router's M6
+# supply straps are fed every 10.8 um along the row. M8 and M9 carry the current from the bumps. The standard cell
+# rails reach M7 through via stacks, since M5 and M6 are the routers' own layers.
+set strap_pitch 10.8
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] -pitch $strap_pitch \
+  -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
+  -offset 1.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
+  -offset 2.4 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# The kit's deck wants M8-to-M9 cuts further apart than the via rule places them.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join each router's M6 supply straps to the M7 straps that cross it
+# The via rule packs V6 cuts 34 nm apart, and the kit's deck wants 45 nm, so the cut pitch is given.
+define_pdn_grid -name router -voltage_domains CORE -macro -cells router -orient R0 -halo {1.08 0.54 1.08 0.54}
+add_pdn_connect -grid router -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Keep the supply pins on M9 alone
+# Rails and straps that reach the die edge become pin shapes too, but the chip feeds the block from above on M9.
+foreach net {VDD VSS} {
+  foreach term [[$block findNet $net] getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          odb::dbBox_destroy $box
+        }
+      }
+      if {![llength [$pin getBoxes]]} {
+        odb::dbBPin_destroy $pin
+      }
+    }
+  }
+}
+
+# Check both nets
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Write the bump feed points for the static drop analysis
+# Each rail has a bump every 50 um along the row in two rows 50 um apart, VSS halfway between the VDD bumps.
+# Under each 16 um pad, the rail's M9 straps take feed points 4 um apart along their length.
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set bump_pitch 50.0
+set pad_size 16.0
+set row_low [expr {$die_height / 2 - $bump_pitch / 2}]
+set row_high [expr {$die_height / 2 + $bump_pitch / 2}]
+set bumps {}
+foreach {net start} [list VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}]] {
+  for {set x $start} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    foreach y [list $row_low $row_high] {
+      lappend bumps [list $net $x $y]
+    }
+  }
+}
+proc m9_straps {net} {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+  return $straps
+}
+set straps(VDD) [m9_straps VDD]
+set straps(VSS) [m9_straps VSS]
+set sources(VDD) {}
+set sources(VSS) {}
+set bump_report [open $report_dir/bumps.txt w]
+puts $bump_report [format "%-4s %9s %9s %s" net x_um y_um feed_points]
+foreach bump $bumps {
+  lassign $bump net x y
+  set points 0
+  foreach strap $straps($net) {
+    lassign $strap low high
+    set center [expr {($low + $high) / 2}]
+    if {abs($center - $x) > $pad_size / 2} continue
+    foreach offset {-6 -2 2 6} {
+      lappend sources($net) [format {["M9", %.3f, %.3f]} $center [expr {$y + $offset}]]
+      incr points
+    }
+  }
+  if {$points == 0} {
+    error "pdn: the $net bump at $x $y has no M9 strap under its pad"
+  }
+  puts $bump_report [format "%-4s %9.3f %9.3f %d" $net $x $y $points]
+}
+close $bump_report
+
+set source_file $build/power_sources.toml
+set channel [open $source_file w]
+puts $channel "# Written by flow/noc_row/pdn.tcl: M9 feed points under the power bumps of noc_row"
+puts $channel "\[power\]"
+foreach net {VDD VSS} {
+  puts $channel "sources.$net = \[\n  [join $sources($net) ",\n  "]\n\]"
+}
+close $channel
+puts "pdn: [llength $bumps] bumps, [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS feed points in $source_file"
+
+write_db $build/pdn.odb
+puts "pdn: wrote $build/pdn.odb"

@@ -1,0 +1,82 @@
+# Row block placement
+source flow/noc_row/config.tcl
+source flow/common/session.tcl
+read_libraries {slow}
+read_lef -library $router_lef
+read_liberty -corner slow $router_liberty(slow)
+read_db $build/pdn.odb
+read_constraints $func_sdc
+
+set top_routing_layer M7
+set routing_adjustment 0.25
+source flow/common/layers.tcl
+set_dont_use $dont_use
+
+# Buffer every port
+# buffer_ports leaves out the inputs held by case analysis in this mode, so test_mode and scan_en get theirs
+# by hand: both switch in scan mode.
+buffer_ports -inputs -outputs -buffer_cell $port_driver
+foreach name {test_mode scan_en} {
+  insert_buffer -net $name -buffer_cell $port_driver -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+}
+global_connect
+
+# Close the channels while the cells spread
+# Left free, the placer fills the first channels with the counters. The channels between routers are closed during
+# global placement and opened again for repair and legalization, which may need them for buffers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set router_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "router"} {
+    set box [$inst getBBox]
+    lappend router_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+set router_boxes [lsort -real -index 0 $router_boxes]
+set blockages {}
+foreach west [lrange $router_boxes 0 end-1] east [lrange $router_boxes 1 end] {
+  lappend blockages [create_blockage -region [list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]]
+}
+
+# Spread the cells, driven by timing and routing demand
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Repair slew, capacitance, fanout and long wires with test_mode and scan_en switching
+# Held by case analysis, their nets (to every clock gate, reset bypass and router along the row) would stay
+# unbuffered. Timing repair holds them again, so that it never works on paths of scan mode.
+proc repair_all_nets {} {
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+repair_all_nets
+
+# Spread the tie cells next to their loads
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]] 0]
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]] 0]
+
+# Legalize, then repair setup at the slow corner
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+repair_all_nets
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $build/place.odb
+puts "place: wrote $build/place.odb"
