@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of the row was checked against the requirements alone before design work began. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the two levels and the corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the architecture was fixed before the specification was written. Finding R10 came later, while the shared priority order was being specified. It changes the architecture and is listed with the others.
+The architecture of the row was checked against the requirements alone before design work began. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the two levels and the corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the architecture was fixed before the specification was written. Finding R10 came later, from simulation of the router. It changes the architecture and is listed with the others.
 
 A covering run that does not exist yet names the stage that adds it.
 
@@ -17,7 +17,7 @@ A covering run that does not exist yet names the stage that adds it.
    * - R1
      - Packet P at ``local`` and packet Q at ``west`` both branch east and north and hold VCs there. East grants P and north grants Q, so neither forks. Pointers that move only on a fork repeat this in every cycle, and pointers that move on every grant alternate out of step. The all-or-none VC choice can split the same way.
      - high
-     - One priority order of the inputs, shared by every output arbiter and every output's VC choice. Its top-ranked requester wins all the outputs it needs.
+     - One priority order of the inputs shared by every output arbiter, and a second one shared by every output's VC choice (see R10). The top-ranked requester of each order wins all the outputs it needs.
      - ``+test=collision`` (crossed multicast packets, both tails must leave within 20 cycles); ``murphi/pipeline.m`` (``make model``), deadlock check
    * - R2
      - The bitmap has one bit per tile, so router 0 never finds a destination west of column 0 and router 7 none east of column 7. ``west_out`` and ``east_out`` could carry nothing, while the throughput goal covers every output.
@@ -60,9 +60,9 @@ A covering run that does not exist yet names the stage that adds it.
      - 0.75% for the router and 2.25% for the block grid. Bumps at most 50 um apart for each rail, several source points along the M9 straps, and M7 straps across every router.
      - ``signoff`` IR check of ``router`` at 0.75%; ``signoff`` IR check of ``noc_row`` with the real bump positions, the router's run power and 1.5 mW per SRAM (added with the block power grid)
    * - R10
-     - The shared order rotated only when its top-ranked input moved a flit. With the top-ranked input idle, the order froze. A flow at the second rank then beat the third in every conflict, and the third starved.
+     - One shared order served both allocators. Its top-ranked input always moved a flit or had none eligible, so the order rotated every cycle and locked in step with the cycles in which output VCs became free. With three inputs streaming 5-flit packets to one output, an input waited 154 cycles for a VC, or until another input's stream ended.
      - medium
-     - The order also rotates in a cycle in which its top-ranked input has no eligible request.
-     - ``murphi/pipeline.m`` (``make model``); ``+test=collision``
+     - A second shared order for VC allocation, rotating when its top-ranked input is allocated or has no waiting head. The switch allocator keeps its own order, which rotates when its top-ranked input moves a flit or has no eligible request.
+     - ``+test=collision``; ``murphi/pipeline.m`` (``make model``)
 
 The check also covered these and found them to hold: pin counts per edge against the layer pitches, the channels, the spine and the north band, the room from 44% to 48% utilization for the final drop, the SRAM read and crossbar stage, the five-cycle hop latency, and the credit round trip against 10 to 16 credits per VC. The fork loop's 150 ps reserve could not be settled by estimate and is judged at the first placement.

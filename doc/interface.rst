@@ -101,7 +101,8 @@ Where requests meet on one resource, the outcome is as follows.
 =====================================================  ==================================================================================
 case                                                   outcome
 =====================================================  ==================================================================================
-two inputs want one output in one cycle                the one ranked higher in the router's shared priority order wins; the other waits
+two flits want one output in one cycle                 the one whose input ranks higher in the router's switch order moves; the other waits
+two heads of one class request one output at once      the one whose input ranks higher in the router's allocation order is allocated; the other waits
 a multicast flit whose branches are partly granted      it does not move, and no granted branch sends anything for it in that cycle
 an output VC freed and requested in the same cycle     the request sees the VC as busy; the VC can be allocated from the next cycle
 a credit arriving for a VC that sends in that cycle    both take effect; the counter changes by zero
@@ -109,7 +110,9 @@ packets of two inputs to one output                    their order on the output
 packets of one input VC to one output                  they leave in the order in which they arrived
 =====================================================  ==================================================================================
 
-The shared priority order ranks the five inputs, starting with ``local`` after reset. It rotates by one place in each cycle in which the top-ranked input moves a flit or has no eligible flit. The highest-ranked input that has an eligible flit therefore wins every output that it needs, so in every cycle in which any flit is eligible, some flit moves, and an eligible flit that stays eligible moves within 20 cycles.
+The router ranks its five inputs in two shared priority orders, both starting with ``local`` after reset. The switch order rotates by one place in each cycle in which its top-ranked input moves a flit or has no eligible flit. The highest-ranked input that has an eligible flit therefore wins every output that it needs, so in every cycle in which any flit is eligible, some flit moves, and an eligible flit that stays eligible moves within 20 cycles.
+
+The allocation order rotates by one place in each cycle in which its top-ranked input is allocated its VCs or has no head waiting for VCs. The highest-ranked input whose head can be allocated (each of its branches has a free VC of its class with at least five credits) gets its VCs on all branches in that cycle. An input with a waiting head therefore keeps the top rank until it is allocated.
 
 Latency
 ~~~~~~~

@@ -107,20 +107,24 @@ A packet whose bitmap selects no branch is removed one flit per cycle without ou
 VC allocator
 ------------
 
-A head waits for allocation when it is at the front of its VC and holds no downstream VCs. It can request only in a cycle in which each branch of its mask has a free VC of its class with at least five credits. Each input offers one such head per cycle, round robin over its VCs. Each output grants one requesting head per cycle, the one ranked highest in the shared priority order below. A head is allocated only if all its branches grant it, and then takes one VC on every branch at once. Otherwise nothing is allocated for it in that cycle, and the outputs that granted it allocate nothing either.
+A head waits for allocation when it is at the front of its VC and holds no downstream VCs. It can request only in a cycle in which each branch of its mask has a free VC of its class with at least five credits. Each input offers one such head per cycle, round robin over its VCs. Each output grants one requesting head per cycle, the one whose input ranks highest in the allocation order below. A head is allocated only if all its branches grant it, and then takes one VC on every branch at once. Otherwise nothing is allocated for it in that cycle, and the outputs that granted it allocate nothing either.
 
 On each output, the VCs of a class are handed out in rotation, starting after the VC handed out last. Consecutive packets to one output thus use different VCs. A downstream VC belongs to its packet from allocation until the packet's tail leaves on it. A VC freed in a cycle counts as busy for requests in that cycle.
 
-Five credits cover a whole packet of one head and four data flits. An allocated packet therefore has room for all of its flits on all of its branches. This rule, all or none on the branches, and the shared order are what the deadlock argument below rests on.
+The allocation order ranks the five inputs and is shared by every output of the VC allocator, so that the outputs cannot split the branches of two multicast heads between them (see the switch order below). After reset it is by port number, with ``local`` first. It rotates by one place, moving the top-ranked input to the bottom, in each cycle in which the top-ranked input is allocated its VCs or has no head waiting for VCs. The highest-ranked input that requests is allocated on all its branches, because no input ranked above it requests anything. An input with a waiting head keeps the top rank until it is allocated, which happens in the first cycle in which one of its heads can request.
 
-Switch allocator and shared priority order
-------------------------------------------
+The allocation order is kept apart from the switch order. In the base design the switch order rotates every cycle, and with packets of five flits its rotation can fall in step with the cycles in which output VCs become free. The same input is then top-ranked whenever a VC frees, and with three inputs streaming to one output, one of them can wait until another input's stream has ended.
+
+Five credits cover a whole packet of one head and four data flits. An allocated packet therefore has room for all of its flits on all of its branches. This rule, all or none on the branches, and the two shared orders are what the deadlock argument below rests on.
+
+Switch allocator and switch order
+---------------------------------
 
 A flit is eligible in a cycle when it is present at the head of its input VC, its packet holds downstream VCs on all branches, each of those VCs holds a credit, and each branch output is enabled by ``cfg`` bits 4:0. Each input offers one eligible VC per cycle, round robin over its VCs, starting after the VC that last moved a flit. The flit moves, on all its branches in the same cycle, only if every branch output grants it.
 
-Independent output arbiters would split their grants between two multicast flits. If ``local`` and ``west`` both hold flits that branch east and north, east can grant one and north the other, and neither forks. Round-robin pointers that move only on a fork repeat this forever, and pointers that move on every grant fall out of step. To avoid this, each output arbiter, and each output's choice in the VC allocator, ranks the inputs by one order of the five inputs that is shared across the router. After reset the order is by port number, with ``local`` first.
+Independent output arbiters would split their grants between two multicast flits. If ``local`` and ``west`` both hold flits that branch east and north, east can grant one and north the other, and neither forks. Round-robin pointers that move only on a fork repeat this forever, and pointers that move on every grant fall out of step. To avoid this, each output arbiter ranks the inputs by one order of the five inputs that is shared across the router, the switch order. After reset it is by port number, with ``local`` first.
 
-The order rotates by one place, moving the top-ranked input to the bottom, in each cycle in which the top-ranked input moves a flit or has no eligible request. The highest-ranked input with an eligible flit wins all the outputs it needs, because no input ranked above it requests anything. In any cycle in which some flit is eligible, some flit therefore moves.
+The switch order rotates by one place, moving the top-ranked input to the bottom, in each cycle in which the top-ranked input moves a flit or has no eligible request. The highest-ranked input with an eligible flit wins all the outputs it needs, because no input ranked above it requests anything. In any cycle in which some flit is eligible, some flit therefore moves.
 
 The second condition of the rotation is there to avoid starvation. If the order rotated only when its top-ranked input moved, an idle top-ranked input would freeze it. An input ranked second would then win each conflict against the input ranked third, and the third would starve.
 
@@ -157,13 +161,13 @@ A. All or none. A head is allocated downstream VCs on all its branches in one cy
 
 B. Whole-packet room. A VC is allocated only when it is free and holds at least five credits, and a packet has at most five flits. An allocated packet does not wait for buffer space downstream, and one tree's progress cannot depend on a worm that is blocked further on.
 
-C. Shared priority order. The switch allocator grants all outputs of the highest-ranked eligible input. Grants cannot be split, and a flit that holds its VCs moves within 20 cycles.
+C. Shared priority orders. The switch allocator grants all outputs of the eligible input ranked highest in the switch order, and the VC allocator allocates the requesting head ranked highest in the allocation order on all its branches. Grants cannot be split, and a flit that holds its VCs moves within 20 cycles.
 
 D. Two message classes. Each class has separate VCs and buffer entries in each router. The classes share only the switch, which rule C does not leave blocked. A class that is held up at its destinations therefore cannot stop the other.
 
 The argument then runs as follows. Rank the links of one class: injection links (``local_in``, and the end-agent inputs) lowest, then west-east links in their direction of travel, then north-south links in their direction of travel, and ejection links (``local_out`` and the end-agent outputs) highest. Under XY routing a packet that arrives on a west-east link branches only onward in the same direction, north, south or to an ejection link. A packet that arrives on a north-south link branches only onward in the same direction or to an ejection link. Any VC that a packet waits for thus lies on a link of higher rank than the one it occupies.
 
-An allocated packet waits only for its remaining flits and for switch grants (rules B and C). Those flits come from an upstream copy that is itself allocated, and so on back to the source, which sends the whole packet. Every allocated packet therefore drains in bounded time, freeing its downstream VCs and, as the next router moves its flits on, their credits. A head that is not yet allocated waits only for VCs on higher-ranked links. The highest-ranked links are ejection links, whose VCs drain as the agents consume. By induction down the ranks, in every state with a waiting head, a state follows in which some head can request, and the highest-ranked requesting head is then allocated. No set of packets can wait on each other forever, in either class.
+An allocated packet waits only for its remaining flits and for switch grants (rules B and C). Those flits come from an upstream copy that is itself allocated, and so on back to the source, which sends the whole packet. Every allocated packet therefore drains in bounded time, freeing its downstream VCs and, as the next router moves its flits on, their credits. A head that is not yet allocated waits only for VCs on higher-ranked links. The highest-ranked links are ejection links, whose VCs drain as the agents consume. By induction down the ranks, in every state with a waiting head, a state follows in which some head can request, and the requesting head ranked highest in the allocation order is then allocated. No set of packets can wait on each other forever, in either class.
 
 The argument proves freedom from deadlock, not a bound on each packet's wait. A multicast head can wait in VC allocation for as long as other packets keep taking the VCs of one of its branches. The final drop bounds that wait.
 

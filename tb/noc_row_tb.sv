@@ -130,18 +130,20 @@ module noc_row_tb;
   realtime pclk_fall_time = -1.0;
   realtime pclk_rise_time = -1.0;
 
+  // Follow the block's link outputs continuously, because Verilator may reorder copies made beside the agents' step
+  for (genvar link = 0; link < LINKS; link++) begin : gen_outputs
+    assign bus.in_credit_valid[link] = pout_in_credit_valid[link];
+    assign bus.in_credit_vc[link] = pout_in_credit_vc[link];
+    assign bus.out_valid[link] = pout_out_valid[link];
+    assign bus.out_flit[link] = pout_out_flit[link];
+    assign bus.out_vc[link] = pout_out_vc[link];
+    assign bus.out_head[link] = pout_out_head[link];
+    assign bus.out_tail[link] = pout_out_tail[link];
+  end
+
   always @(negedge clk) begin
     if ($realtime != clk_fall_time) begin
       clk_fall_time = $realtime;
-      for (int link = 0; link < LINKS; link++) begin
-        bus.in_credit_valid[link] = pout_in_credit_valid[link];
-        bus.in_credit_vc[link] = pout_in_credit_vc[link];
-        bus.out_valid[link] = pout_out_valid[link];
-        bus.out_flit[link] = pout_out_flit[link];
-        bus.out_vc[link] = pout_out_vc[link];
-        bus.out_head[link] = pout_out_head[link];
-        bus.out_tail[link] = pout_out_tail[link];
-      end
       if (bench != null) bench.step();
       for (int link = 0; link < LINKS; link++) begin
         pin_in_valid[link] = bus.in_valid[link];

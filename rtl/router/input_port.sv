@@ -30,6 +30,7 @@ module input_port #(
   output logic                          allocation_valid,
   output logic [4:0]                    allocation_mask,
   output logic                          allocation_class,
+  output logic                          allocation_waiting,
   input  logic                          allocation_granted,
 
   output logic                          switch_valid,
@@ -291,6 +292,9 @@ module input_port #(
       allocation_mask = allocation_mask | ({5{allocation_pick[v]}} & head_mask[v]);
     end
   end
+
+  // Flag a head that waits for VCs, whether or not it can request yet
+  assign allocation_waiting = |(present & ~allocated);
 
   // Offer one eligible VC per cycle to the switch allocator, keeping it until it
   // moves. The next offer is picked for both outcomes of this cycle's fork and

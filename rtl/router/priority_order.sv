@@ -2,16 +2,16 @@
 module priority_order (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic [4:0]      offered,
-  input  logic [4:0]      moved,
+  input  logic [4:0]      pending,
+  input  logic [4:0]      served,
   output logic [4:0][4:0] ranked_above
 );
 
   logic [4:0] first;
   logic       rotate;
 
-  // Rotate when the top-ranked input moves a flit or has none to offer
-  assign rotate = |(first & moved) | ~|(first & offered);
+  // Rotate when the top-ranked input is served or has nothing pending
+  assign rotate = |(first & served) | ~|(first & pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

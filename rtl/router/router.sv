@@ -104,11 +104,13 @@ module router #(
   logic [7:0]                     east_columns;
   logic [7:0]                     north_rows;
   logic [7:0]                     south_rows;
-  logic [4:0][4:0]                ranked_above;
+  logic [4:0][4:0]                switch_above;
+  logic [4:0][4:0]                allocation_above;
 
   logic [4:0]                     allocation_valid;
   logic [4:0][4:0]                allocation_mask;
   logic [4:0]                     allocation_class;
+  logic [4:0]                     allocation_waiting;
   logic [4:0]                     allocation_granted;
   logic [4:0][1:0]                allocate;
   logic [4:0][1:0]                vc_available;
@@ -179,6 +181,7 @@ module router #(
     .allocation_valid   (allocation_valid[0]),
     .allocation_mask    (allocation_mask[0]),
     .allocation_class   (allocation_class[0]),
+    .allocation_waiting (allocation_waiting[0]),
     .allocation_granted (allocation_granted[0]),
     .switch_valid       (switch_valid[0]),
     .switch_request     (switch_request[0]),
@@ -216,6 +219,7 @@ module router #(
     .allocation_valid   (allocation_valid[1]),
     .allocation_mask    (allocation_mask[1]),
     .allocation_class   (allocation_class[1]),
+    .allocation_waiting (allocation_waiting[1]),
     .allocation_granted (allocation_granted[1]),
     .switch_valid       (switch_valid[1]),
     .switch_request     (switch_request[1]),
@@ -253,6 +257,7 @@ module router #(
     .allocation_valid   (allocation_valid[2]),
     .allocation_mask    (allocation_mask[2]),
     .allocation_class   (allocation_class[2]),
+    .allocation_waiting (allocation_waiting[2]),
     .allocation_granted (allocation_granted[2]),
     .switch_valid       (switch_valid[2]),
     .switch_request     (switch_request[2]),
@@ -290,6 +295,7 @@ module router #(
     .allocation_valid   (allocation_valid[3]),
     .allocation_mask    (allocation_mask[3]),
     .allocation_class   (allocation_class[3]),
+    .allocation_waiting (allocation_waiting[3]),
     .allocation_granted (allocation_granted[3]),
     .switch_valid       (switch_valid[3]),
     .switch_request     (switch_request[3]),
@@ -327,6 +333,7 @@ module router #(
     .allocation_valid   (allocation_valid[4]),
     .allocation_mask    (allocation_mask[4]),
     .allocation_class   (allocation_class[4]),
+    .allocation_waiting (allocation_waiting[4]),
     .allocation_granted (allocation_granted[4]),
     .switch_valid       (switch_valid[4]),
     .switch_request     (switch_request[4]),
@@ -338,13 +345,24 @@ module router #(
     .waiting            (input_waiting[4])
   );
 
-  // Rank the inputs for every output arbiter
+  // Rank the inputs for every output of the switch allocator
   priority_order u_priority_order (
     .clk          (clk),
     .rst_n        (rst_n),
-    .offered      (switch_valid),
-    .moved        (moved),
-    .ranked_above (ranked_above)
+    .pending      (switch_valid),
+    .served       (moved),
+    .ranked_above (switch_above)
+  );
+
+  // Rank the inputs for every output of the VC allocator. This order is kept apart
+  // from the switch order, which turns every cycle and can fall in step with the
+  // cycles in which output VCs become free, holding one input off while others stream.
+  priority_order u_allocation_order (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pending      (allocation_waiting),
+    .served       (allocation_granted),
+    .ranked_above (allocation_above)
   );
 
   // Allocate downstream VCs to waiting heads
@@ -352,7 +370,7 @@ module router #(
     .valid        (allocation_valid),
     .mask         (allocation_mask),
     .upper_class  (allocation_class),
-    .ranked_above (ranked_above),
+    .ranked_above (allocation_above),
     .granted      (allocation_granted),
     .allocate     (allocate)
   );
@@ -362,7 +380,7 @@ module router #(
     .offered      (switch_valid),
     .request      (switch_request),
     .out_enable   (out_enable),
-    .ranked_above (ranked_above),
+    .ranked_above (switch_above),
     .moved        (moved),
     .select       (select)
   );
