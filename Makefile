@@ -140,7 +140,19 @@ ci-flow: router-checks router-early
 # Row block (its targets live in their own file)
 -include flow/noc_row/noc_row.mk
 
-# Reference model, testbench and sign-off targets go below
+# Reference model, testbench and continuous integration
+.PHONY: bench mutants ci model
+SIGNOFF_JOBS ?= 8
+
+bench:
+	$(SIGNOFF) run signoff/noc_row.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/bench/noc_row
+
+mutants:
+	$(SIGNOFF) run signoff/noc_row.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/mutants/noc_row
+	$(SIGNOFF) run signoff/router.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/mutants/router
+
+ci:
+	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/ci.sh
 
 clean:
 	rm -rf $(ROUTER)

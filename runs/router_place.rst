@@ -85,3 +85,10 @@ Not yet checked
 
 Hold, clock skew, routed timing and the static IR drop (0.75% budget inside the router) are not measured at this
 stage. The scan enable net is buffered by repair with the test controls released, but no scan chain exists yet.
+
+Allocation order
+----------------
+
+With the allocation order in the RTL (run ``router-place-allocation-order``) the router placed at +152.2 ps of
+setup slack with +152.4 ps on the fork loop, 45.2% utilization and 29,392 placed cells (0.8% SLVT). The core grew
+from 114.696 to 114.858 um on a side, because the floorplan sizes it from the synthesized area.

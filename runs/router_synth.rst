@@ -48,3 +48,11 @@ Not yet checked
 
 The netlist has not been compared with the RTL (``signoff`` equiv and rtl run on the final netlist only), and the
 scan flop swap is not in the flow yet.
+
+Allocation order
+----------------
+
+The second shared order for VC allocation (review finding R10) added 386 cells at 4 virtual channels (runs
+``router-synth-vc4-allocation-order``, 28,721 cells, and ``router-synth-vc6-allocation-order``, 35,542 cells).
+``VC_COUNT`` stays at 4, the value nearer the planned 22,000 cells. The router is 31% above that estimate, and the
+largest single item is the per-entry route and tail storage beside the SRAMs (1,920 flops).

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-6}"
+SIGNOFF_JOBS="${SIGNOFF_JOBS:-8}"
+CI_OUT=build/ci
+rm -rf "$CI_OUT"
+mkdir -p "$CI_OUT/status"
+
+# Run one step with its own log, and keep its exit status
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  echo "ci: $name started"
+  "$@" >"$CI_OUT/$name.log" 2>&1
+  local status=$?
+  echo "$status" >"$CI_OUT/status/$name"
+  if [ "$status" -eq 0 ]; then
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    echo "ci: $name FAILED (exit $status) in $((SECONDS - start)) s; last lines of $CI_OUT/$name.log:"
+    tail -n 25 "$CI_OUT/$name.log" | sed 's/^/    /'
+  fi
+  return 0
+}
+
+# Check the reference model, and that the committed test cases are what its generator writes
+check_cases() {
+  python3 model/noc_model.py --check || return 1
+  python3 model/gen_cases.py --out "$CI_OUT/cases" || return 1
+  local status=0
+  for file in "$CI_OUT"/cases/*; do
+    if ! cmp -s "$file" "tests/cases/$(basename "$file")"; then
+      echo "check_cases: tests/cases/$(basename "$file") differs from the generator's output"
+      status=1
+    fi
+  done
+  return $status
+}
+
+# Run the function checks of both levels in the background, beside the flow
+function_checks() {
+  step noc_row-function signoff run signoff/noc_row.toml -j "$SIGNOFF_JOBS" --only lock,design,bench,mutants \
+    --out "$CI_OUT/noc_row-function"
+  step router-function signoff run signoff/router.toml -j "$SIGNOFF_JOBS" --only lock,design,bench,mutants \
+    --out "$CI_OUT/router-function"
+}
+
+step cases check_cases
+function_checks &
+function_pid=$!
+
+# Take the router through placement with its checks, then the row through its grid
+step router-flow make THREADS="$THREADS" router-place router-checks
+step router-early signoff run signoff/router.toml -j "$THREADS" --early build/router/place.odb --out "$CI_OUT/router-early"
+step noc_row-flow make THREADS="$THREADS" -o build/router/place.odb noc_row-pdn
+step noc_row-early signoff run signoff/noc_row.toml -j "$THREADS" --early build/noc_row/synth/noc_row.v \
+  --out "$CI_OUT/noc_row-early"
+step floorplan env BLOCK_DB=build/noc_row/pdn.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+wait "$function_pid"
+
+# Count the steps
+passed=0
+failed=0
+for file in "$CI_OUT"/status/*; do
+  if [ "$(cat "$file")" -eq 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "ci: failed step $(basename "$file")"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
