@@ -151,6 +151,9 @@ mutants:
 	$(SIGNOFF) run signoff/noc_row.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/mutants/noc_row
 	$(SIGNOFF) run signoff/router.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/mutants/router
 
+model:
+	bash scripts/run_models.sh murphi/pipeline.m murphi/link.m
+
 ci:
 	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/ci.sh
 

@@ -85,7 +85,9 @@ south      column = ``x`` and row > ``y``
 local      the bit of (``x``, ``y``), unless the west or east branch takes it as above
 =========  ===========================================================================================
 
-Every branch with at least one bit gets one replica of the packet. A head replica's bitmap is the head's bitmap ANDed with its branch's bits, and bits 127:64 are copied. A packet whose bitmap selects no branch is consumed without output, and its entries are freed. A router sends a replica back on the link that it arrived on only where an end agent addresses itself or a sender broke the dimension order, which the routing above never does.
+Every branch with at least one bit gets one replica of the packet. A head replica's bitmap is the head's bitmap ANDed with its branch's bits, and bits 127:64 are copied. A packet whose bitmap selects no branch is consumed without output, and its entries are freed. A router sends a replica back on the link that it arrived on only where a tile or edge agent addresses itself or a sender broke the dimension order, which the routing above never does.
+
+A tile or edge agent may address itself, and the replica then leaves on its own output link, five cycles after it arrived on an idle router.
 
 At the block pins, then, a packet is delivered by its bitmap alone, whichever input it entered: tile bits of row ``row_id`` leave on ``local<c>_out`` (or on ``west_out`` and ``east_out`` for flagged column-0 and column-7 bits), bits of column ``c`` in rows above leave on ``north<c>_out``, and bits of column ``c`` in rows below on ``south<c>_out``. A legal packet entering on ``north<c>_in`` holds only column-``c`` bits of rows ``row_id`` and below, and one entering on ``south<c>_in`` only column-``c`` bits of rows ``row_id`` and above.
 
@@ -245,4 +247,4 @@ No port accepts a transfer while the logic behind it is in reset. The first tran
 Scan and test
 -------------
 
-``test_mode`` must be low in functional operation. With ``test_mode`` high, the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly, and the clock gates pass the clock whenever ``scan_en`` is high. ``scan_out`` is low until scan is inserted in the layout.
+``test_mode`` must be low in functional operation. With ``test_mode`` high, the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly, and the clock gates pass the clock whenever ``scan_en`` is high. With ``test_mode`` high, an APB transfer whose setup phase starts two or more ``pclk`` cycles after ``rst_n`` rises ends normally. ``scan_out`` is low until scan is inserted in the layout.

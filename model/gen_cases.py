@@ -96,6 +96,29 @@ def latency(folder):
         hops = max(m.deliver(y, link, bitmap, flags)[0][o][1] for o in outputs)
         case.stream(0, link, start, 1, length, 0x1 << (start // 8 % 4), 0, bitmap, flags)
         start += 5 * hops + length + 8
+
+    # Probe every VC of every input port, in batches whose probes share no router. Between routers
+    # the VC follows the class, and two probes of one class take both VCs of it in rotation.
+    middle = range(1, 7)
+    batches = [
+        [(k, m.bit(k, 1), 0) for k in range(8)],
+        [(8 + k, m.bit(k, y), 0) for k in range(8)],
+        [(16 + k, m.bit(k, 0), 0) for k in range(8)],
+        [(k, m.bit(k, y), 0) for k in middle] + [(m.LINK_WEST, m.bit(0, y), 0), (m.LINK_EAST, m.bit(7, y), 0)],
+        [(16 + k, m.bit(k, y), 0) for k in middle] + [(0, m.bit(0, y), 0), (7, m.bit(7, y), 0)],
+        [(k, m.bit(k, 7), 0) for k in middle] + [(m.LINK_WEST, m.bit(0, y), m.WEST_FLAG), (m.LINK_EAST, m.bit(7, y), m.EAST_FLAG)],
+        [(k - 1, m.bit(k, 6), 0) for k in (1, 3, 5, 7)],
+        [(k - 1, m.bit(k, 6), 0) for k in (2, 4, 6)],
+        [(k + 1, m.bit(k, 1), 0) for k in (0, 2, 4, 6)],
+        [(k + 1, m.bit(k, 1), 0) for k in (1, 3, 5)],
+    ]
+    for vc in range(4):
+        for batch in batches:
+            hops = 1
+            for link, bitmap, flags in batch:
+                hops = max([hops] + [h for _, h in m.deliver(y, link, bitmap, flags)[0].values()])
+                case.stream(0, link, start, 1, 1, 0x1 << vc, 0, bitmap, flags)
+            start += 5 * hops + 9
     case.write(folder)
 
 
@@ -147,6 +170,34 @@ def collision(folder):
         case.stream(0, 16 + k, start, 1, 5, 0x4, 0, m.bit(k, y) | m.bit(k, 1), 0)
         case.stream(0, k, start + 1, 1, 5, 0x2, 0, m.bit(k, 0) | m.bit(k, 7), 0)
         start += 60
+
+    # Two inputs of router k request one output in the same cycle, at five phases of the allocation
+    # order. A west or east input is fed through the neighbouring router, five cycles ahead.
+    def feed(k, port):
+        if port == m.WEST:
+            return (m.LINK_WEST, 0) if k == 0 else (k - 1, 5)
+        if port == m.EAST:
+            return (m.LINK_EAST, 0) if k == 7 else (k + 1, 5)
+        return (8 * port + k, 0)
+
+    def shared(k, pair):
+        if m.LOCAL not in pair:
+            return m.bit(k, y)
+        return m.bit(k, 7) if m.NORTH in pair else m.bit(k, 0)
+
+    start += 20
+    for routers in ((0, 3, 6), (1, 4, 7), (2, 5)):
+        for first in range(5):
+            for second in range(first + 1, 5):
+                for phase in range(5):
+                    vcmask = 0x1 << (2 * (phase % 2) + phase // 2 % 2)
+                    for k in routers:
+                        bitmap = shared(k, (first, second))
+                        for port in (first, second):
+                            link, lead = feed(k, port)
+                            case.stream(0, link, start + 5 - lead, 1, 5, vcmask, 0, bitmap, 0)
+                    start += 21
+    start += 20
 
     # VC turnover: short packets of one class from two inputs to one output
     case.stream(0, 16 + 4, start, 40, 1, 0x1, 0, m.bit(4, 1), 0)
@@ -204,17 +255,54 @@ def credits(folder):
     busy = [link for link in range(m.LINK_COUNT) if link not in (16 + 1, 16 + 5, 8 + 6)]
     random_streams(case, rng, 0, 6, busy, 40)
     case.stream(0, 16 + 3, 0, 6, 5, 0xF, 0, m.bit(3, 2), 0)
+
+    # Send on every VC of every busy input while the start-up credits are still coming in, through
+    # one router. South2 sends to its own row, because north2_out holds its credits.
+    y = 3
+    for link in busy:
+        column, port = m.entry_point(link)
+        if port in (m.LOCAL, m.NORTH):
+            bitmap = m.bit(column, 6)
+        elif link == 16 + 2:
+            bitmap = m.bit(column, y)
+        else:
+            bitmap = m.bit(column, 0)
+        for vc in range(4):
+            case.stream(0, link, 0, 1, 5, 0x1 << vc, 0, bitmap, 0)
     case.write(folder)
 
 
 def config(folder):
-    case = CaseFile("config.txt", 3, "Loaded outputs for out_enable changes: multicast to local and south, north, end ports")
+    case = CaseFile("config.txt", 3, "Loaded outputs for out_enable changes: multicast to local and south, north, end ports; "
+                    "heads held at every input VC by disabled outputs")
     y = 3
     for k in range(8):
         case.stream(0, 8 + k, 0, 400, 5, 0xF, 0, m.bit(k, y) | m.bit(k, 5), 0)
         case.stream(0, 16 + k, 0, 400, 5, 0xF, 0, m.bit(k, 1), 0)
     case.stream(0, m.LINK_WEST, 0, 400, 5, 0xF, 0, m.bit(7, y), m.EAST_FLAG)
     case.stream(0, m.LINK_EAST, 0, 400, 5, 0xF, 0, m.bit(0, y), m.WEST_FLAG)
+
+    # Phases 1 and 2 hold heads while their outputs are disabled: phase 1 at the west and east inputs,
+    # with local, north and south disabled, and phase 2 at the other inputs with every output disabled.
+    # Each input VC gets one head, whose outputs have a free VC to give it.
+    for k in range(8):
+        for vc in range(4):
+            if k < 7:
+                case.stream(1, k, 0, 1, 5, 0x1 << vc, 0, m.bit(k + 1, y), 0)
+            else:
+                case.stream(1, m.LINK_EAST, 0, 1, 5, 0x1 << vc, 0, m.bit(7, 0), 0)
+            if k > 0:
+                case.stream(1, k, 0, 1, 5, 0x1 << (3 - vc), 0, m.bit(k - 1, 0), 0)
+            else:
+                case.stream(1, m.LINK_WEST, 0, 1, 5, 0x1 << vc, 0, m.bit(0, y), 0)
+    for k in range(8):
+        west = m.bit(k - 1, y) if k > 0 else m.bit(0, y)
+        east = m.bit(k + 1, y) if k < 7 else m.bit(7, y)
+        flags = (m.WEST_FLAG if k == 0 else 0) | (m.EAST_FLAG if k == 7 else 0)
+        for vc in range(4):
+            case.stream(2, k, 0, 1, 5, 0x1 << vc, 0, west | east, flags)
+            case.stream(2, 8 + k, 0, 1, 5, 0x1 << vc, 0, m.bit(k, y) | m.bit(k, 7), 0)
+            case.stream(2, 16 + k, 0, 1, 5, 0x1 << vc, 0, m.bit(k, 0), 0)
     case.write(folder)
 
 

@@ -111,6 +111,13 @@ class UTurn(Exception):
     pass
 
 
+def loops_back(column, port, hops):
+    """True where a tile or end agent addresses itself, at the entry router."""
+    if hops != 1:
+        return False
+    return port == LOCAL or (port == WEST and column == 0) or (port == EAST and column == 7)
+
+
 def deliver(row_id, link, bitmap, flags):
     """Follow a packet router by router.
 
@@ -125,7 +132,7 @@ def deliver(row_id, link, bitmap, flags):
     while work:
         column, entry, mask, hops = work.pop()
         for port, branch in route(column, row_id, mask, flags).items():
-            if port == entry:
+            if port == entry and not loops_back(column, port, hops):
                 raise UTurn("router %d sends back on %s" % (column, PORT_NAMES[port]))
             usage[(column, port)] = 1
             out = exit_link(column, port)
@@ -172,17 +179,24 @@ def legal(row_id, link, bitmap, flags):
             return False
         if port == SOUTH and (bit_column != column or bit_row > row_id):
             return False
-        if bit_row != row_id or bit_column != column:
-            continue
-        to_west = column == 0 and flags & WEST_FLAG
-        to_east = column == 7 and flags & EAST_FLAG
-        if port == LOCAL and not (to_west or to_east):
-            return False
-        if port == WEST and to_west:
-            return False
-        if port == EAST and to_east:
-            return False
     return True
+
+
+def addresses_sender(row_id, link, index, flags):
+    """True if bit index sends the packet back to the agent on its input link."""
+    column, port = entry_point(link)
+    if row_of(index) != row_id or column_of(index) != column:
+        return False
+    to_west = column == 0 and flags & WEST_FLAG
+    to_east = column == 7 and flags & EAST_FLAG
+    if port == LOCAL:
+        return not (to_west or to_east)
+    return (port == WEST and to_west) or (port == EAST and to_east)
+
+
+def comes_back(row_id, link, bitmap, flags):
+    """True if any bit of the bitmap addresses the sender itself."""
+    return any((bitmap >> index) & 1 and addresses_sender(row_id, link, index, flags) for index in range(64))
 
 
 def random_legal(rng, row_id, link, density=0.15):
@@ -195,8 +209,9 @@ def random_legal(rng, row_id, link, density=0.15):
             continue
         if rng.random() < density:
             bitmap |= 1 << index
+    # Leave packets that address their own sender to the directed cases
     for index in range(64):
-        if (bitmap >> index) & 1 and not legal(row_id, link, bitmap, flags):
+        if (bitmap >> index) & 1 and not (legal(row_id, link, bitmap, flags) and not comes_back(row_id, link, bitmap, flags)):
             bitmap &= ~(1 << index)
     return bitmap, flags
 
@@ -319,18 +334,29 @@ def check_composition(failures, count):
 
 
 def check_bad_input(failures):
-    print("check: dimension-order breaks are caught")
+    print("check: senders that address themselves, and dimension-order breaks")
+    for link, mask, flags in ((LINK_WEST, bit(0, 3), WEST_FLAG), (LINK_EAST, bit(7, 3), EAST_FLAG), (2, bit(2, 3), 0),
+                              (0, bit(0, 3), EAST_FLAG), (7, bit(7, 3), 0)):
+        expect(legal(3, link, mask, flags) and comes_back(3, link, mask, flags),
+               "%s addressing itself is legal" % link_name(link), failures)
+        outputs, usage = deliver(3, link, mask, flags)
+        expect(outputs == {link: (mask, 1)} and len(usage) == 1,
+               "%s addressing itself gets its packet back" % link_name(link), failures)
+    expect(not comes_back(3, 0, bit(0, 3), WEST_FLAG), "local0 with the west flag addresses the west agent", failures)
     caught = 0
-    for link, mask, flags in ((LINK_WEST, bit(0, 3), WEST_FLAG), (LINK_EAST, bit(7, 3), EAST_FLAG)):
-        expect(not legal(3, link, mask, flags), "%s is illegal" % link_name(link), failures)
-        try:
-            deliver(3, link, mask, flags)
-        except UTurn:
-            caught += 1
-    expect(caught == 2, "both U-turns raise", failures)
-    expect(not legal(3, 2, bit(2, 3), 0), "own tile from local2 is illegal", failures)
+    try:
+        deliver(3, LINK_WEST, bit(0, 3) | bit(1, 3), WEST_FLAG)
+        deliver(3, 4, bit(3, 3) | bit(4, 3), 0)
+    except UTurn:
+        caught += 1
+    expect(caught == 0, "loopbacks raise no U-turn", failures)
     expect(not legal(3, 8 + 4, bit(4, 1), 0), "north4 input with a bit of a row above is illegal", failures)
     expect(not legal(3, 16 + 4, bit(5, 3), 0), "south4 input with another column is illegal", failures)
+    try:
+        deliver(3, 8 + 4, bit(4, 1), 0)
+    except UTurn:
+        caught += 1
+    expect(caught == 1, "a north input sending north raises a U-turn", failures)
 
 
 def check_accounting(failures):

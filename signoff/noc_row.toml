@@ -33,3 +33,10 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# Scan is stitched in the layout; the RTL ties scan_out low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are added after placement; the functional netlist is compared with scan held off"

@@ -1037,6 +1037,15 @@ package noc_row_bench_pkg;
       check_all_flit_counters(0, 1'b0);
     endtask
 
+    // Flits of one router output in the model, over phases 0 to last
+    function longint model_flits(int last, int k, int p);
+      longint total;
+      total = 0;
+      for (int phase = 0; phase <= last; phase++)
+        if (model_count[phase][k][p] > 0) total += model_count[phase][k][p];
+      return total;
+    endfunction
+
     // FLITS registers against the flits that the bench sent through each router output
     task check_all_flit_counters(int phase, bit with_model);
       wait_cycles(20);
@@ -1046,9 +1055,9 @@ package noc_row_bench_pkg;
           reg_read(flits_addr(k, p), data);
           if (data !== 32'(router_flits[k][p]))
             fail($sformatf("FLITS[%0d][%0d] reads %0d, the bench counted %0d", k, p, data, router_flits[k][p]));
-          if (with_model && model_count[phase][k][p] != router_flits[k][p])
+          if (with_model && model_flits(phase, k, p) != router_flits[k][p])
             fail($sformatf("router %0d output %0d: bench counted %0d flits, model %0d", k, p, router_flits[k][p],
-                           model_count[phase][k][p]));
+                           model_flits(phase, k, p)));
         end
       end
       for (int link = 0; link < link_count; link++)
@@ -1059,13 +1068,13 @@ package noc_row_bench_pkg;
     endtask
 
     task test_collision();
-      watchdog_cycles = 5000;
+      watchdog_cycles = 8000;
       load_case("tests/cases/collision.txt");
       delay_min = 1;
       delay_max = 1;
       wait_startup();
       void'(start_phase(0, bus.cycle + 10));
-      wait_drain(4000);
+      wait_drain(7000);
       foreach (packets[id]) begin
         Packet packet;
         packet = packets[id];
@@ -1127,6 +1136,7 @@ package noc_row_bench_pkg;
       snk_budget[LINK_EAST][1] = 0;
       snk_budget[LINK_EAST][2] = 0;
       snk_budget[LINK_EAST][3] = 0;
+      src_interleave = 1'b1;
       delay_min = 1;
       delay_max = 5;
       fork
@@ -1366,6 +1376,42 @@ package noc_row_bench_pkg;
       end
       wait_drain(4000);
       check_idle_credits();
+      // The core's release reaches the APB side without the reset synchronizers in test mode
+      begin
+        int first_okay [2];
+        for (int mode = 0; mode < 2; mode++) release_sweep(mode, first_okay[mode]);
+        if (first_okay[0] < 0 || first_okay[0] > 6)
+          fail($sformatf("functional mode: first OKAY transfer after rst_n rises at pclk offset %0d, expected 6 at most", first_okay[0]));
+        if (first_okay[1] < 0 || first_okay[1] > first_okay[0] - 2)
+          fail($sformatf("test mode: first OKAY transfer at pclk offset %0d, functional mode at %0d (two reset synchronizer edges earlier expected)",
+                         first_okay[1], first_okay[0]));
+        $display("apb_reset: first OKAY transfer after rst_n rises at pclk offset %0d in functional mode, %0d in test mode",
+                 first_okay[0], first_okay[1]);
+      end
+    endtask
+
+    // Start a read at each pclk offset after a core reset, and find the first that ends OKAY
+    task release_sweep(bit mode, output int first_okay);
+      first_okay = -1;
+      bus.test_mode = mode;
+      wait_cycles(20);
+      for (int offset = 0; offset <= 8; offset++) begin
+        core_reset_before_pclk(20);
+        repeat (offset) pclk_fall();
+        apb_transfer(1'b0, CFG_ADDR, 32'd0);
+        if (apb_aborted) begin
+          fail($sformatf("test_mode %0d: read at pclk offset %0d after the reset was aborted", mode, offset));
+        end else if (apb_error) begin
+          if (apb_rdata !== 32'd0) fail($sformatf("test_mode %0d: read with PSLVERR returned %h", mode, apb_rdata));
+          if (first_okay >= 0)
+            fail($sformatf("test_mode %0d: read at pclk offset %0d ended with PSLVERR after an OKAY at offset %0d", mode, offset, first_okay));
+        end else begin
+          if (apb_rdata !== CFG_RESET) fail($sformatf("test_mode %0d: CFG reads %h after the reset", mode, apb_rdata));
+          if (first_okay < 0) first_okay = offset;
+        end
+        wait_cycles(20);
+      end
+      bus.test_mode = 1'b0;
     endtask
 
     task test_config();
@@ -1374,10 +1420,11 @@ package noc_row_bench_pkg;
       longint quiet_flits [LINK_SLOTS];
       longint window [2];
       logic [31:0] data;
-      watchdog_cycles = 8000;
+      watchdog_cycles = 12000;
       load_case("tests/cases/config.txt");
       delay_min = 1;
       delay_max = 2;
+      check_all_stalls();
       void'(start_phase(0, bus.cycle));
       wait_cycles(400);
       // Disable local outputs, then east outputs, each for a while on loaded outputs
@@ -1423,7 +1470,45 @@ package noc_row_bench_pkg;
       if (data < 32'(window[1] - 40) || data > 32'(bus.cycle))
         fail($sformatf("STALLS[0][east] is %0d after %0d disabled cycles", data, window[1]));
       check_idle_credits();
-      check_all_flit_counters(0, 1'b1);
+      check_all_flit_counters(2, 1'b1);
+    endtask
+
+    // Send one phase into disabled outputs, hold it for 200 cycles, then enable every output and drain
+    task hold_phase(int phase, logic [31:0] value, output longint injected, output longint enabled);
+      reg_write(CFG_ADDR, value);
+      wait_cycles(30);
+      injected = bus.cycle;
+      void'(start_phase(phase, bus.cycle));
+      wait_cycles(200);
+      reg_write(CFG_ADDR, CFG_RESET);
+      enabled = apb_setup_cycle;
+      wait_drain(2000);
+    endtask
+
+    // Heads wait at every input VC, and stall every router output, while their outputs are disabled
+    task check_all_stalls();
+      longint injected [2];
+      longint enabled [2];
+      longint drained;
+      logic [31:0] data;
+      hold_phase(1, CFG_RESET & ~32'h7, injected[0], enabled[0]);
+      hold_phase(2, 32'h0, injected[1], enabled[1]);
+      drained = bus.cycle;
+      wait_cycles(20);
+      for (int k = 0; k < 8; k++) begin
+        for (int p = 0; p < 5; p++) begin
+          longint low;
+          longint high;
+          low = enabled[1] - injected[1] - 10;
+          if (p == PORT_LOCAL || p == PORT_NORTH) low += enabled[0] - injected[0] - 40;
+          high = drained - injected[0] + 15;
+          reg_read(stalls_addr(k, p), data);
+          if (data < 32'(low) || data > 32'(high))
+            fail($sformatf("STALLS[%0d][%0d] is %0d, expected %0d to %0d", k, p, data, low, high));
+        end
+      end
+      $display("config: STALLS of all 40 router outputs counted while outputs were disabled for %0d and %0d cycles",
+               enabled[0] - injected[0], enabled[1] - injected[1]);
     endtask
 
     function longint count_tracked(longint first, longint last);

@@ -13,6 +13,7 @@ module noc_row_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
   logic [2:0] row_id = 3'd3;
   logic [7:0] scan_out;
 
@@ -97,7 +98,7 @@ module noc_row_tb;
     .apb_pready   (pout_apb_pready),
     .apb_pslverr  (pout_apb_pslverr),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (8'd0),
     .scan_out     (scan_out)
   );
@@ -158,12 +159,13 @@ module noc_row_tb;
     end
   end
 
-  // Copy resets, straps and APB every 100 ps; the agents change them at least 200 ps away from the edges that sample them
+  // Copy resets, straps, test mode and APB every 100 ps; the agents change them at least 200 ps away from the edges that sample them
   initial begin
     forever begin
       #(0.1);
       rst_n = bus.rst_n;
       presetn = bus.presetn;
+      test_mode = bus.test_mode;
       row_id = bus.row_id;
       pin_apb_psel = bus.apb_psel;
       pin_apb_penable = bus.apb_penable;

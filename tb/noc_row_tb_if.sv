@@ -10,6 +10,7 @@ interface noc_row_tb_if;
   longint pclk_rises = 0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
   logic [2:0] row_id = 3'd3;
   longint cycle = 0;
 
