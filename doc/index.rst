@@ -9,4 +9,5 @@ document                 contents
 Interface                ports, links, routing, registers and resets, as seen from the pins
 Specification            structure, pipeline, deadlock argument, clocking, floorplan, budgets
 Design review            findings against the architecture, their fixes and covering runs
+Protocol models          the Murphi models of the link protocol and the router pipeline, and their results
 =======================  =====================================================================

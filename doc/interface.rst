@@ -39,7 +39,7 @@ signal (suffix)        width      from      meaning
 ``credit_vc``          ``VC_W``   receiver  the VC that the credit belongs to
 =====================  =========  ========  ===========================================================
 
-``flit``, ``vc``, ``head`` and ``tail`` are don't-care while ``valid`` is low, and ``credit_vc`` while ``credit_valid`` is low. An input link's credit return is an output of the receiving block: ``local_in_credit_valid`` is driven by the router, ``local_out_credit_valid`` is driven into it.
+``flit``, ``vc``, ``head`` and ``tail`` are don't-care while ``valid`` is low, and ``credit_vc`` while ``credit_valid`` is low. A router's output link holds ``flit`` at the last flit sent while ``valid`` is low, so an idle link does not toggle its data. An input link's credit return is an output of the receiving block: ``local_in_credit_valid`` is driven by the router, ``local_out_credit_valid`` is driven into it.
 
 Packets
 ~~~~~~~
@@ -66,7 +66,7 @@ Credits
 
 Every input VC owns 16 entries of its port's 64-entry buffer. A sender holds one credit counter per downstream VC, which starts at zero after reset and may send a flit on a VC only while that counter is above zero. The receiver returns one credit for every entry that it frees, at most one credit per cycle on a link.
 
-After its reset ends, counted from the first ``clk`` edge that samples its ``rst_n`` high, an input port waits ``SETTLE_CYCLES`` = 16 cycles and then owes its sender the whole allowance of 16 credits on every VC. Owed credits of all VCs are returned one per cycle, in rotation over the VCs that are owed, so the start-up credits and the credits of freed entries never collide. Until a VC has returned its first credit after reset, every flit that arrives on that VC is discarded and frees nothing.
+After its reset ends, counted from the first ``clk`` edge that samples its ``rst_n`` high, an input port waits ``SETTLE_CYCLES`` = 16 cycles and then owes its sender the whole allowance of 16 credits on every VC. Owed credits of all VCs are returned one per cycle, in rotation over the VCs that are owed, so the start-up credits and the credits of freed entries never collide. Until a VC has returned its first credit after reset, every flit that arrives on that VC is discarded and frees nothing. A flit that arrives in the cycle in which its VC's first credit is on the ``credit_valid`` pin is accepted.
 
 A link partner must enter reset and leave reset no more than 12 cycles apart from the port that receives from it, so that it counts every start-up credit and sends nothing into a port that is still in reset. Every link partner of the row takes the same chip reset, which meets this rule. A flit that is on a link while either end is in reset is lost.
 
@@ -94,7 +94,7 @@ At the block pins, then, a packet is delivered by its bitmap alone, whichever in
 Flow and ordering
 -----------------
 
-Each packet is held in its input VC, then allocated one downstream VC on every branch at once, or on none. A downstream VC is allocated only when it is free (its previous packet's tail has left) and its credit counter holds at least five credits. The VCs of a class are handed out in rotation. A packet keeps its message class (VC 0 and 1 are class 0, VC 2 and 3 are class 1) on every link, and the downstream VC number may differ from the upstream one.
+Each packet is held in its input VC, then allocated one downstream VC on every branch at once, or on none. A downstream VC is allocated only when it is free (its previous packet's tail has left) and its credit counter holds at least five credits. The VCs of a class are handed out in rotation: an output allocates the first VC of the class, in cyclic order, that is ready and follows the VC it allocated last in that class, starting from the class's lowest VC after reset. A packet keeps its message class (VC 0 and 1 are class 0, VC 2 and 3 are class 1) on every link, and the downstream VC number may differ from the upstream one.
 
 A flit leaves in a cycle only if every branch that it needs grants it and holds a credit for its downstream VC. All replicas of one flit leave on their outputs in the same cycle. Credits are updated in that cycle.
 

@@ -3,7 +3,7 @@ Specification
 
 Heliodor-NOC is one network row of a 64-tile inference processor, built in ASAP7 for 1.0 GHz. The block ``noc_row`` holds eight ``router`` partitions in a row, west to east, and the row logic at its west end. Each router moves 128-bit flits between its tile, the routers of the rows above and below, and its two neighbours in the row. A packet names its destinations in a 64-bit bitmap with one bit for each tile, and a router forks it into up to five replicas that leave in the same cycle. The chip holds eight copies of the block, one in the channel under each tile row.
 
-This page describes the structure inside the block and derives its sizes. What you see at the pins and registers is specified in the Interface document, and this page does not repeat it. Figures marked as estimates rest on planned cell counts and the abstract SRAM model. Measured figures are kept in the run table in ``runs/`` and in the README, never here.
+This page describes the structure inside the block and derives its sizes. What you see at the pins and registers is specified in the Interface document, and this page does not repeat it. Figures marked as estimates rest on planned cell counts and the abstract SRAM model. Measured figures are kept in the run table in ``runs/`` and in the README, and the few quoted here name their run.
 
 Levels
 ------
@@ -274,7 +274,7 @@ All crossings are in the row logic.
      - both ways
      - holding registers, stable while the request or acknowledge that covers them is up; no synchronizer
 
-The holding registers cross without a synchronizer because the four-phase handshake holds them stable for at least two cycles of the receiving clock before they are sampled. Their paths are bounded by a maximum delay of one ``clk`` period rather than cut, so that the data always settles before the synchronized request or acknowledge arrives. In ``test_mode`` the reset synchronizers are bypassed, and ``rst_n`` and ``presetn`` act directly. The strap ``row_id`` reaches the routers as ``coord_y`` and must be stable while ``rst_n`` is high, so its input paths are cut with that reason. Inside a router, ``coord_x`` and ``coord_y`` take the 500 ps budget of ``cfg`` and need no exception.
+The holding registers cross without a synchronizer because the four-phase handshake holds them stable for at least two cycles of the receiving clock before they are sampled. Their paths are bounded by a maximum delay of one ``clk`` period rather than cut, so that the data always settles before the synchronized request or acknowledge arrives. In ``test_mode`` the reset synchronizers are bypassed, and ``rst_n`` and ``presetn`` act directly. The strap ``row_id`` reaches the routers as ``coord_y`` and must be stable while ``rst_n`` is high. Its input paths are timed with the west end port's 450 ps budget and bounded to 5 ns, and keep their hold check. Inside a router, ``coord_x`` and ``coord_y`` take the 500 ps budget of ``cfg`` and need no exception.
 
 Reset spine
 ~~~~~~~~~~~
@@ -373,7 +373,9 @@ height: router 106 + spine 8 + north band 2                               116 um
 area                                                                      0.108 mm2
 ========================================================================  ====================
 
-The top region is about 30 um wide. It holds the row logic's cells other than the spine stages, about 1,330 um2 (13,000 cells at 0.12 um2, less about 630 spine flops). At 40% utilization over the strip height they take 29 um. The region runs a little below the routers' utilization because the west end link crosses it on M4 and M6 to router 0.
+These are the first estimates. The implemented strip is 1034.2 um by 125.6 um (run ``noc_row-place-resynth`` in the run table): the routers came out at 117 um square, the top region at 41.9 um (sized from the synthesized row logic, 2,085 um2, at 40% over the strip height), the spine at 6.48 um, the north band at 2.16 um and the east band at 4.32 um, with 7.56 um channels.
+
+The top region was first estimated at about 30 um wide. It holds the row logic's cells other than the spine stages, about 1,330 um2 (13,000 cells at 0.12 um2, less about 630 spine flops). At 40% utilization over the strip height they take 29 um. The region runs a little below the routers' utilization because the west end link crosses it on M4 and M6 to router 0.
 
 ASAP7 M7 is vertical and M8 and M9 carry power, which leaves no block layer to run east and west over a router. Wiring along the row therefore uses the spine channel under the routers. At the west end it carries about 120 wires (80 event bits, 32 configuration bits, the reset, the clock trunk, ``scan_en`` and ``test_mode``). M4 and M6 give 36 horizontal tracks per um, so 120 wires need 3.3 um at full use and about 7 um at the 50% that a routed channel sustains, hence 8 um. Its cells are sparse (at most 112 flops in one router pitch, about 4% of the area), which leaves room for the clock trunk buffers. Each router's clock, reset, configuration and event pins sit near the middle of its south edge, facing the spine. South mesh wires cross the spine on M5 and M7.
 

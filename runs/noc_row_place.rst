@@ -81,3 +81,11 @@ and the ports at least 205.6 ps (south outputs). The func figures come from ``bu
 
 Not checked here: hold (the clocks are ideal until the tree is built), routing and congestion, the static
 drop of the grid, and timing with the router's final views.
+
+Views of the router with the allocation order
+---------------------------------------------
+
+Run ``noc_row-place-allocation-order`` placed the row again on views written from the router with the second
+shared order (run ``router-place-allocation-order``). Setup slack at SS is +186.1 ps (a counter increment), the
+router-to-router links read +741.1 ps eastbound and +732.1 ps westbound, and the row logic holds 1,876.5 um2 of
+cells in the top region and 591.0 um2 in the spine. The worst paths are in ``noc_row_place_paths.txt``.

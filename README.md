@@ -16,7 +16,7 @@ The design is **not signed off**. Both levels are placed at 1.0 GHz. The clock t
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +152.2 ps at placement | `router-place-allocation-order` in `runs/runs.csv` |
-| | | row setup WNS +183.8 ps at placement | `noc_row-place-resynth` |
+| | | row setup WNS +186.1 ps at placement | `noc_row-place-allocation-order` |
 | fork loop reserve (base) | at least 150 ps of setup slack | +152.4 ps at placement | `router-place-allocation-order` |
 | hold | 8 ps uncertainty, also at FF | not measured yet (no clock tree) | |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
