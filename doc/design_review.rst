@@ -33,7 +33,7 @@ A covering run that does not exist yet names the stage that adds it.
      - At start-up an input port returns 64 credits at one per cycle, while a packet forwarded downstream frees an entry around cycle 12. Two credits are then due on one credit return in the same cycle, and a dropped credit shrinks that VC for good.
      - medium
      - A count of owed credits per input VC, returned one per cycle, round robin over the VCs that are owed.
-     - ``+test=credits`` (traffic from the first credit, then each sender's count checked when idle); ``murphi/link.m`` (``make model``), credit conservation
+     - ``+test=credits`` (traffic from the first credit, then each sender's count checked when idle); ``murphi/pipeline.m`` and ``murphi/link.m`` (``make model``), credit conservation with the start-up allowance owed
    * - R5
      - A partner that leaves reset earlier than router 0 can receive data flits whose head it lost, then return a full allowance, after which router 0 can overwrite unread entries. Reset entry through an eight-stage synchronous spine also lagged the pin by eight cycles.
      - medium

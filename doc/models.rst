@@ -1,0 +1,180 @@
+Protocol models
+===============
+
+The flow control of the router is model-checked with Rumur, outside CI. Each model is a small Murphi file in ``murphi/`` and is sized at the smallest configuration at which requests collide. What a model leaves out is listed with it.
+
+Router pipeline
+---------------
+
+``murphi/pipeline.m`` models one router cycle by cycle. One rule, ``Tick``, computes the next state of every table from the current state, so all stages update together at the clock edge as in the RTL. The link partners act inside the same rule: in each cycle, each sender may put one flit on its link and each downstream receiver may return one credit, or do nothing.
+
+Contents and sizes
+~~~~~~~~~~~~~~~~~~
+
+=========================  ==============  =================================================================
+item                       model           router
+=========================  ==============  =================================================================
+inputs, outputs            2, 2            5, 5
+VCs per input link         1               4
+VCs per output link        2, one class    4, two classes
+entries per input VC       2               16
+flits per packet           2               1 to 5
+room to allocate a VC      2 credits       5 credits (scaled with the packet length)
+credit allowance per VC    2               16
+=========================  ==============  =================================================================
+
+The model holds these tables and rules.
+
+* Route compute. A head's branch mask names output 0, output 1 or both, chosen by the sender. It is stored with the head's entry, and an entry is present from the cycle after its write.
+* VC allocation. A waiting head requests only when every branch has a free VC with at least two credits. Each output grants its requester ranked highest in the allocation order, and a head is allocated on all its branches or on none. Each output hands out its free VCs in rotation. The allocation order rotates when its top-ranked input is allocated or has no waiting head. A VC freed in a cycle is busy for requests in that cycle.
+* Switch allocation and fork. A flit is eligible when it is present, its packet holds its VCs and every branch VC holds a credit. Each output grants its requester ranked highest in the switch order, and the flit moves only if every branch grants it. Credits are spent in that cycle, and the tail frees its downstream VCs in the same cycle. The switch order rotates when its top-ranked input moves a flit or has no eligible flit.
+* Owed credits. Freeing an entry adds one owed credit, and each input returns one owed credit per cycle, round robin over its owed VCs.
+* Start-up. The reset state has every owed count at the full allowance and every sender counter at zero, so the start-up credits share the return with the credits of freed entries (finding R4). The output side starts the same way, with the downstream receiver holding its whole allowance.
+* Crossed multicasts (finding R1). Two further start states hold a two-flit multicast to both outputs on each input, once allocated and contending for the switch, and once waiting for VCs, each with either input top-ranked.
+
+A sender sends the tail of its packet in the first cycle in which it holds a credit, as the link rules require. A downstream receiver returns its credits at any time, or never.
+
+Checks
+~~~~~~
+
+============================================  ===================================================================================
+check                                         rule
+============================================  ===================================================================================
+input credits conserved                       sender credits + stored flits + owed credits = 2, on every input VC
+output credits conserved                      credits + flits held downstream = 2, on every output VC
+owner only while busy                         a downstream VC has an owner exactly while it is not free
+allocated packet owns its VCs                 every branch VC of an allocated packet is busy and owned by it
+every owner is allocated                      every owned VC is the branch VC of its allocated owner
+receiver follows the owner                    the packet whose head the receiver has seen still owns the VC
+replicas leave together                       a packet's head has reached every branch receiver, or none
+head first                                    the front entry of a VC without downstream VCs is a head
+room for the rest of the packet               every branch VC holds credits for every flit of the packet that has not left
+flit moved without a credit (assertion)       a moving flit finds a credit on each branch VC
+flit on a VC that its packet does not own     checked on each replica as it moves
+head inside another packet, tail without      the receiver sees head and tail of one packet, in order, on each VC
+its head (assertions)
+buffer overflow (assertion)                   a written flit finds a free entry
+eligible flit and no flit moved (assertion)   in every cycle in which a flit is eligible, some flit moves
+requesting head and no head allocated         in every cycle in which a head requests, some head is allocated
+(assertion)
+============================================  ===================================================================================
+
+The last two assertions are the deadlock check. Rumur's own deadlock detection is left at its default (stuttering) but cannot fire in this model, because a cycle always changes the state and the link partners can always act. Starvation (every eligible flit moves within a bound, every waiting head is allocated in the end) is not checked.
+
+Running
+~~~~~~~
+
+You run the model from the repository root.
+
+.. code-block:: sh
+
+   mkdir -p build/model_pipeline
+   rumur --threads 2 murphi/pipeline.m --output build/model_pipeline/pipeline.c
+   cc -O2 -mcx16 -o build/model_pipeline/pipeline build/model_pipeline/pipeline.c -lpthread
+   timeout 300 build/model_pipeline/pipeline
+
+A run passes when the verifier prints ``No error found.`` and exits with status 0. A time-out, a generation or compile error or any reported error fails.
+
+========================  ===========================================================
+item                      result
+========================  ===========================================================
+Rumur                     v2025.02.02-1
+generated C               825 kB, generated in 0.4 s, compiled in 11 s
+states                    121,074
+rules fired               1,823,213
+run time                  33 s on 2 threads (34 s on an earlier run)
+outcome                   No error found.
+========================  ===========================================================
+
+No counterexample was found on the real rules, so the model adds no testbench case.
+
+Broken variants
+~~~~~~~~~~~~~~~
+
+Every check was seen to fail on a copy of the model with one rule broken. The copies are kept out of the repository. Each row gives the start state and the cycles to the failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - broken rule
+     - check that failed
+     - counterexample
+   * - each output keeps its own switch order, starting opposite and rotating on each grant
+     - eligible flit and no flit moved
+     - Crossed multicasts allocated. In the first cycle output 0 grants input 0 and output 1 grants input 1, so neither head forks (finding R1).
+   * - each output keeps its own allocation order, starting opposite and rotating on each grant
+     - requesting head and no head allocated
+     - Crossed multicasts waiting. In the first cycle the outputs grant different heads, so neither is allocated.
+   * - a flit moves on the branches that grant it
+     - replicas leave together
+     - Crossed multicasts allocated. When they have left, input 0 sends a head to output 0 and input 1 a multicast head. In the seventh cycle input 0 ranks first and takes output 0, and input 1's head leaves on output 1 alone.
+   * - a VC is allocated with one credit
+     - room for the rest of the packet
+     - Crossed multicasts allocated. Input 0's tail leaves in the third cycle, and its next head, for output 0, is allocated a VC holding one credit in the fourth.
+   * - the same, and eligibility ignores credits (room check off)
+     - flit moved without a credit
+     - The same start and cycles. The head leaves with the last credit in the fifth cycle and its tail leaves without one in the sixth.
+   * - a freed entry's credit is dropped when an owed credit is returned in that cycle
+     - input credits conserved
+     - Crossed multicasts waiting. The head is allocated in cycle 1 and leaves in cycle 2, and the tail leaves in cycle 3 while the head's owed credit is returned, so one credit is lost (finding R4).
+   * - the tail spends no credit
+     - output credits conserved
+     - Crossed multicasts allocated. The first tail leaves in the third cycle.
+   * - a VC is allocated whether or not it is free
+     - room for the rest of the packet, and with that check off, allocated packet owns its VCs
+     - Crossed multicasts allocated. After they have left, input 1's head for output 0 takes VC 0 in the fifth cycle and leaves in the sixth, in which input 0's new head is allocated the same VC before input 1's tail has left.
+   * - the tail does not set the free flag
+     - owner only while busy
+     - Crossed multicasts allocated. The first tail leaves in the third cycle.
+   * - the fork reads the newest entry of the VC
+     - tail without its head
+     - Crossed multicasts allocated. The tail leaves before its head in the first cycle.
+   * - every flit is written to the front entry
+     - head first
+     - Reset. Input 0 sends a head in the second cycle and its tail overwrites it in the third.
+
+The checks every owner is allocated, receiver follows the owner, flit on a VC that its packet does not own, head inside another packet and buffer overflow were not seen to fail, because every broken copy above trips another check first.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* One VC per input link. With two, the model (generated with ``--pack-state off``) had explored 2.4 million states when the 300 s limit stopped it, with 1.2 million still queued, so it was cut down. The round robins over an input's VCs (the switch offer, the allocation offer and the owed-credit return) are therefore not exercised, and ``+test=credits`` and ``+test=collision`` cover them in simulation.
+* One message class, and two outputs of five.
+* The link registers, the SRAM read and crossbar cycle and the output register. A flit reaches the downstream receiver in the cycle in which it forks, and an owed credit reaches the sender's counter in the cycle in which it is returned. A credit from downstream counts from the cycle after it is returned, with no bypass into the eligibility of that cycle.
+* ``out_enable``, packets whose bitmap selects no branch, one-flit packets, the discard rule after reset and reset in mid-traffic. The reset rules are the subject of the link model.
+* The flit data. Each flit carries its packet (input and VC), its tail flag and its branch mask.
+
+Decisions
+~~~~~~~~~
+
+Writing the model settled these points, which the specification leaves open.
+
+* A head that waits for VCs but cannot request keeps the top rank of the allocation order, as the RTL's ``allocation_waiting`` does. The specification's rule "has no head waiting for VCs" is read this way.
+* An input keeps offering the same waiting head to the VC allocator until it is allocated, and its rotation moves past a VC only when that VC is allocated.
+* The switch offer of an input rotates past a VC when that VC moves a flit.
+* A sender that holds a credit sends its tail in the next cycle. The link rule "without waiting for any other transfer" is read as forbidding an idle cycle while the tail could go. Without this restriction the model reached 558,538 states in 213 s (generated with ``--pack-state off``, otherwise as in Running above).
+
+Link protocol
+-------------
+
+``murphi/link.m`` models the link messages between two routers, each with an edge agent, at the smallest size at which two multicast packets collide: each agent can send a packet to its own router's agent, to the other router's agent, or to both, so two multicasts meet on the same outputs. Every action is a separate rule, so the model explores every interleaving of the agents and the routers rather than clock cycles.
+
+=========================  ==============  =================================================================
+item                       model           router
+=========================  ==============  =================================================================
+routers                    2               8 in a row, and the rows above and below
+message classes            1               2
+VCs per class              1               2
+entries per input VC       3               16
+flits per packet           2               1 to 5
+room to allocate a VC      2 credits       5 credits (scaled with the packet length)
+=========================  ==============  =================================================================
+
+An agent sends a head on a VC that holds a credit and then its data flit. A router allocates a downstream VC on every branch or on none, only with room for the whole packet, forwards a flit on all its branches at once with a credit on each, and returns owed credits one at a time. The reset state has every sender at zero credits and every receiver owing its whole allowance.
+
+A message that a state does not expect is an error: a head on a VC with an open packet, a data flit on a VC with no open packet or of another packet or out of order, a packet longer than its room, a flit without a credit, a replica with the wrong bitmap, a packet delivered twice, and a credit with nothing outstanding. The invariants hold credits conserved on every link VC, one owner per downstream VC from allocation to tail, that a waiting flit can always move somewhere, and that a drained network has delivered every packet to all its destinations.
+
+The run (``make model``, 2 threads) explored 465,088 states and fired 2,590,912 rules in 42 s with no error.
+
+The model leaves out the second class and the second VC of a class (so the rotation within a class and the priority orders, which ``murphi/pipeline.m`` covers), one-flit packets, more than two routers, the mesh ports, reset in mid-traffic and the discard rule, and the flit data beyond the bitmap.
