@@ -39,7 +39,7 @@ signal (suffix)        width      from      meaning
 ``credit_vc``          ``VC_W``   receiver  the VC that the credit belongs to
 =====================  =========  ========  ===========================================================
 
-``flit``, ``vc``, ``head`` and ``tail`` are don't-care while ``valid`` is low, and ``credit_vc`` while ``credit_valid`` is low. A router's output link holds ``flit`` at the last flit sent while ``valid`` is low, so an idle link does not toggle its data. An input link's credit return is an output of the receiving block: ``local_in_credit_valid`` is driven by the router, ``local_out_credit_valid`` is driven into it.
+``flit``, ``vc``, ``head`` and ``tail`` are don't-care while ``valid`` is low, and ``credit_vc`` while ``credit_valid`` is low. A router's output link holds ``flit`` at the last flit sent while ``valid`` is low, so an idle link does not toggle its data. After a reset, ``flit`` is unknown until the first flit is sent. An input link's credit return is an output of the receiving block: ``local_in_credit_valid`` is driven by the router, ``local_out_credit_valid`` is driven into it.
 
 Packets
 ~~~~~~~
@@ -159,7 +159,7 @@ port                                direction    width      function
 Configuration
 ~~~~~~~~~~~~~
 
-``cfg`` is registered in the router and takes effect from the cycle after it is captured.
+``cfg`` is registered in the router and takes effect from the cycle after it is captured. Every bit of one value takes effect in the same cycle.
 
 =======  ===============  =====  ===============================================================
 bits     name             reset  function

@@ -78,6 +78,24 @@ package noc_row_bench_pkg;
     int delay_max = 1;
     longint startup_at = -1;
 
+    // Idle data of each output link, and the current unbroken run of flits on it
+    longint out_last_cycle [LINK_SLOTS];
+    longint out_run_start [LINK_SLOTS];
+    bit out_seen [LINK_SLOTS];
+    logic [127:0] out_last [LINK_SLOTS];
+
+    // VC rotation of each output and class. A head is checked only where the bench knows which VC its output
+    // allocated last, which holds when no other head of the class for that output could have been allocated
+    // in between (none was in the block when the earlier head left, and none overtook it).
+    int rotation_last [LINK_SLOTS][2];
+    bit rotation_known [LINK_SLOTS][2];
+    longint rotation_idle [LINK_SLOTS][2];
+    int rotation_pending [LINK_SLOTS][2][$];
+    longint rotation_checked = 0;
+
+    // First credit of each input VC since reset
+    bit vc_credited [LINK_SLOTS][VCS];
+
     // Case file contents
     typedef struct {
       int tag;
@@ -136,6 +154,16 @@ package noc_row_bench_pkg;
         src_seq[link] = 0;
         snk_rr[link] = 0;
         first_credit[link] = -1;
+        out_seen[link] = 1'b0;
+        out_last_cycle[link] = -1;
+        out_run_start[link] = -1;
+        for (int vc = 0; vc < VCS; vc++) vc_credited[link][vc] = 1'b0;
+        for (int c = 0; c < 2; c++) begin
+          rotation_last[link][c] = -1;
+          rotation_known[link][c] = 1'b1;
+          rotation_idle[link][c] = -1;
+          rotation_pending[link][c].delete();
+        end
         startup_credits[link] = 0;
         startup_last_vc[link] = -1;
         startup_last_cycle[link] = -1;
@@ -186,27 +214,32 @@ package noc_row_bench_pkg;
       end
     endfunction
 
+    // Junk heads address one output, so a junk flit that an input accepts shows at the outputs
+    function void junk_route(int link, output logic [63:0] bitmap, output logic [1:0] flags);
+      int column;
+      column = link_column(link);
+      flags = 2'b00;
+      case (link_port(link))
+        PORT_LOCAL: bitmap = 64'd1 << (8 * ((int'(bus.row_id) + 1) % 8) + column);
+        PORT_NORTH, PORT_SOUTH: bitmap = 64'd1 << (8 * int'(bus.row_id) + column);
+        PORT_WEST: begin
+          bitmap = 64'd1 << (8 * int'(bus.row_id) + 7);
+          flags = 2'b10;
+        end
+        default: begin
+          bitmap = 64'd1 << (8 * int'(bus.row_id));
+          flags = 2'b01;
+        end
+      endcase
+    endfunction
+
     // Flits without credit, which the inputs must discard
     function void drive_junk();
       for (int link = 0; link < link_count; link++) begin
         logic [63:0] bitmap;
         logic [1:0] flags;
-        int column;
         if ($urandom_range(1, 0) == 0) continue;
-        column = link_column(link);
-        flags = 2'b00;
-        case (link_port(link))
-          PORT_LOCAL: bitmap = 64'd1 << (8 * ((int'(bus.row_id) + 1) % 8) + column);
-          PORT_NORTH, PORT_SOUTH: bitmap = 64'd1 << (8 * int'(bus.row_id) + column);
-          PORT_WEST: begin
-            bitmap = 64'd1 << (8 * int'(bus.row_id) + 7);
-            flags = 2'b10;
-          end
-          default: begin
-            bitmap = 64'd1 << (8 * int'(bus.row_id));
-            flags = 2'b01;
-          end
-        endcase
+        junk_route(link, bitmap, flags);
         bus.in_valid[link] = 1'b1;
         bus.in_vc[link] = 2'($urandom_range(3, 0));
         bus.in_head[link] = 1'($urandom_range(3, 0) != 0);
@@ -217,13 +250,43 @@ package noc_row_bench_pkg;
       end
     endfunction
 
+    // After reset, offer a flit on an input VC in every idle cycle until that VC's first credit is on the pins.
+    // The VC next in the start-up rotation is offered, so a VC that accepts one cycle early is seen.
+    function void drive_startup_junk();
+      for (int link = 0; link < link_count; link++) begin
+        int vc;
+        logic [63:0] bitmap;
+        logic [1:0] flags;
+        if (bus.in_valid[link] === 1'b1) continue;
+        vc = -1;
+        for (int v = VCS - 1; v >= 0; v--) if (!vc_credited[link][v]) vc = v;
+        if (vc < 0) continue;
+        junk_route(link, bitmap, flags);
+        bus.in_valid[link] = 1'b1;
+        bus.in_vc[link] = 2'(vc);
+        bus.in_head[link] = 1'b1;
+        bus.in_tail[link] = 1'b1;
+        bus.in_flit[link] = head_flit(32'hf000_0000 + junk_count, bitmap, flags);
+        junk_count++;
+      end
+    endfunction
+
     // Receive flits on the block outputs
     function void receive_flits();
       for (int link = 0; link < link_count; link++) begin
         int vc;
         int id;
         Packet packet;
-        if (bus.out_valid[link] !== 1'b1) continue;
+        if (bus.out_valid[link] !== 1'b1) begin
+          if (out_seen[link] && bus.out_flit[link] !== out_last[link])
+            fail($sformatf("%s_out_flit changed to %h while valid is low, last flit sent %h", link_name(link),
+                           bus.out_flit[link], out_last[link]));
+          continue;
+        end
+        out_seen[link] = 1'b1;
+        out_last[link] = bus.out_flit[link];
+        if (out_last_cycle[link] != bus.cycle - 1) out_run_start[link] = bus.cycle;
+        out_last_cycle[link] = bus.cycle;
         vc = int'(bus.out_vc[link]);
         last_progress = bus.cycle;
         flits_seen[link]++;
@@ -260,6 +323,8 @@ package noc_row_bench_pkg;
           end
           if (message_class(vc) != packet.message_class)
             fail($sformatf("%s_out: packet %0d of class %0d arrived on VC %0d", link_name(link), id, packet.message_class, vc));
+          else
+            check_rotation(link, vc, packet);
           if (bus.out_flit[link] !== head_flit(id, packet.route.replica[link], packet.flags))
             fail($sformatf("%s_out: packet %0d head %h, expected %h", link_name(link), id, bus.out_flit[link],
                            head_flit(id, packet.route.replica[link], packet.flags)));
@@ -293,6 +358,49 @@ package noc_row_bench_pkg;
           snk_open[link][vc] = -1;
         end else if (snk_count[link][vc] >= packet.length) begin
           fail($sformatf("%s_out: packet %0d has no tail after %0d flits", link_name(link), id, packet.length));
+        end
+      end
+    endfunction
+
+    // A head after an idle spell of its class takes the VC that follows the last one allocated there
+    function void check_rotation(int link, int vc, Packet packet);
+      int c;
+      int others;
+      int expected;
+      c = message_class(vc);
+      others = 0;
+      for (int n = rotation_pending[link][c].size() - 1; n >= 0; n--) begin
+        if (rotation_pending[link][c][n] == packet.id) begin
+          rotation_pending[link][c].delete(n);
+        end else begin
+          Packet other;
+          other = packets[rotation_pending[link][c][n]];
+          other.overtaken = other.overtaken | (LINKS'(1) << link);
+          others++;
+        end
+      end
+      if (rotation_known[link][c] && others == 0 && rotation_idle[link][c] >= 0 &&
+          packet.head_in >= rotation_idle[link][c] + 10) begin
+        expected = (rotation_last[link][c] < 0) ? 2 * c : 2 * c + (rotation_last[link][c] + 1) % 2;
+        rotation_checked++;
+        if (vc != expected)
+          fail($sformatf("%s_out: packet %0d took VC %0d after an idle spell, rotation gives VC %0d (last VC %0d)",
+                         link_name(link), packet.id, vc, expected, rotation_last[link][c]));
+      end
+      rotation_known[link][c] = (others == 0) && !packet.overtaken[link];
+      rotation_last[link][c] = vc;
+    endfunction
+
+    // Follow the spells in which a class holds no open packet and every credit of its VCs is returned
+    function void track_idle_classes();
+      for (int link = 0; link < link_count; link++) begin
+        for (int c = 0; c < 2; c++) begin
+          bit idle;
+          idle = 1'b1;
+          for (int vc = 2 * c; vc < 2 * c + 2; vc++)
+            if (snk_open[link][vc] >= 0 || snk_avail[link][vc] != CREDITS) idle = 1'b0;
+          if (!idle) rotation_idle[link][c] = -1;
+          else if (rotation_idle[link][c] < 0) rotation_idle[link][c] = bus.cycle;
         end
       end
     endfunction
@@ -351,7 +459,11 @@ package noc_row_bench_pkg;
                                            : data_flit(packet.id, packet.sent);
         src_credit[link][choice]--;
         flits_sent++;
-        if (packet.sent == 0) packet.head_in = bus.cycle;
+        if (packet.sent == 0) begin
+          packet.head_in = bus.cycle;
+          for (int out = 0; out < link_count; out++)
+            if (packet.route.outputs[out]) rotation_pending[out][packet.message_class].push_back(packet.id);
+        end
         packet.sent++;
         if (packet.sent == packet.length) begin
           packet.tail_in = bus.cycle;
@@ -377,6 +489,7 @@ package noc_row_bench_pkg;
                            link_name(link), bus.cycle - release_cycle, SETTLE_CYCLES));
         end
         src_credit[link][vc]++;
+        vc_credited[link][vc] = 1'b1;
         credits_taken++;
         if (src_credit[link][vc] > CREDITS)
           fail($sformatf("%s_in VC %0d: sender holds %0d credits, more than the allowance", link_name(link), vc, src_credit[link][vc]));
@@ -466,36 +579,42 @@ package noc_row_bench_pkg;
       return packet;
     endfunction
 
-    // Draw a legal bitmap for an input link
-    function void random_legal(int link, output logic [63:0] bitmap, output logic [1:0] flags);
+    // Tell whether a bitmap bit is legal on an input link; a sender addressing itself is legal but optional
+    function bit legal_bit(int link, int index, logic [1:0] flags, bit to_self);
       int column;
       int port;
-      int density;
-      int pick;
+      int bit_column;
+      int bit_row;
       column = link_column(link);
       port = link_port(link);
+      bit_column = index % 8;
+      bit_row = index / 8;
+      if ((port == PORT_NORTH || port == PORT_SOUTH) && bit_column != column) return 1'b0;
+      if (port == PORT_NORTH && bit_row < int'(bus.row_id)) return 1'b0;
+      if (port == PORT_SOUTH && bit_row > int'(bus.row_id)) return 1'b0;
+      if (!to_self && bit_row == int'(bus.row_id) && bit_column == column) begin
+        bit to_west;
+        bit to_east;
+        to_west = (column == 0) && flags[0];
+        to_east = (column == 7) && flags[1];
+        if (port == PORT_LOCAL && !(to_west || to_east)) return 1'b0;
+        if (port == PORT_WEST && to_west) return 1'b0;
+        if (port == PORT_EAST && to_east) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Draw a legal bitmap for an input link
+    function void random_legal(int link, output logic [63:0] bitmap, output logic [1:0] flags);
+      int density;
+      int pick;
       flags = 2'($urandom_range(3, 0));
       pick = $urandom_range(9, 0);
       density = (pick < 4) ? 4 : (pick < 7) ? 12 : (pick < 9) ? 30 : 70;
       bitmap = '0;
       if ($urandom_range(29, 0) == 0) return;
       for (int index = 0; index < bit_count; index++) begin
-        int bit_column;
-        int bit_row;
-        bit_column = index % 8;
-        bit_row = index / 8;
-        if ((port == PORT_NORTH || port == PORT_SOUTH) && bit_column != column) continue;
-        if (port == PORT_NORTH && bit_row < int'(bus.row_id)) continue;
-        if (port == PORT_SOUTH && bit_row > int'(bus.row_id)) continue;
-        if (bit_row == int'(bus.row_id) && bit_column == column) begin
-          bit to_west;
-          bit to_east;
-          to_west = (column == 0) && flags[0];
-          to_east = (column == 7) && flags[1];
-          if (port == PORT_LOCAL && !(to_west || to_east)) continue;
-          if (port == PORT_WEST && to_west) continue;
-          if (port == PORT_EAST && to_east) continue;
-        end
+        if (!legal_bit(link, index, flags, 1'b0)) continue;
         if ($urandom_range(99, 0) < density) bitmap[index] = 1'b1;
       end
     endfunction
@@ -1094,7 +1213,7 @@ package noc_row_bench_pkg;
     task test_end_agents();
       string names [4];
       int rows [4];
-      watchdog_cycles = 6000;
+      watchdog_cycles = 9000;
       names[0] = "tests/cases/end_agents.txt";
       names[1] = "tests/cases/end_agents_row0.txt";
       names[2] = "tests/cases/end_agents_row7.txt";
@@ -1116,6 +1235,33 @@ package noc_row_bench_pkg;
         wait_drain(2000);
         $display("end_agents: row %0d delivered %0d flits at west_out and %0d at east_out", case_row,
                  flits_seen[LINK_WEST], flits_seen[LINK_EAST]);
+        check_idle_credits();
+      end
+      row_sweep();
+    endtask
+
+    // In every row, each input sends a packet to every tile that it may address, itself included
+    task row_sweep();
+      void'($urandom(seed + 29));
+      for (int row = 0; row < 8; row++) begin
+        fork
+          core_reset_cycles(20);
+          begin
+            wait_cycles(5);
+            bus.row_id = 3'(row);
+          end
+        join
+        for (int link = 0; link < link_count; link++) begin
+          logic [63:0] bitmap;
+          logic [1:0] flags;
+          flags = 2'($urandom_range(3, 0));
+          bitmap = '0;
+          for (int index = 0; index < bit_count; index++)
+            if (legal_bit(link, index, flags, 1'b1)) bitmap[index] = 1'b1;
+          void'(new_packet(link, bitmap, flags, $urandom_range(5, 1), $urandom_range(1, 0), -1, bus.cycle, null));
+        end
+        wait_drain(2000);
+        $display("end_agents: row %0d broadcast from all %0d inputs delivered", row, link_count);
         check_idle_credits();
       end
     endtask
@@ -1164,6 +1310,45 @@ package noc_row_bench_pkg;
           fail($sformatf("%s_in returned %0d start-up credits", link_name(link), startup_credits[link]));
         startup_watch[link] = 1'b0;
       end
+      held_outputs();
+    endtask
+
+    // Hold every credit of the west and east edge outputs and of router 7's local, north and south outputs
+    // from reset. Flits that branch to none of them must still flow: router 7's east input then has every
+    // other output at zero credits, and router 0's east input its west output.
+    task held_outputs();
+      int held [5];
+      int y;
+      longint bound;
+      int first;
+      held = '{LINK_WEST, LINK_EAST, 7, 15, 23};
+      foreach (held[n]) snk_hold[held[n]] = 1'b1;
+      core_reset_cycles(20);
+      clk_fall();
+      y = int'(bus.row_id);
+      first = packets.size();
+      for (int vc = 0; vc < VCS; vc++) begin
+        void'(new_packet(LINK_EAST, 64'd1 << (8 * y), 2'b00, 5, message_class(vc), vc, bus.cycle, null));
+        void'(new_packet(LINK_EAST, 64'd1 << (8 * 0), 2'b00, 3, message_class(vc), vc, bus.cycle, null));
+        void'(new_packet(LINK_EAST, 64'd1 << (8 * 7 + 3), 2'b00, 2, message_class(vc), vc, bus.cycle, null));
+        void'(new_packet(LINK_WEST, 64'd1 << (8 * 6), 2'b00, 4, message_class(vc), vc, bus.cycle, null));
+        void'(new_packet(7, (64'd1 << (8 * y + 2)) | (64'd1 << 5), 2'b00, 5, message_class(vc), vc, bus.cycle, null));
+      end
+      wait_cycles(300);
+      for (int id = first; id < packets.size(); id++) begin
+        for (int link = 0; link < link_count; link++) begin
+          if (!packets[id].route.outputs[link]) continue;
+          bound = packets[id].head_in + 200;
+          if (packets[id].head_in < 0 || !packets[id].done[link] || packets[id].tail_out[link] > bound)
+            fail($sformatf("packet %0d from %s VC %0d did not reach %s_out within 200 cycles beside outputs held at zero credits",
+                           id, link_name(packets[id].input_link), packets[id].vc, link_name(link)));
+        end
+      end
+      $display("credits: %0d packets delivered beside west_out, east_out, local7_out, north7_out and south7_out at zero credits",
+               packets.size() - first);
+      foreach (held[n]) snk_hold[held[n]] = 1'b0;
+      wait_drain(2000);
+      check_idle_credits();
     endtask
 
     task test_core_reset();
@@ -1471,6 +1656,134 @@ package noc_row_bench_pkg;
         fail($sformatf("STALLS[0][east] is %0d after %0d disabled cycles", data, window[1]));
       check_idle_credits();
       check_all_flit_counters(2, 1'b1);
+      disable_sweep();
+      check_idle_credits();
+      stop_together();
+      check_idle_credits();
+    endtask
+
+    // Back-to-back five-flit packets of class 0 on alternate VCs, so the input never waits between packets
+    function void steady_stream(int link, logic [63:0] bitmap, logic [1:0] flags, int count);
+      for (int n = 0; n < count; n++)
+        void'(new_packet(link, bitmap, flags, 5, 0, n % 2, bus.cycle, null));
+    endfunction
+
+    // Two outputs of one router, cleared by one CFG write, stop in the same cycle. Each pair feeds both outputs
+    // with a steady stream from its own input, and the stream of a west or east output is seen at the pins
+    // through a local replica that leaves in the same cycle. A disabled output that lets one more flit pass
+    // in the cycle after the capture shows as one stream ending a cycle after the other.
+    task stop_together();
+      int y;
+      y = int'(bus.row_id);
+      delay_min = 1;
+      delay_max = 1;
+      for (int step = 0; step < 3; step++) begin
+        logic [4:0] cleared;
+        int first [2];
+        int second [2];
+        case (step)
+          0: begin
+            cleared = 5'b01100;
+            steady_stream(LINK_EAST, (64'd1 << (8 * y + 7)) | (64'd1 << (8 * y + 6)), 2'b00, 60);
+            steady_stream(7, 64'd1 << (8 * 6 + 7), 2'b00, 60);
+            first = '{7, 23};
+            second = '{-1, -1};
+          end
+          1: begin
+            cleared = 5'b10010;
+            steady_stream(LINK_WEST, (64'd1 << (8 * y)) | (64'd1 << (8 * y + 1)), 2'b00, 60);
+            steady_stream(16, 64'd1 << 8, 2'b00, 60);
+            first = '{0, 8};
+            second = '{-1, -1};
+          end
+          default: begin
+            cleared = 5'b00011;
+            steady_stream(11, 64'd1 << (8 * y + 3), 2'b00, 60);
+            steady_stream(19, 64'd1 << (8 * 1 + 3), 2'b00, 60);
+            steady_stream(4, 64'd1 << (8 * 0 + 4), 2'b00, 60);
+            steady_stream(12, 64'd1 << (8 * y + 4), 2'b00, 60);
+            first = '{3, 11};
+            second = '{12, 4};
+          end
+        endcase
+        wait_cycles(40);
+        reg_write(CFG_ADDR, CFG_RESET & ~32'(cleared));
+        wait_cycles(40);
+        for (int pair = 0; pair < 2; pair++) begin
+          int a;
+          int b;
+          a = (pair == 0) ? first[0] : second[0];
+          b = (pair == 0) ? first[1] : second[1];
+          if (a < 0) continue;
+          if (out_last_cycle[a] - out_run_start[a] < 20 || out_last_cycle[b] - out_run_start[b] < 20)
+            fail($sformatf("config: %s_out and %s_out were not both sending every cycle when their outputs were disabled",
+                           link_name(a), link_name(b)));
+          else if (out_last_cycle[a] != out_last_cycle[b])
+            fail($sformatf("config: out_enable bits %b cleared at once, but %s_out stopped at cycle %0d and %s_out at cycle %0d",
+                           cleared, link_name(a), out_last_cycle[a], link_name(b), out_last_cycle[b]));
+          else
+            $display("config: out_enable bits %b cleared at once; %s_out and %s_out both stopped at cycle %0d", cleared,
+                     link_name(a), link_name(b), out_last_cycle[a]);
+        end
+        reg_write(CFG_ADDR, CFG_RESET);
+        wait_drain(2000);
+      end
+    endtask
+
+    // Draw a legal one-tile bitmap whose packet leaves its entry router on the given port
+    function bit unicast_through(int link, int port, output logic [63:0] bitmap, output logic [1:0] flags);
+      int entry;
+      int found;
+      Route route;
+      route = new();
+      entry = link_column(link);
+      found = 0;
+      bitmap = '0;
+      flags = 2'b00;
+      for (int index = 0; index < bit_count; index++) begin
+        for (int flag = 0; flag < 3; flag++) begin
+          if (!legal_bit(link, index, 2'(flag), 1'b1)) continue;
+          route.compute(int'(bus.row_id), link, 64'd1 << index, 2'(flag));
+          if (!route.used[5 * entry + port]) continue;
+          found++;
+          if ($urandom_range(found - 1, 0) == 0) begin
+            bitmap = 64'd1 << index;
+            flags = 2'(flag);
+          end
+        end
+      end
+      return found > 0;
+    endfunction
+
+    // Disable one output port of every router at a time, with a packet from every input that can leave its
+    // entry router there. None of them may reach any output until the port is enabled again.
+    task disable_sweep();
+      longint flits_before [LINK_SLOTS];
+      for (int port = 0; port < 5; port++) begin
+        int created;
+        reg_write(CFG_ADDR, CFG_RESET & ~(32'd1 << port));
+        wait_cycles(15);
+        created = 0;
+        for (int link = 0; link < link_count; link++) begin
+          for (int c = 0; c < 2; c++) begin
+            logic [63:0] bitmap;
+            logic [1:0] flags;
+            Packet packet;
+            if (!unicast_through(link, port, bitmap, flags)) continue;
+            packet = new_packet(link, bitmap, flags, $urandom_range(5, 1), c, -1, bus.cycle, null);
+            created++;
+          end
+        end
+        for (int link = 0; link < link_count; link++) flits_before[link] = flits_seen[link];
+        wait_cycles(120);
+        for (int link = 0; link < link_count; link++)
+          if (flits_seen[link] != flits_before[link])
+            fail($sformatf("%s_out sent %0d flits while out_enable bit %0d was cleared and each packet needed that output",
+                           link_name(link), flits_seen[link] - flits_before[link], port));
+        reg_write(CFG_ADDR, CFG_RESET);
+        wait_drain(2000);
+        $display("config: out_enable bit %0d cleared alone held %0d packets from every input that can use it", port, created);
+      end
     endtask
 
     // Send one phase into disabled outputs, hold it for 200 cycles, then enable every output and drain
@@ -1653,7 +1966,8 @@ package noc_row_bench_pkg;
       drive_sources();
       take_credits(arrived);
       drive_sink_credits();
-      if (junk_enable && bus.cycle < release_cycle + 11) drive_junk();
+      track_idle_classes();
+      if (junk_enable) drive_startup_junk();
     endfunction
 
     // Print one link's activity, for debugging a failing run
@@ -1708,6 +2022,7 @@ package noc_row_bench_pkg;
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finished = 1'b1;
+      $display("cycle %0d: %0d heads checked against the VC rotation after an idle spell", bus.cycle, rotation_checked);
       $display("cycle %0d: %0d packets, %0d errors", bus.cycle, packets.size(), errors);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d errors)", errors);

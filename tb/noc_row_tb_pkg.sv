@@ -157,6 +157,7 @@ package noc_row_tb_pkg;
     longint tail_in;
     longint head_out[LINK_SLOTS];
     longint tail_out[LINK_SLOTS];
+    logic [LINKS-1:0] overtaken;
     bit junk;
 
     function new();
@@ -166,6 +167,7 @@ package noc_row_tb_pkg;
       seq = 0;
       head_in = -1;
       tail_in = -1;
+      overtaken = '0;
       junk = 0;
       for (int link = 0; link < link_total; link++) begin
         head_out[link] = -1;
