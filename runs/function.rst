@@ -1,0 +1,48 @@
+Testbench and mutants
+=====================
+
+The block testbench runs twelve times through ``signoff run --only lock,design,bench,mutants`` at both levels
+(``make ci``). The router is tested where it stands, through the row's bench, in all eight copies.
+
+Bench
+-----
+
+All twelve runs pass on the RTL of this revision, in 9.2 s of simulation together (limit 40 s). The workload
+prints ``FIGURE port_throughput_pct 100.00`` (every one of the 26 block outputs, both classes, multicast included,
+over a 1,000-cycle window), and each class alone also gives 100%. The latency probes print
+``FIGURE hop_latency_cycles 5``.
+
+The first bench read 6-cycle hops on most one-router paths. The pins showed 5: Verilator 5.046 reordered the
+copies of the output pins that stood beside the agents' step in one ``always`` block, so the bench read every
+output but ``local0_out`` a cycle late. The bench now follows the outputs with continuous assignments.
+
+Mutants
+-------
+
+=====================================  ===========  ===========  ==========================================
+draw                                   first run    now          survivors now
+=====================================  ===========  ===========  ==========================================
+noc_row, all modules (bar 26 of 30)    23 of 30     29 of 30     0
+noc_row, control logic (bar 14 of 20)  passed       18 of 20     97, 108
+router, all modules (bar 26 of 30)     23 of 30     29 of 30     26
+router, control logic (bar 14 of 20)   passed       20 of 20
+=====================================  ===========  ===========  ==========================================
+
+Each survivor of the first runs got a better test, and the RTL did not change. The new checks cover every stall
+counter under back-pressure, VC allocation conflicts for every pair of inputs at every router, self-addressed
+packets, every VC of every input, the test-mode bypass of the core-reset flag, junk flits on every VC until its own
+first credit after a core reset, two streams stopped by one configuration write, all eight rows, the idle output
+data, outputs held at zero credits, and the VC rotation at every output.
+
+These survivors remain, with the reason that no test catches them:
+
+* noc_row 0 (``output_port.sv``, class-1 VC index bit 1 stuck at 1): both class-1 VCs already have that bit set,
+  and the value differs only when no VC is free, when nothing is allocated. The tool's proof of equivalence ran
+  out of time.
+* noc_row 97 (``input_vc.sv``, the entry route written every cycle): it rewrites only a free entry, or the head
+  entry of a full VC whose route is already held. It is believed equivalent, and the proof was undecided.
+* noc_row 108 (``input_port.sv``, ``fresh_valid`` stuck at 0): a head allocated in the cycle in which another VC's
+  tail leaves the same input is offered a cycle later. The interface gives no pin-level timing for that case.
+* router 26 (``input_vc.sv``, the hold check ignores a branch's credits): an allocated branch always holds a
+  credit, because a VC is allocated only with five credits to one packet of at most five flits. Only a packet
+  longer than the interface allows could show it.

@@ -8,8 +8,11 @@ logic holds the APB3 register interface on its own clock, the configuration broa
 
 ![Placed row](runs/noc_row_place.png)
 
-The design is **not signed off**. Both levels are placed at 1.0 GHz. The clock trees, routing, GDS and the full
-`signoff` run come next, and every known miss is listed in `signoff/pending`.
+The design is **not signed off**. Both levels are placed at 1.0 GHz, and the RTL passes the block testbench at
+both levels, with 29 of 30 mutants caught in each level's draw (`runs/function.rst`). The Murphi models of the
+link protocol and the router pipeline find no error (`doc/models.rst`). The clock trees, scan stitching, routing,
+GDS and the full `signoff` run come next. Until that run, the checks that `make ci` runs are the only ones applied,
+so `signoff/pending` holds no row yet.
 
 ## Targets and results
 
