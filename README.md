@@ -12,7 +12,7 @@ The design is **not signed off**. Both levels are placed at 1.0 GHz, and the RTL
 both levels, with 29 of 30 mutants caught in each level's draw (`runs/function.rst`). The Murphi models of the
 link protocol and the router pipeline find no error (`doc/models.rst`). The clock trees, scan stitching, routing,
 GDS and the full `signoff` run come next. Until that run, the checks that `make ci` runs are the only ones applied,
-so `signoff/pending` holds no row yet.
+and no open item is listed in `signoff/pending` yet.
 
 ## Targets and results
 
