@@ -110,6 +110,7 @@ an output VC freed and requested in the same cycle     the request sees the VC a
 a credit arriving for a VC that sends in that cycle    both take effect; the counter changes by zero
 packets of two inputs to one output                    their order on the output is free; flits of one packet keep their order
 packets of one input VC to one output                  they leave in the order in which they arrived
+packets of one source to one destination               their order is free when they travel on different VCs
 =====================================================  ==================================================================================
 
 The router ranks its five inputs in two shared priority orders, both starting with ``local`` after reset. The switch order rotates by one place in each cycle in which its top-ranked input moves a flit or has no eligible flit. The highest-ranked input that has an eligible flit therefore wins every output that it needs, so in every cycle in which any flit is eligible, some flit moves, and an eligible flit that stays eligible moves within 20 cycles.

@@ -158,7 +158,10 @@ Writing the model settled these points, which the specification leaves open.
 Link protocol
 -------------
 
-``murphi/link.m`` models the link messages between two routers, each with an edge agent, at the smallest size at which two multicast packets collide: each agent can send a packet to its own router's agent, to the other router's agent, or to both, so two multicasts meet on the same outputs. Every action is a separate rule, so the model explores every interleaving of the agents and the routers rather than clock cycles.
+``murphi/link.m`` models the link messages of a row of two routers at the smallest size at which two multicast packets collide. Router 0 stands at column 0 and router 1 at column 1. The west edge agent sends into router 0 and the east edge agent into router 1, and each agent sends packets for tile (0, r) (router 0's ``local`` output), for tile (1, r + 1) (router 1's ``south`` output) or for both. Routed XY, a multicast from the west agent forks at router 0 into ``local`` and ``east``, and one from the east agent forks at router 1 into ``south`` and ``west``, so the two multicasts meet on both ejection outputs. Every action (a flit sent, a VC allocation, a fork, a credit returned) is a rule of its own, so the model explores every interleaving of the agents and the routers rather than clock cycles.
+
+Contents and sizes
+~~~~~~~~~~~~~~~~~~
 
 =========================  ==============  =================================================================
 item                       model           router
@@ -171,10 +174,106 @@ flits per packet           2               1 to 5
 room to allocate a VC      2 credits       5 credits (scaled with the packet length)
 =========================  ==============  =================================================================
 
-An agent sends a head on a VC that holds a credit and then its data flit. A router allocates a downstream VC on every branch or on none, only with room for the whole packet, forwards a flit on all its branches at once with a credit on each, and returns owed credits one at a time. The reset state has every sender at zero credits and every receiver owing its whole allowance.
+The entries per VC are deliberately not a multiple of the packet length, as 16 is not a multiple of 5 in the router, so a free VC can hold fewer credits than a packet.
 
-A message that a state does not expect is an error: a head on a VC with an open packet, a data flit on a VC with no open packet or of another packet or out of order, a packet longer than its room, a flit without a credit, a replica with the wrong bitmap, a packet delivered twice, and a credit with nothing outstanding. The invariants hold credits conserved on every link VC, one owner per downstream VC from allocation to tail, that a waiting flit can always move somewhere, and that a drained network has delivered every packet to all its destinations.
+An agent sends a head on any VC that holds a credit and then its data flit, as the interface allows a sender. A router computes the branches of a head from its bitmap, allocates a downstream VC on every branch or on none, and only a free VC with room for the whole packet, in rotation within the class. It forwards a flit on all its branches at once when every branch VC holds a credit, masks each head replica's bitmap to its branch, frees the downstream VCs with the tail, and returns owed credits one at a time. The ejection outputs take every flit at once. The reset state has every sender at zero credits and every receiver owing its whole allowance.
 
-The run (``make model``, 2 threads) explored 465,088 states and fired 2,590,912 rules in 42 s with no error.
+Checks
+~~~~~~
 
-The model leaves out the second class and the second VC of a class (so the rotation within a class and the priority orders, which ``murphi/pipeline.m`` covers), one-flit packets, more than two routers, the mesh ports, reset in mid-traffic and the discard rule, and the flit data beyond the bitmap.
+A message that a state does not expect is an error. The receiver of every link checks each flit as it arrives, and the sender checks each credit.
+
+============================================  ===================================================================================
+check                                         rule
+============================================  ===================================================================================
+head flit on a VC with an open packet         a head arrives only on a VC whose previous packet has sent its tail
+data flit on a VC with no open packet         a data flit arrives only after its head
+data flit of another packet                   a data flit belongs to the packet open on its VC
+data flit out of order                        the flits of a packet arrive in order
+packet longer than the allocated room         the last flit that the room allows is a tail
+packet changed its class                      a head arrives on a VC of its own class
+replica carries the wrong bitmap              a head replica holds exactly the bits of its branch
+packet delivered twice                        a tile receives a packet at most once
+flit without a credit                         a flit finds a free entry
+credit with nothing outstanding               a sender's counter never passes the allowance
+credits conserved (invariant)                 sender credits + stored flits + owed credits = 3, on every link VC
+one owner per downstream VC (invariant)       a downstream VC has exactly one owner from allocation to tail, and every branch of an allocated packet owns its VC
+a waiting flit can move (invariant)           while any flit waits, some flit can be sent, allocated or forwarded, or a credit returned, without a new packet
+drained network delivered every packet        when the network is empty, every packet has reached all its destinations
+(invariant)
+network can drain (liveness)                  from every reachable state, a state with the network empty can be reached
+============================================  ===================================================================================
+
+Rumur's deadlock detection is left at its default (stuttering). With the invariant on waiting flits and the liveness property it forms the deadlock check.
+
+Results
+~~~~~~~
+
+You run both models with ``make model``, which calls ``scripts/run_models.sh`` on 2 threads with a 300 s limit per model and fails on a missing tool, a generation or compile error, a time-out or any reported error.
+
+========================  ===========================================================
+item                      result
+========================  ===========================================================
+states                    465,088
+rules fired               2,590,912
+run time                  44 s on 2 threads (``make model``)
+outcome                   No error found.
+========================  ===========================================================
+
+No counterexample was found on the real rules, so the model adds no testbench case.
+
+Broken variants
+~~~~~~~~~~~~~~~
+
+Every check but three was seen to fail on a copy of the model with one rule broken. The copies are kept out of the repository. Where the first check to fail hid another, that check was removed from a further copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - broken rule
+     - check that failed
+     - counterexample
+   * - a VC is allocated with one credit
+     - a waiting flit can move; with that invariant removed, Rumur's deadlock detection; with both off, network can drain
+     - 45 rules from reset (40 and 37 in the further copies). Each agent's multicast is allocated its link VC with one credit, because a unicast ahead of it still holds two of the three entries downstream. Its head leaves on both branches, and its tail waits for a credit on the link. The other router's input VC is full with that unicast and the multicast's head replica, waiting for the ejection VC that the other multicast owns. The two tails wait on each other.
+   * - a VC is allocated whether or not it has an owner
+     - one owner per downstream VC; with that removed, head flit on a VC with an open packet; with that removed too, data flit of another packet
+     - 10 rules (14 and 15). Router 0 allocates its ejection VC to the east agent's packet while the west agent's packet still owns it.
+   * - a head replica keeps the whole bitmap
+     - replica carries the wrong bitmap; with both bitmap checks removed, packet delivered twice
+     - 6 rules (17). The east agent's replica that crosses to router 0 still holds tile (1, r + 1), so router 0 sends it back and router 1 delivers it a second time.
+   * - the fork reads the newest entry of the VC
+     - data flit on a VC with no open packet
+     - 8 rules. The data flit leaves before its head.
+   * - a multicast drops its ejection branch
+     - drained network delivered every packet
+     - 24 rules. The network drains with tile (0, r) still owed a packet.
+   * - an agent never marks a tail
+     - packet longer than the allocated room
+     - 4 rules.
+   * - a returned credit counts twice at the sender
+     - credits conserved; with that removed, credit with nothing outstanding
+     - 1 rule (2).
+
+Not seen to fail: packet changed its class (the model has one class), data flit out of order (with two-flit packets a skipped flit shows as a data flit with no open packet) and flit without a credit (credits conserved or a counter range error fires first). A copy whose forwarding ignored credits found no error in the same 465,088 states, because a packet allocated with whole-packet room always finds a credit for its next flit (see Decisions).
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The second class and the second VC of a class, so the rotation within a class and the priority orders, which ``murphi/pipeline.m`` covers. With two VCs per class and multicast packets only, the run had explored 4.43 million states with 764,000 still queued when it was stopped at 257 s on 2 threads, so it was cut down.
+* One-flit packets. With them the run passed 23 million states in 1,024 s on 2 threads, so they were cut.
+* More than two routers, the north and south mesh inputs, and packets whose bitmap selects no branch.
+* Clock cycles, the shared priority orders and ``out_enable``. Any arbitration outcome is allowed, which covers those of the orders.
+* Reset in mid-traffic and the discard rule after reset.
+* The flit data beyond the source, the flit index, the tail flag and the bitmap.
+
+Decisions
+~~~~~~~~~
+
+Writing the model settled these points, which the specification should state.
+
+* A packet that was allocated with whole-packet room always holds a credit for its next flit on every branch, because its VC is owned by it alone and held at least five credits. The credit term of a flit's eligibility therefore never holds a flit back in the base design, and the testbench can assert that a flit whose packet holds its VCs never waits for a credit.
+* The rule is judged on the credit counter, not on the VC's free flag. A VC is free once the previous tail has left the sender, while that packet can still occupy the entries downstream.
+* An edge agent may start a packet with a single credit. Only routers need whole-packet room, because an agent holds no other resource while it waits, and the model finds no deadlock with such agents.
+* Packet order between one source and one destination is kept only while the packets travel on one VC of every link. A copy with two VCs per class and a check of that order failed in 8 rules: the west agent sent two packets for tile (0, r) on VC 0 and VC 1, and router 0 forwarded the second first. The VC rotation at every router spreads consecutive packets over VCs in the same way. A scoreboard must therefore match packets by their identity, except for packets of one input VC to one output, which keep their order at each hop.
