@@ -21,13 +21,13 @@ and no open item is listed in `signoff/pending` yet.
 | core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +152.2 ps at placement | `router-place-allocation-order` in `runs/runs.csv` |
 | | | row setup WNS +186.1 ps at placement | `noc_row-place-allocation-order` |
 | fork loop reserve (base) | at least 150 ps of setup slack | +152.4 ps at placement | `router-place-allocation-order` |
-| hold | 8 ps uncertainty, also at FF | not measured yet (no clock tree) | |
+| hold | 8 ps uncertainty, also at FF | router -14.1 ps at FF with ideal clocks, before hold repair (SRAM write-data pins) | `router-place-allocation-order` |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
 | router utilization | about 44% in the base, at most 48% with the final drop | 45.2% at placement, before scan and clock tree | `router-place-allocation-order` |
 | router cells | planned 22,000 | 28,721 synthesized (`VC_COUNT` = 4) | `router-synth-vc4-allocation-order` |
 | row logic cells | planned 13,000 | 17,869 synthesized, about 14,300 without synthesis buffers | `noc_row-place-resynth` |
-| channels between routers | at most 8 um | 7.56 um | `noc_row-place-resynth` |
+| channels between routers | at most 8 um | 7.56 um | `noc_row-place-allocation-order` |
 | SLVT share | at most 35% of cells | 0.8% in the router | `router-place-allocation-order` |
 | static IR drop | 0.75% router, 2.25% block grid | not measured yet | |
 | scan | 8 chains per router, 4 at the top | ports in the RTL, chains not stitched yet | |
