@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of the row was checked against the requirements alone before design work began. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the two levels and the corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the architecture was fixed before the specification was written. Finding R10 came later, from simulation of the router. It changes the architecture and is listed with the others.
+The architecture of the row was checked against the requirements alone before design work began. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the two levels and the corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the architecture was fixed before the specification was written. Findings R10 and R11 came later, from simulation of the router. R10 changes the architecture, R11 is open, and both are listed with the others.
 
 A covering run that does not exist yet names the stage that adds it.
 
@@ -60,9 +60,14 @@ A covering run that does not exist yet names the stage that adds it.
      - 0.75% for the router and 2.25% for the block grid. Bumps at most 50 um apart for each rail, several source points along the M9 straps, and M7 straps across every router.
      - ``signoff`` IR check of ``router`` at 0.75%; ``signoff`` IR check of ``noc_row`` with the real bump positions, the router's run power and 1.5 mW per SRAM (added with the block power grid)
    * - R10
-     - One shared order served both allocators. Its top-ranked input always moved a flit or had none eligible, so the order rotated every cycle and locked in step with the cycles in which output VCs became free. With three inputs streaming 5-flit packets to one output, an input waited 154 cycles for a VC, or until another input's stream ended.
+     - One shared order served both allocators. Its top-ranked input moved a flit or had none eligible in almost every cycle, so the order rotated every cycle and fell in step with the cycles in which output VCs became free. With three inputs streaming 5-flit packets to one output, one input was not allocated until another input's stream ended.
      - medium
-     - A second shared order for VC allocation, rotating when its top-ranked input is allocated or has no waiting head. The switch allocator keeps its own order, which rotates when its top-ranked input moves a flit or has no eligible request.
-     - ``+test=collision``; ``murphi/pipeline.m`` (``make model``)
+     - A second shared order for VC allocation, rotating when its top-ranked input is allocated or has no head waiting for VCs. The switch allocator keeps its own order, which rotates when its top-ranked input moves a flit or offers none.
+     - none committed yet: ``+test=collision`` bounds the wait of single packets only, and ``murphi/pipeline.m`` checks deadlock, not waits. A streaming case in ``+test=collision`` that checks each input's share of the shared output is to be added.
+   * - R11
+     - The allocation order of R10 stops while its top-ranked input has a head that cannot request: a multicast head whose branches never have free VCs in the same cycle, or a head of a class held up downstream. The input ranked second then wins every conflict against those below it. With a multicast head at ``local`` between crossing west-east streams, a unicast head at ``south`` waited about 3,700 cycles, until the streams ended.
+     - medium
+     - Open. The final drop bounds the multicast head's wait, which ends the first case. The base design keeps the order and states the wait (specification, deadlock section). A bound for a head behind a held-up class needs a change to the rotation rule, which must keep R10's case fixed.
+     - none committed yet. The case ran in a scratch copy of ``+test=collision`` and failed there, 2,320 cycles past its bound.
 
 The check also covered these and found them to hold: pin counts per edge against the layer pitches, the channels, the spine and the north band, the room from 44% to 48% utilization for the final drop, the SRAM read and crossbar stage, the five-cycle hop latency, and the credit round trip against 10 to 16 credits per VC. The fork loop's 150 ps reserve could not be settled by estimate and is judged at the first placement.

@@ -104,7 +104,7 @@ Where requests meet on one resource, the outcome is as follows.
 case                                                   outcome
 =====================================================  ==================================================================================
 two flits want one output in one cycle                 the one whose input ranks higher in the router's switch order moves; the other waits
-two heads of one class request one output at once      the one whose input ranks higher in the router's allocation order is allocated; the other waits
+two heads of one class request one output at once      the one whose input ranks higher in the router's allocation order is allocated if every branch grants it; otherwise neither is allocated through that output in this cycle
 a multicast flit whose branches are partly granted      it does not move, and no granted branch sends anything for it in that cycle
 an output VC freed and requested in the same cycle     the request sees the VC as busy; the VC can be allocated from the next cycle
 a credit arriving for a VC that sends in that cycle    both take effect; the counter changes by zero

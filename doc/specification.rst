@@ -163,13 +163,15 @@ B. Whole-packet room. A VC is allocated only when it is free and holds at least 
 
 C. Shared priority orders. The switch allocator grants all outputs of the eligible input ranked highest in the switch order, and the VC allocator allocates the requesting head ranked highest in the allocation order on all its branches. Grants cannot be split, and a flit that holds its VCs moves within 20 cycles.
 
-D. Two message classes. Each class has separate VCs and buffer entries in each router. The classes share only the switch, which rule C does not leave blocked. A class that is held up at its destinations therefore cannot stop the other.
+D. Two message classes. Each class has separate VCs and buffer entries in each router. The classes share only the switch, which rule C does not leave blocked, and the allocation order, which can stall but never blocks a requesting head. A class that is held up at its destinations therefore cannot stop the other, although it can delay it (see the last paragraph of this section).
 
 The argument then runs as follows. Rank the links of one class: injection links (``local_in``, and the end-agent inputs) lowest, then west-east links in their direction of travel, then north-south links in their direction of travel, and ejection links (``local_out`` and the end-agent outputs) highest. Under XY routing a packet that arrives on a west-east link branches only onward in the same direction, north, south or to an ejection link. A packet that arrives on a north-south link branches only onward in the same direction or to an ejection link. Any VC that a packet waits for thus lies on a link of higher rank than the one it occupies.
 
 An allocated packet waits only for its remaining flits and for switch grants (rules B and C). Those flits come from an upstream copy that is itself allocated, and so on back to the source, which sends the whole packet. Every allocated packet therefore drains in bounded time, freeing its downstream VCs and, as the next router moves its flits on, their credits. A head that is not yet allocated waits only for VCs on higher-ranked links. The highest-ranked links are ejection links, whose VCs drain as the agents consume. By induction down the ranks, in every state with a waiting head, a state follows in which some head can request, and the requesting head ranked highest in the allocation order is then allocated. No set of packets can wait on each other forever, in either class.
 
 The argument proves freedom from deadlock, not a bound on each packet's wait. A multicast head can wait in VC allocation for as long as other packets keep taking the VCs of one of its branches. The final drop bounds that wait.
+
+While a head that cannot request stays at the top of the allocation order, the order does not rotate. This happens to a multicast head whose branches never have free VCs in the same cycle, and to a head whose class is held up downstream. The input ranked second then wins every allocation conflict against the inputs ranked below it, in either class, and heads at those inputs can wait as long as the top-ranked head does (design review finding R11). The final drop bounds the multicast case. The base design gives no bound for the held-up class.
 
 The row relies on its neighbours for three things.
 
