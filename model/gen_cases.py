@@ -203,6 +203,28 @@ def collision(folder):
     case.stream(0, 16 + 4, start, 40, 1, 0x1, 0, m.bit(4, 1), 0)
     case.stream(0, 4, start, 20, 2, 0x1, 0, m.bit(4, 0), 0)
     case.stream(0, m.LINK_WEST, start, 12, 3, 0x2, 0, m.bit(4, 2), 0)
+
+    # Stream from three inputs of router 4 to local4_out, then of router 0 to the west agent, on both class 0 VCs.
+    # The west input of router 4 is fed through router 3, five cycles ahead.
+    for link, lead in ((8 + 4, 0), (16 + 4, 0), (3, 5)):
+        case.stream(1, link, 5 - lead, 40, 5, 0x3, 0, m.bit(4, y), 0)
+    for link in (0, 8, 16):
+        case.stream(2, link, 0, 40, 5, 0x3, 0, m.bit(0, y), m.WEST_FLAG)
+    case.write(folder)
+
+
+def allocation_stall(folder):
+    case = CaseFile("allocation_stall.txt", 3, "A multicast head at local3 that cannot request, between crossing streams")
+    y = 3
+
+    # Keep both class 0 VCs of router 3's east and west outputs busy
+    case.stream(0, 2, 0, 400, 5, 0x1, 0, m.bit(5, y), 0)
+    case.stream(0, 1, 0, 400, 5, 0x2, 0, m.bit(6, y), 0)
+    case.stream(0, 4, 2, 400, 5, 0x1, 0, m.bit(1, y), 0)
+    case.stream(0, 5, 2, 400, 5, 0x2, 0, m.bit(0, y), 0)
+
+    # Send a multicast packet from local3 that needs both outputs
+    case.stream(0, 3, 400, 1, 5, 0x1, 0, m.bit(1, y) | m.bit(5, y), 0)
     case.write(folder)
 
 
@@ -349,7 +371,7 @@ def main():
     args = parser.parse_args()
     folder = os.path.normpath(args.out)
     os.makedirs(folder, exist_ok=True)
-    for build in (workload, one_class, latency, collision, end_agents, credits, config, counters, routes):
+    for build in (workload, one_class, latency, collision, allocation_stall, end_agents, credits, config, counters, routes):
         build(folder)
     return 0
 

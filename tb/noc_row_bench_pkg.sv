@@ -1187,28 +1187,106 @@ package noc_row_bench_pkg;
     endtask
 
     task test_collision();
-      watchdog_cycles = 8000;
-      load_case("tests/cases/collision.txt");
+      string case_name;
+      watchdog_cycles = 10000;
+      case_name = "tests/cases/collision.txt";
+      void'($value$plusargs("case=%s", case_name));
+      load_case(case_name);
       delay_min = 1;
       delay_max = 1;
       wait_startup();
-      void'(start_phase(0, bus.cycle + 10));
-      wait_drain(7000);
-      foreach (packets[id]) begin
-        Packet packet;
-        packet = packets[id];
-        if (streams[packet.tag].count != 1) continue;
-        for (int link = 0; link < link_count; link++) begin
-          longint bound;
-          if (!packet.route.outputs[link]) continue;
-          bound = packet.tail_in + HOP_CYCLES * packet.route.hops[link] + 20;
-          if (packet.tail_out[link] > bound)
-            fail($sformatf("packet %0d (stream %0d) tail left %s_out at %0d, %0d cycles after the bound", id, packet.tag,
-                           link_name(link), packet.tail_out[link], packet.tail_out[link] - bound));
+      for (int phase = 0; phase < 4; phase++) begin
+        longint started;
+        started = bus.cycle + 10;
+        if (start_phase(phase, started) == 0) continue;
+        $display("collision: phase %0d started", phase);
+        wait_drain(7000);
+        foreach (packets[id]) begin
+          Packet packet;
+          packet = packets[id];
+          if (packet.phase != phase || streams[packet.tag].count != 1) continue;
+          for (int link = 0; link < link_count; link++) begin
+            longint bound;
+            if (!packet.route.outputs[link]) continue;
+            bound = packet.tail_in + HOP_CYCLES * packet.route.hops[link] + 20;
+            if (packet.tail_out[link] > bound)
+              fail($sformatf("packet %0d (stream %0d) tail left %s_out at %0d, %0d cycles after the bound", id, packet.tag,
+                             link_name(link), packet.tail_out[link], packet.tail_out[link] - bound));
+          end
+        end
+
+        // Check turns on shared outputs, which every phase after the first must have
+        if (check_turns(phase, started) == 0 && phase > 0)
+          fail($sformatf("%s phase %0d: no output is shared by its streams", case_name, phase));
+        check_idle_credits();
+      end
+    endtask
+
+    // Streams of five-flit packets that meet at one router output from different inputs, with no other traffic in
+    // that router, take turns on it. While a stream has a head waiting, another input can be allocated the output at
+    // most twice while it ranks below the top of the allocation order, because it keeps its rank and has no third head
+    // ready before it reaches the top, and once at the top, after which it ranks below the waiting input. Each stream
+    // sends on both VCs of its class, so its next head waits while the last one is sent. No stream may therefore send
+    // more than three heads between two heads of another.
+    function int check_turns(int phase, longint started);
+      int groups;
+      groups = 0;
+      for (int link = 0; link < link_count; link++) begin
+        int tags [$];
+        longint heads [$];
+        longint previous [$];
+        longint longest [$];
+        int count [$];
+        int most [$];
+        int since [8][8];
+        foreach (streams[tag])
+          if (streams[tag].phase == phase && streams[tag].count > 1 && streams[tag].length == 5 && stream_routes[tag].outputs[link])
+            tags.push_back(tag);
+        if (tags.size() < 2 || tags.size() > 8) continue;
+        groups++;
+
+        // Order the heads of the group by the cycle they left
+        foreach (tags[n]) begin
+          previous.push_back(started + streams[tags[n]].start);
+          longest.push_back(0);
+          count.push_back(0);
+          most.push_back(0);
+          for (int other = 0; other < 8; other++) since[n][other] = 0;
+        end
+        foreach (packets[id]) begin
+          if (packets[id].epoch != epoch || packets[id].phase != phase || packets[id].head_out[link] < 0) continue;
+          foreach (tags[n]) if (packets[id].tag == tags[n]) heads.push_back(8 * packets[id].head_out[link] + n);
+        end
+        heads.sort();
+
+        // Count the heads of every other stream between two heads of each stream
+        foreach (heads[h]) begin
+          int n;
+          longint at;
+          n = int'(heads[h] % 8);
+          at = heads[h] / 8;
+          foreach (tags[other]) begin
+            if (other == n) continue;
+            since[other][n]++;
+            if (since[n][other] > most[n]) most[n] = since[n][other];
+            since[n][other] = 0;
+          end
+          if (at - previous[n] > longest[n]) longest[n] = at - previous[n];
+          previous[n] = at;
+          count[n]++;
+        end
+        $display("turns: %s_out", link_name(link));
+        $display("stream  input     heads  last head  longest wait  most other heads in a wait");
+        foreach (tags[n]) begin
+          $display("%6d  %-8s  %5d  %9d  %12d  %26d", tags[n], link_name(streams[tags[n]].input_link), count[n], previous[n],
+                   longest[n], most[n]);
+          if (most[n] > 3)
+            fail($sformatf("turns: stream %0d from %s waited while another stream sent %0d heads to %s_out (three at most)",
+                           tags[n], link_name(streams[tags[n]].input_link), most[n], link_name(link)));
         end
       end
-      check_idle_credits();
-    endtask
+      return groups;
+    endfunction
 
     task test_end_agents();
       string names [4];
