@@ -23,7 +23,8 @@ export QT_QPA_PLATFORM := offscreen
 BUILD := build
 OPENROAD_RUN = $(OPENROAD) -exit -no_splash -no_init -threads $(THREADS)
 
-.PHONY: all synth synth-vc6 router router-floorplan router-pdn router-global-place router-place router-report \
+.PHONY: all synth synth-vc6 router router-floorplan router-pdn router-global-place router-scan router-place router-report \
+        router-cts router-global-route router-route router-eco router-gds \
         router-picture router-checks router-early ci-flow clean FORCE
 all: router
 
@@ -74,7 +75,7 @@ $(ROUTER_VC6)/synth/router.v: $(ROUTER_STAMPS)/synth-vc6
 synth-vc6: $(ROUTER_VC6)/synth/router.v
 
 # Floorplan, power grid and placement
-$(ROUTER_STAMPS)/floorplan: $(ROUTER_NETLIST) flow/router/floorplan.tcl $(COMMON_TCL) constraints/router_func.sdc FORCE
+$(ROUTER_STAMPS)/floorplan: $(ROUTER_NETLIST) flow/router/floorplan.tcl flow/router/scan_swap.tcl $(COMMON_TCL) constraints/router_func.sdc FORCE
 	$(call update_stamp,VT_FLAVORS=$(VT_FLAVORS))
 
 $(ROUTER)/floorplan.odb: $(ROUTER_STAMPS)/floorplan
@@ -88,13 +89,20 @@ $(ROUTER)/pdn.odb: $(ROUTER_STAMPS)/pdn
 	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/pdn.log flow/router/pdn.tcl
 
 $(ROUTER_STAMPS)/global_place: $(ROUTER)/pdn.odb flow/router/global_place.tcl $(COMMON_TCL) constraints/router_func.sdc FORCE
-	$(call update_stamp,THREADS=$(THREADS))
+	$(call update_stamp,)
 
 $(ROUTER)/global_place.odb: $(ROUTER_STAMPS)/global_place
 	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/global_place.log flow/router/global_place.tcl
 
-$(ROUTER_STAMPS)/place: $(ROUTER)/global_place.odb flow/router/place.tcl $(COMMON_TCL) constraints/router_func.sdc FORCE
-	$(call update_stamp,THREADS=$(THREADS))
+$(ROUTER_STAMPS)/scan: $(ROUTER)/global_place.odb flow/router/scan.tcl $(COMMON_TCL) FORCE
+	$(call update_stamp,)
+
+$(ROUTER)/scan.odb: $(ROUTER_STAMPS)/scan
+	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/scan.log flow/router/scan.tcl
+
+$(ROUTER_STAMPS)/place: $(ROUTER)/scan.odb flow/router/place.tcl flow/router/test_controls.tcl $(COMMON_TCL) \
+    constraints/router_func.sdc FORCE
+	$(call update_stamp,)
 
 $(ROUTER)/place.odb: $(ROUTER_STAMPS)/place
 	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/place.log flow/router/place.tcl
@@ -105,12 +113,63 @@ $(ROUTER_STAMPS)/report: $(ROUTER)/place.odb flow/router/report.tcl $(COMMON_TCL
 $(ROUTER)/reports/timing.txt: $(ROUTER_STAMPS)/report
 	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/report.log flow/router/report.tcl
 
+# Clock tree, routing and the ECO round
+$(ROUTER_STAMPS)/cts: $(ROUTER)/place.odb flow/router/cts.tcl flow/router/test_controls.tcl $(COMMON_TCL) \
+    constraints/router_func.sdc FORCE
+	$(call update_stamp,)
+
+$(ROUTER)/cts.odb: $(ROUTER_STAMPS)/cts
+	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/cts.log flow/router/cts.tcl
+
+$(ROUTER_STAMPS)/global_route: $(ROUTER)/cts.odb flow/router/global_route.tcl flow/router/test_controls.tcl \
+    $(COMMON_TCL) constraints/router_func.sdc FORCE
+	$(call update_stamp,)
+
+$(ROUTER)/global_route.odb: $(ROUTER_STAMPS)/global_route
+	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/global_route.log flow/router/global_route.tcl
+
+$(ROUTER_STAMPS)/route: $(ROUTER)/global_route.odb flow/router/route.tcl $(COMMON_TCL) FORCE
+	$(call update_stamp,)
+
+$(ROUTER)/route.odb: $(ROUTER_STAMPS)/route
+	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/route.log flow/router/route.tcl
+
+$(ROUTER_STAMPS)/eco: $(ROUTER)/route.odb flow/router/eco.tcl flow/router/test_controls.tcl $(COMMON_TCL) \
+    constraints/router_func.sdc FORCE
+	$(call update_stamp,)
+
+$(ROUTER)/final.odb: $(ROUTER_STAMPS)/eco
+	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/eco.log flow/router/eco.tcl
+
+# Stream the final layout with the kit's cell GDS
+# fakeregfile_64x64 has no GDS in the kit, so its cell is left empty in the stream.
+ORFS_FLOW ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+ASAP7 := $(ORFS_FLOW)/platforms/asap7
+ROUTER_GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_FLAVORS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeregfile_64x64.lef
+ROUTER_CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(ROUTER)/final.gds: $(ROUTER)/final.odb
+	@mkdir -p $(ROUTER)/gds
+	python3 $(ORFS_FLOW)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(ROUTER)/gds/klayout.lyt --lef-files $(ROUTER_GDS_LEFS) --reference-dir $(ROUTER)
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=router -rd in_def=$(ROUTER)/final.def \
+	  -rd in_files="$(ROUTER_CELL_GDS)" -rd config_file= -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(ROUTER)/gds/klayout.lyt -rm $(ORFS_FLOW)/util/def2stream.py 2>&1 | tee $(ROUTER_LOGS)/gds.log
+	@! grep -q '^\[ERROR\]' $(ROUTER_LOGS)/gds.log
+
 router-floorplan: $(ROUTER)/floorplan.odb
 router-pdn: $(ROUTER)/pdn.odb
 router-global-place: $(ROUTER)/global_place.odb
+router-scan: $(ROUTER)/scan.odb
 router-place: $(ROUTER)/place.odb
 router-report: $(ROUTER)/reports/timing.txt
-router: router-place router-report
+router-cts: $(ROUTER)/cts.odb
+router-global-route: $(ROUTER)/global_route.odb
+router-route: $(ROUTER)/route.odb
+router-eco: $(ROUTER)/final.odb
+router-gds: $(ROUTER)/final.gds
+router: router-report router-gds
 
 # Copy the placement picture into the run records, reduced to 16 colours to keep the committed file small
 runs/router_place.png: $(ROUTER)/reports/timing.txt
@@ -139,6 +198,11 @@ ci-flow: router-checks router-early
 
 # Row block (its targets live in their own file)
 -include flow/noc_row/noc_row.mk
+
+# Project checks and simulations of the netlists (their targets live in their own files)
+-include scripts/checks.mk
+-include tb/sim.mk
+-include tb/fairness.mk
 
 # Reference model, testbench and continuous integration
 .PHONY: bench mutants ci model

@@ -92,3 +92,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are added after placement; the functional netlist is compared with scan held off"
+
+# Lockup latches at the chain ends
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain leaves the router through a lockup latch, open while clk is low, so that the next router's first flop holds for half a cycle"
+
+# Inputs that the base router does not read
+[[allow]]
+what = "unread_input"
+names = ["cfg[5]", "cfg[6]", "cfg[7]", "cfg[8]", "cfg[9]", "cfg[10]", "cfg[11]", "cfg[12]", "cfg[13]", "cfg[14]", "cfg[15]", "cfg[16]", "cfg[17]", "cfg[18]", "cfg[19]", "cfg[20]", "cfg[21]", "cfg[22]", "cfg[23]", "cfg[24]", "cfg[25]", "cfg[26]", "cfg[27]", "cfg[28]", "cfg[29]", "cfg[30]", "cfg[31]", "*_in_head", "test_mode"]
+reason = "cfg bits above the five output enables are reserved (23:16 holds the final drop's anti-starvation threshold), the router takes the flit after each tail as the next head and does not read the head bit, and the router has no reset synchronizer or clock mux for test_mode to bypass"

@@ -7,6 +7,9 @@ read_verilog $build/synth/router.v
 link_design router
 read_constraints constraints/router_func.sdc
 
+# Swap the flops for scan flops before the core is sized
+source flow/router/scan_swap.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} {
@@ -27,12 +30,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2" $cell_area $macro_area]
 
-# Size a square core for 44% utilization
-# The final drop adds about 8% of logic to a limit of 48%, so the base is sized near 44%.
+# Size a square core for 44% utilization after the clock tree and hold repair
+# The final drop adds about 8% of logic to a limit of 48%, so the base is sized near 44%. Port buffers, the
+# tree, timing repair and hold buffers add about 10% to the scan netlist's cell area.
 set utilization 0.44
+set growth 1.10
 set site_width 0.054
 set row_height 0.270
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set side [expr {sqrt(($growth * $cell_area + $macro_area) / $utilization)}]
 set core_width [expr {round($side / $site_width) * $site_width}]
 set core_height [expr {round($side / $row_height) * $row_height}]
 

@@ -3,19 +3,14 @@ source flow/common/session.tcl
 read_libraries {slow fast}
 
 set build build/router
-read_db $build/global_place.odb
+read_db $build/scan.odb
 read_constraints constraints/router_func.sdc
+source flow/router/test_controls.tcl
 
 set top_routing_layer M6
 set routing_adjustment 0.25
 source flow/common/layers.tcl
 set_dont_use $dont_use
-
-# Release the test controls for repair
-# Case analysis makes scan_en a constant in functional mode, which would leave its net to every clock gate
-# unbuffered for scan mode.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
 # Repair slew, capacitance and fanout from placement
 estimate_parasitics -placement
