@@ -54,7 +54,14 @@ set_port_budget apb_* $apb_outside 4000
 
 # Row strap and scan ports
 # These sit on the west edge beside the west end link and take its budget. The scan ports carry nothing in this mode.
-set_port_budget {row_id* scan_in* scan_out*} $core_outside 450
+set_port_budget {row_id* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} $core_outside 450
+
+# Every chain leaves through a lockup latch that opens on the falling clock edge, so scan_out can use only the
+# second half of the cycle. The tester samples it in the scan mode alone, which has its own budget.
+set_port_budget {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} $core_outside 250
+
+# Chain 7 holds the pclk flops, so its ports are timed against pclk like the APB.
+set_port_budget {scan_in[7] scan_out[7]} $apb_outside 4000
 
 # row_id must be stable while rst_n is high, and the routers leave reset at least ten clk cycles after rst_n rises
 # (synchronizer and spine), so its wires along the row are bounded to five clk periods instead of one. The hold check

@@ -491,4 +491,148 @@ foreach {label owner count} [list router $router_view 8 block $block 8] {
   }
 }
 
+
+# Check the row logic chains: scan_in[k] through every scan flop and a lockup latch to scan_out[k]
+# Each chain is traced through the buffers on its links. Chains 4 to 6 hold clk flops and chain 7 the pclk
+# flops, no chain may end on a synchronizer's first stage, and the order must be the one in the chain file.
+puts "check_floorplan: row logic chains"
+proc clock_port_of {iterm} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+proc chain_loads {net} {
+  set found {}
+  set inverted 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list flop $inst 0]
+    } elseif {[string match DLL* $master] && $pin eq "D"} {
+      lappend found [list latch $inst 0]
+    } elseif {[regexp {^(BUF|HB|INV)} $master -> kind]} {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      foreach entry [chain_loads [$output getNet]] {
+        lassign $entry type target flips
+        lappend found [list $type $target [expr {$flips + ($kind eq "INV")}]]
+      }
+    }
+  }
+  return $found
+}
+proc reaches_port {net name} {
+  foreach term [$net getBTerms] {
+    if {[$term getName] eq $name} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      if {[reaches_port [[$inst findITerm Y] getNet] $name]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set chain_text ""
+set chain_source [setting SCAN_CHAINS build/noc_row/scan_chains.txt]
+if {[file readable $chain_source]} {
+  set channel [open $chain_source]
+  set chain_text [read $channel]
+  close $channel
+} else {
+  fail chain_file "cannot read $chain_source"
+}
+array set listed {}
+foreach line [split $chain_text \n] {
+  if {[regexp {^([4-7]) ([0-9]+) (\S+) (\S+) ([01])$} $line -> chain position name clock inverted]} {
+    lappend listed($chain) [list $name $clock $inverted]
+  }
+}
+set stitched 0
+foreach chain {4 5 6 7} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  set problem ""
+  set flips 0
+  while {$problem eq ""} {
+    set next [chain_loads $net]
+    if {[llength $next] != 1} {
+      set problem "[llength $next] scan loads after [llength $order] flops"
+      break
+    }
+    lassign [lindex $next 0] type inst more
+    set flips [expr {$flips + $more}]
+    if {$type eq "latch"} {
+      if {![reaches_port [[$inst findITerm Q] getNet] "scan_out\[$chain\]"]} {
+        set problem "lockup latch [$inst getName] does not drive scan_out\[$chain\]"
+      }
+      break
+    }
+    lappend order [list [$inst getName] [clock_port_of [$inst findITerm CLK]] [expr {($flips + [llength $order]) % 2 == 0}]]
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$problem eq "" && ![llength $order]} {
+    set problem "no flops"
+  }
+  set clocks [lsort -unique [lmap entry $order {lindex $entry 1}]]
+  set expected [expr {$chain == 7 ? "pclk" : "clk"}]
+  if {$problem eq "" && $clocks ne [list $expected]} {
+    set problem "clocks $clocks, expected $expected alone"
+  }
+  if {$problem eq "" && [string match {*sync.stage_first*} [lindex $order end 0]]} {
+    set problem "ends on the synchronizer first stage [lindex $order end 0]"
+  }
+  if {$problem eq "" && (![info exists listed($chain)] || $listed($chain) ne $order)} {
+    set problem "order or polarity differs from $chain_source"
+  }
+  if {$problem eq ""} {
+    pass scan_chain "chain $chain: [llength $order] $expected flops, lockup latch, scan_out\[$chain\]"
+    incr stitched [llength $order]
+  } else {
+    fail scan_chain "chain $chain: $problem"
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$scan_flops > 0 && $stitched == $scan_flops} {
+  pass scan_coverage "all $scan_flops scan flops are on the four row logic chains"
+} else {
+  fail scan_coverage "$stitched of $scan_flops scan flops are on the four row logic chains"
+}
+
 finish

@@ -21,6 +21,9 @@ proc units {value} {
 # Placement buffers the long nets again, from the real distances along the row.
 remove_buffers
 
+# Replace the flops by scan flops
+source flow/noc_row/scan_swap.tcl
+
 # Find the routers, west to east
 set routers {}
 foreach inst [$block getInsts] {

@@ -15,7 +15,7 @@ ROUTER_VIEW_FILES := $(ROUTER_VIEWS)/router.lef $(ROUTER_VIEWS)/router_slow.lib 
 ROUTER_LATEST := $(firstword $(wildcard $(ROUTER)/final.odb $(ROUTER)/route.odb $(ROUTER)/cts.odb) $(ROUTER)/place.odb)
 
 .PHONY: noc_row noc_row-synth noc_row-views noc_row-floorplan noc_row-pdn noc_row-place noc_row-report \
-        noc_row-checks noc_row-early noc_row-image
+        noc_row-cts noc_row-global-route noc_row-route noc_row-eco noc_row-gds noc_row-checks noc_row-early noc_row-image
 
 # Synthesize the row logic, with the routers as black boxes
 $(NOC_ROW_STAMPS)/synth: $(NOC_ROW_RTL) flow/noc_row/synth.tcl flow/noc_row/config.tcl flow/common/platform.tcl FORCE
@@ -44,7 +44,7 @@ noc_row-views: $(ROUTER_VIEW_FILES)
 
 # Floorplan, power grid and placement
 $(NOC_ROW_STAMPS)/floorplan: $(NOC_ROW_NETLIST) $(ROUTER_VIEWS)/router.lef $(ROUTER_VIEWS)/router_slow.lib \
-    flow/noc_row/floorplan.tcl $(NOC_ROW_TCL) constraints/noc_row_func.sdc FORCE
+    flow/noc_row/floorplan.tcl flow/noc_row/scan_swap.tcl $(NOC_ROW_TCL) constraints/noc_row_func.sdc FORCE
 	$(call update_stamp,)
 
 $(NOC_ROW)/floorplan.odb: $(NOC_ROW_STAMPS)/floorplan
@@ -59,7 +59,12 @@ $(NOC_ROW)/pdn.odb: $(NOC_ROW_STAMPS)/pdn
 
 $(NOC_ROW)/power_sources.toml: $(NOC_ROW)/pdn.odb
 
-$(NOC_ROW_STAMPS)/place: $(NOC_ROW)/pdn.odb flow/noc_row/place.tcl flow/common/layers.tcl $(NOC_ROW_TCL) \
+# Copy the bump feed points into the committed file that signoff/noc_row.toml includes
+signoff/noc_row.power.toml: $(NOC_ROW)/power_sources.toml
+	cp $< $@
+
+$(NOC_ROW_STAMPS)/place: $(NOC_ROW)/pdn.odb flow/noc_row/place.tcl flow/noc_row/scan_stitch.tcl flow/common/layers.tcl \
+    $(NOC_ROW_TCL) \
     constraints/noc_row_func.sdc FORCE
 	$(call update_stamp,THREADS=$(THREADS))
 
@@ -72,11 +77,60 @@ $(NOC_ROW_STAMPS)/report: $(NOC_ROW)/place.odb flow/noc_row/report.tcl $(NOC_ROW
 $(NOC_ROW)/reports/place_timing.rpt: $(NOC_ROW_STAMPS)/report
 	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/report.log flow/noc_row/report.tcl
 
+# Clock tree, routing and the timing ECO
+$(NOC_ROW_STAMPS)/cts: $(NOC_ROW)/place.odb $(ROUTER_VIEW_FILES) flow/noc_row/cts.tcl flow/common/layers.tcl \
+    $(NOC_ROW_TCL) constraints/noc_row_func.sdc FORCE
+	$(call update_stamp,THREADS=$(THREADS))
+
+$(NOC_ROW)/cts.odb: $(NOC_ROW_STAMPS)/cts
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/cts.log flow/noc_row/cts.tcl
+
+$(NOC_ROW_STAMPS)/global_route: $(NOC_ROW)/cts.odb flow/noc_row/global_route.tcl flow/common/layers.tcl $(NOC_ROW_TCL) \
+    constraints/noc_row_func.sdc FORCE
+	$(call update_stamp,THREADS=$(THREADS))
+
+$(NOC_ROW)/global_route.odb: $(NOC_ROW_STAMPS)/global_route
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/global_route.log flow/noc_row/global_route.tcl
+
+$(NOC_ROW_STAMPS)/route: $(NOC_ROW)/global_route.odb flow/noc_row/route.tcl flow/common/layers.tcl $(NOC_ROW_TCL) FORCE
+	$(call update_stamp,THREADS=$(THREADS))
+
+$(NOC_ROW)/route.odb: $(NOC_ROW_STAMPS)/route
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/route.log flow/noc_row/route.tcl
+
+$(NOC_ROW_STAMPS)/eco: $(NOC_ROW)/route.odb flow/noc_row/eco.tcl flow/common/layers.tcl $(NOC_ROW_TCL) \
+    constraints/noc_row_func.sdc FORCE
+	$(call update_stamp,THREADS=$(THREADS))
+
+$(NOC_ROW)/final.odb: $(NOC_ROW_STAMPS)/eco
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco.log flow/noc_row/eco.tcl
+
+$(NOC_ROW)/final.def $(NOC_ROW)/final.v: $(NOC_ROW)/final.odb
+
+# Stream the routed block, merged with the cells' and the router's layouts
+# The technology file names the LEFs by absolute path, so the DEF keeps its vias wherever it is read from.
+NOC_ROW_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+NOC_ROW_GDS_LEFS := $(NOC_ROW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(NOC_ROW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(abspath $(ROUTER_VIEWS)/router.lef)
+NOC_ROW_GDS_INPUTS := $(NOC_ROW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(abspath $(ROUTER)/final.gds)
+
+$(NOC_ROW)/final.gds: $(NOC_ROW)/final.def $(ROUTER)/final.gds $(ROUTER_VIEWS)/router.lef
+	python3 $(NOC_ROW_PLATFORM)/../../util/generate_klayout_tech.py --template $(NOC_ROW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(NOC_ROW)/klayout.lyt --reference-dir $(NOC_ROW) --lef-files $(NOC_ROW_GDS_LEFS)
+	klayout -zz -rd design_name=noc_row -rd in_def=$(abspath $(NOC_ROW)/final.def) -rd in_files="$(NOC_ROW_GDS_INPUTS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(abspath $(NOC_ROW)/klayout.lyt) -rd out_file=$(abspath $@) \
+	  -r $(NOC_ROW_PLATFORM)/../../util/def2stream.py 2>&1 | tee $(NOC_ROW_LOGS)/gds.log
+
 noc_row-floorplan: $(NOC_ROW)/floorplan.odb
 noc_row-pdn: $(NOC_ROW)/pdn.odb
 noc_row-place: $(NOC_ROW)/place.odb
 noc_row-report: $(NOC_ROW)/reports/place_timing.rpt
-noc_row: noc_row-place noc_row-report
+noc_row-cts: $(NOC_ROW)/cts.odb
+noc_row-global-route: $(NOC_ROW)/global_route.odb
+noc_row-route: $(NOC_ROW)/route.odb
+noc_row-eco: $(NOC_ROW)/final.odb
+noc_row-gds: $(NOC_ROW)/final.gds
+noc_row: noc_row-place noc_row-report signoff/noc_row.power.toml noc_row-eco noc_row-gds
 
 # Checks that CI holds the placed block to
 $(NOC_ROW_STAMPS)/checks: $(NOC_ROW)/place.odb $(ROUTER_LATEST) scripts/check_floorplan.tcl flow/noc_row/place.tcl \

@@ -66,21 +66,24 @@ foreach net {VDD VSS} {
 }
 
 # Write the bump feed points for the static drop analysis
-# Each rail has a bump every 50 um along the row in two rows 50 um apart, VSS halfway between the VDD bumps.
-# Under each 16 um pad, the rail's M9 straps take feed points 4 um apart along their length.
+# Bumps lie every 25 um along the row in two rows 50 um apart, VDD and VSS in turn, so each rail has a bump every
+# 50 um. The array is centred on the strip with every 16 um pad inside the die. Under each pad, the rail's M9
+# straps take feed points 4 um apart along their length.
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
-set bump_pitch 50.0
+set bump_step 25.0
 set pad_size 16.0
-set row_low [expr {$die_height / 2 - $bump_pitch / 2}]
-set row_high [expr {$die_height / 2 + $bump_pitch / 2}]
+set row_low [expr {$die_height / 2 - 2 * $bump_step / 2}]
+set row_high [expr {$die_height / 2 + 2 * $bump_step / 2}]
+set bump_count [expr {int(floor(($die_width - $pad_size) / $bump_step)) + 1}]
+set first_bump [expr {($die_width - $bump_step * ($bump_count - 1)) / 2}]
 set bumps {}
-foreach {net start} [list VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}]] {
-  for {set x $start} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    foreach y [list $row_low $row_high] {
-      lappend bumps [list $net $x $y]
-    }
+for {set index 0} {$index < $bump_count} {incr index} {
+  set net [expr {$index % 2 ? "VSS" : "VDD"}]
+  set x [expr {$first_bump + $index * $bump_step}]
+  foreach y [list $row_low $row_high] {
+    lappend bumps [list $net $x $y]
   }
 }
 proc m9_straps {net} {

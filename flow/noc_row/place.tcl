@@ -45,6 +45,9 @@ foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# Stitch the scan chains by location
+source flow/noc_row/scan_stitch.tcl
+
 # Repair slew, capacitance, fanout and long wires with test_mode and scan_en switching
 # Held by case analysis, their nets (to every clock gate, reset bypass and router along the row) would stay
 # unbuffered. Timing repair holds them again, so that it never works on paths of scan mode.
@@ -68,6 +71,15 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_all_nets
+
+# Release the spine stage cells before the last legalization
+# They were fixed at the floorplan, and repair can resize one into a neighbouring tap, which only the
+# legalizer can then move clear.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,343 @@
+# Row block clock tree
+source flow/noc_row/config.tcl
+source flow/common/session.tcl
+read_libraries {slow fast typical}
+read_lef -library $router_lef
+foreach corner {slow fast typical} {
+  read_liberty -corner $corner $router_liberty($corner)
+}
+read_db $build/place.odb
+read_constraints $func_sdc
+
+set top_routing_layer M7
+set routing_adjustment 0.25
+source flow/common/layers.tcl
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the router views and find the routers
+source flow/noc_row/clock_report.tcl
+
+# Take the router clock pins off the clock net
+# The tree builder would put the routers on a macro tree of its own. They get the spine trunk instead.
+set clock_net [[$block findBTerm clk] getNet]
+foreach router $routers {
+  set pin [$router findITerm clk]
+  if {[$pin getNet] ne $clock_net} {
+    error "cts: [$router getName]/clk is not on the clk net"
+  }
+  $pin disconnect
+}
+
+# Take the spine's clock sinks off the clock net, router by router
+# The spine stages along the row are clocked from the trunk under their own router, so the register tree of
+# clk covers the top region alone. A sink belongs to the router whose step holds it.
+set row_start [expr {[[[lindex $routers 0] getBBox] xMin] / double($dbu)}]
+set row_step [expr {([[[lindex $routers 1] getBBox] xMin] - [[[lindex $routers 0] getBBox] xMin]) / double($dbu)}]
+array set spine_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {$x < $row_start - 1.0} continue
+  set column [expr {min(7, max(0, int(floor(($x - $row_start + 4.0) / $row_step))))}]
+  lappend spine_sinks($column) $iterm
+  $iterm disconnect
+}
+set spine_count 0
+foreach column [array names spine_sinks] {
+  incr spine_count [llength $spine_sinks($column)]
+}
+puts "cts: $spine_count spine clock sinks under [array size spine_sinks] routers"
+
+# Build the register trees of clk in the top region and of pclk
+set tree_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $tree_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# Add a clock buffer at a place in the spine
+proc add_clock_buffer {name input x y {size 12}} {
+  global block dbu primary_vt
+  set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$primary_vt]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  set site [expr {round(0.054 * $dbu)}]
+  set row [expr {round(0.270 * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu / $site) * $site}] [expr {round($y * $dbu / $row) * $row}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Run the trunk from a buffer at x to the router columns first to last
+# The trunk is a binary tree over the router clk pins with a buffer every half router step, so every pin is
+# the same number of equal segments from the centre and adjacent pins match at every corner. A leaf buffer
+# under each router's clk pin drives the pin alone, and a second buffer beside it roots that router's spine sinks.
+set trunk_y 3.24
+set router_pin_x {}
+foreach router $routers {
+  lappend router_pin_x [expr {[[[$router findITerm clk] getBBox] xCenter] / double($dbu)}]
+}
+set router_step [expr {[lindex $router_pin_x 1] - [lindex $router_pin_x 0]}]
+set segment [expr {$router_step / 2}]
+proc grow_trunk {net x first last} {
+  global routers router_pin_x segment trunk_y
+  if {$first == $last} {
+    set pin [[lindex $routers $first] findITerm clk]
+    set leaf [add_clock_buffer clock_trunk_leaf_$first $net $x $trunk_y]
+    $pin connect $leaf
+    global spine_sinks spine_nets
+    if {[info exists spine_sinks($first)]} {
+      set spine [add_clock_buffer clock_spine_$first $net $x $trunk_y]
+      foreach iterm $spine_sinks($first) {
+        $iterm connect $spine
+      }
+      set spine_nets($first) $spine
+    }
+    return
+  }
+  set middle [expr {($first + $last - 1) / 2}]
+  foreach {low high} [list $first $middle [expr {$middle + 1}] $last] {
+    set target [expr {([lindex $router_pin_x $low] + [lindex $router_pin_x $high]) / 2}]
+    set steps [expr {round(abs($target - $x) / $segment)}]
+    set direction [expr {$target > $x ? 1 : -1}]
+    set branch $net
+    set stop [expr {$low == $high ? $steps - 1 : $steps}]
+    for {set step 1} {$step <= $stop} {incr step} {
+      set branch [add_clock_buffer clock_trunk_${low}_${high}_$step $branch \
+        [expr {$x + $direction * $step * $segment}] $trunk_y]
+    }
+    grow_trunk $branch $target $low $high
+  }
+}
+
+# Run the trunk root from the clk pin to the centre of the row in equal segments
+set root_x [expr {[[[$block findBTerm clk] getBBox] xCenter] / double($dbu)}]
+set centre [expr {([lindex $router_pin_x 0] + [lindex $router_pin_x end]) / 2}]
+set root_steps [expr {int(ceil(($centre - $root_x) / $segment))}]
+set trunk $clock_net
+for {set step 1} {$step <= $root_steps} {incr step} {
+  set trunk [add_clock_buffer clock_trunk_root_$step $trunk \
+    [expr {$root_x + ($centre - $root_x) * $step / $root_steps}] $trunk_y]
+}
+grow_trunk $trunk $centre 0 7
+set trunk_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]]} {
+    incr trunk_buffers
+  }
+}
+puts "cts: trunk of $trunk_buffers buffers, [format %.1f $segment] um segments, from x [format %.1f $root_x] to the centre at [format %.1f $centre]"
+
+# Cluster the sinks of a spine clock net under buffers of their own
+# Sinks are taken west to east in groups of up to 16, each group under a buffer at its centre.
+proc cluster_sinks {net prefix size} {
+  global block dbu
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set groups [expr {int(ceil([llength $sinks] / 16.0))}]
+  set per_group [expr {int(ceil([llength $sinks] / double(max(1, $groups))))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+    if {![llength $members]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]) / $dbu}]
+    set output [add_clock_buffer ${prefix}_$group $net $x $y $size]
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  return $groups
+}
+
+# Build a small tree under each spine root, and under each clock gate that it feeds
+set spine_clusters 0
+foreach column [lsort [array names spine_nets]] {
+  foreach iterm [$spine_nets($column) getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        incr spine_clusters [cluster_sinks $gated clock_spine_${column}_gate[$inst getId] 8]
+      }
+    }
+  }
+  incr spine_clusters [cluster_sinks $spine_nets($column) clock_spine_${column}_cluster 8]
+}
+puts "cts: $spine_clusters spine clock clusters"
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# Add delay ahead of the register tree or the trunk until the router registers meet the row's own
+# Small buffers are added in a chain at the first load: ahead of the register tree when the routers are late,
+# and ahead of the trunk when they are early. Each round measures the delay of one stage and adds what is
+# missing, and the rounds stop once the offset is under half a stage.
+proc add_delay_stages {side count} {
+  global block clock_net
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    set name [[$iterm getInst] getName]
+    set on_trunk [expr {[string match clock_trunk_* $name] || [string match clock_delay_trunk_* $name]}]
+    if {($side eq "trunk") == $on_trunk} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    error "cts: the clk net has no $side load"
+  }
+  set index 0
+  while {[$block findInst clock_delay_${side}_$index] ne "NULL"} {
+    incr index
+  }
+  set first [lindex $loads 0]
+  lassign [[$first getInst] getLocation] x y
+  set net $clock_net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [add_clock_buffer clock_delay_${side}_[expr {$index + $stage}] $net \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] 2]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+# Centre the offset between the corners
+# The trunk and the register tree scale differently from corner to corner, so the offset that is nulled is the
+# midpoint of the three corners' offsets.
+proc centred_offset {} {
+  set offsets [lmap corner {slow fast typical} {router_offset $corner}]
+  return [expr {([tcl::mathfunc::max {*}$offsets] + [tcl::mathfunc::min {*}$offsets]) / 2}]
+}
+# Put a delay chain ahead of a buffer's input
+proc delay_input {inst count} {
+  global block dbu
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  set index 0
+  while {[$block findInst [$inst getName]_delay_$index] ne "NULL"} {
+    incr index
+  }
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [add_clock_buffer [$inst getName]_delay_[expr {$index + $stage}] $net \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] 2]
+  }
+  $input disconnect
+  $input connect $net
+}
+
+# Measure each spine group against its own router's registers at a corner (ps)
+proc spine_offsets {corner} {
+  global routers row_start row_step insertion spine_nets
+  set arrivals [router_pin_arrivals $corner]
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$x < $row_start - 1.0} continue
+    set column [expr {min(7, max(0, int(floor(($x - $row_start + 4.0) / $row_step))))}]
+    dict lappend sums $column [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set offsets {}
+  dict for {column values} $sums {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set offsets $column [expr {[lindex $arrivals $column] + $insertion($corner) - $mean}]
+  }
+  return $offsets
+}
+
+# Delay each spine group until it meets its own router's registers
+# The offsets are centred over the corners like the row's below, with a stage delay measured on the first round.
+detailed_placement
+estimate_parasitics -placement
+set spine_stage 15.0
+for {set round 0} {$round < 3} {incr round} {
+  set per_corner [lmap corner {slow fast typical} {spine_offsets $corner}]
+  set added 0
+  set before {}
+  foreach column [dict keys [lindex $per_corner 0]] {
+    set values [lmap offsets $per_corner {dict get $offsets $column}]
+    set centred [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
+    dict set before $column $centred
+    puts [format "cts: round %d, spine %d registers %+.1f ps before their router's" $round $column $centred]
+    set count [expr {int(round($centred / $spine_stage))}]
+    if {$count > 0} {
+      delay_input [$block findInst clock_spine_$column] $count
+      incr added $count
+    }
+  }
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+  set after [spine_offsets slow]
+  foreach column [dict keys $before] {
+    set count [expr {int(round([dict get $before $column] / $spine_stage))}]
+    if {$count > 0} {
+      set spine_stage [expr {max(5.0, ([dict get $before $column] - [dict get $after $column]) / $count)}]
+      break
+    }
+  }
+}
+
+set stage_delay 15.0
+for {set round 0} {$round < 4} {incr round} {
+  set offset [centred_offset]
+  puts [format "cts: round %d, router registers %+.1f ps from the row's mean, centred over the corners" $round $offset]
+  if {abs($offset) > 1500.0} {
+    error "cts: the router registers are [format %.0f $offset] ps from the row's mean, beyond what a delay chain should mend"
+  }
+  set count [expr {int(round(abs($offset) / $stage_delay))}]
+  if {$count == 0} break
+  add_delay_stages [expr {$offset > 0 ? "registers" : "trunk"}] $count
+  detailed_placement
+  estimate_parasitics -placement
+  set change [expr {abs([centred_offset] - $offset)}]
+  set stage_delay [expr {max(5.0, $change / $count)}]
+}
+
+# Report the clock arrivals at each corner
+write_clock_report $report_dir/clock.rpt "Row block clock arrivals after the tree, placement parasitics (ps)"
+
+# Time the ports from the built tree
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap} -digits 1
+
+# Repair slew and setup in the functional mode, then hold with the test controls free
+# Shift paths run at the scan mode's 100 MHz, so they are repaired for hold alone. Each chain link runs straight
+# from QN to SI between flops that can sit on different clock branches, so hold repair is given the kit's delay
+# cells as well to keep the buffer count down.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_design
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 2 -max_buffer_percent 40
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $build/cts.odb
+puts "cts: wrote $build/cts.odb"

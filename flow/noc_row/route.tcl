@@ -1,0 +1,26 @@
+# Row block detailed route
+source flow/noc_row/config.tcl
+source flow/common/session.tcl
+read_libraries {slow}
+read_lef -library $router_lef
+read_liberty -corner slow $router_liberty(slow)
+read_db $build/global_route.odb
+
+set top_routing_layer M7
+set routing_adjustment 0.25
+source flow/common/layers.tcl
+
+# Route on the global route's guides
+# The repair iterations are capped, so that a congested first pass still reaches a database and a GDS in bounded
+# time; what is left stands in the DRC report and in the routing check.
+detailed_route -output_drc $report_dir/route_drc.rpt \
+  -drc_report_iter_step 5 -droute_end_iter 6 -verbose 1
+
+# Fill the empty sites
+# Only plain fillers go in after routing, because decap cells carry metal that can break spacing to the wires.
+filler_placement [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+global_connect
+check_placement -verbose
+
+write_db $build/route.odb
+puts "route: wrote $build/route.odb"
