@@ -50,16 +50,18 @@ function_checks() {
 }
 
 step cases check_cases
+step reset-sim make reset-sim
+step sim-selftest make THREADS="$THREADS" sim-selftest
 function_checks &
 function_pid=$!
 
-# Take the router through placement with its checks, then the row through its grid
+# Take the router through placement with its checks, then the row through placement and its scan chains
 step router-flow make THREADS="$THREADS" router-place router-checks
 step router-early signoff run signoff/router.toml -j "$THREADS" --early build/router/place.odb --out "$CI_OUT/router-early"
-step noc_row-flow make THREADS="$THREADS" -o build/router/place.odb noc_row-pdn
+step noc_row-flow make THREADS="$THREADS" -o build/router/place.odb noc_row-place
 step noc_row-early signoff run signoff/noc_row.toml -j "$THREADS" --early build/noc_row/synth/noc_row.v \
   --out "$CI_OUT/noc_row-early"
-step floorplan env BLOCK_DB=build/noc_row/pdn.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+step floorplan env BLOCK_DB=build/noc_row/place.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 wait "$function_pid"
 
 # Count the steps

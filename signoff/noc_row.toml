@@ -1,20 +1,30 @@
-include = "signoff/noc_row.limits.toml"
+include = ["signoff/noc_row.limits.toml", "signoff/noc_row.power.toml"]
 design = "designs/noc_row.json"
 
 [files]
 synth = "build/noc_row/synth/noc_row.v"
-odb = "build/noc_row/final.odb"
+odb = "$row_database"
 gds = "build/noc_row/final.gds"
+
+# Bump feed points, written by flow/noc_row/pdn.tcl and committed
+[[rebuilt]]
+committed = "signoff/noc_row.power.toml"
+built = "build/noc_row/power_sources.toml"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# The router's views, written from its own database, and the row's database (others by -D NAME=...)
+[vars]
+router_views = "build/router/views"
+row_database = "build/noc_row/final.odb"
+
 [[macro]]
 name = "router"
-lef = "build/router/views/router.lef"
+lef = "$router_views/router.lef"
 gds = "build/router/final.gds"
-lib = { slow = "build/router/views/router_slow.lib", fast = "build/router/views/router_fast.lib", typical = "build/router/views/router_typical.lib" }
+lib = { slow = "$router_views/router_slow.lib", fast = "$router_views/router_fast.lib", typical = "$router_views/router_typical.lib" }
 
 [[mode]]
 name = "func"
@@ -40,3 +50,58 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are added after placement; the functional netlist is compared with scan held off"
+
+# Lockup latches that close the row logic's scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each row logic chain ends in a lockup latch ahead of its scan_out port, so the value holds through the next rising edge"
+
+# APB3 inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave tracks the setup and access phases in its own state from apb_psel, so apb_penable carries nothing new"
+
+# Resets, each asserted asynchronously and released through a reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset enters through the row logic's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset enters through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_spine.top_delay[6]"]
+modes = ["func"]
+reason = "the row logic's reset clears the APB side's core-reset flag at once, and the flag is released through a reset synchronizer on pclk"
+
+# Register bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge", "apb_core_ready"]
+reason = "the four-phase request and acknowledge levels and the APB side's core-ready level each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_write", "request_write_data", "read_data"]
+reason = "holding registers, loaded before the request or acknowledge level changes and held until the handshake has completed"
+
+# Straps
+[[crossing]]
+scheme = "static"
+from = ["row_id"]
+reason = "the row number is tied at the chip level and never changes while the row runs"
+
+# Scan mode
+[[crossing]]
+scheme = "other"
+from = ["request", "acknowledge", "apb_core_ready", "request_write", "request_address", "request_write_data", "read_data", "rst_n", "presetn", "row_id", "scan_lockup_7"]
+modes = ["scan"]
+reason = "in scan mode the tester drives clk and pclk from one scan clock, test_mode bypasses the reset synchronizers, the pclk chain leaves on the tester's clock, and shift and capture are timed by the scan mode's constraints"

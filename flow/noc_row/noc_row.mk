@@ -15,7 +15,7 @@ ROUTER_VIEW_FILES := $(ROUTER_VIEWS)/router.lef $(ROUTER_VIEWS)/router_slow.lib 
 ROUTER_LATEST := $(firstword $(wildcard $(ROUTER)/final.odb $(ROUTER)/route.odb $(ROUTER)/cts.odb) $(ROUTER)/place.odb)
 
 .PHONY: noc_row noc_row-synth noc_row-views noc_row-floorplan noc_row-pdn noc_row-place noc_row-report \
-        noc_row-cts noc_row-global-route noc_row-route noc_row-eco noc_row-gds noc_row-checks noc_row-early noc_row-image
+        noc_row-cts noc_row-global-route noc_row-route noc_row-eco noc_row-gds noc_row-checks noc_row-early noc_row-image noc_row-power-sources
 
 # Synthesize the row logic, with the routers as black boxes
 $(NOC_ROW_STAMPS)/synth: $(NOC_ROW_RTL) flow/noc_row/synth.tcl flow/noc_row/config.tcl flow/common/platform.tcl FORCE
@@ -60,8 +60,9 @@ $(NOC_ROW)/pdn.odb: $(NOC_ROW_STAMPS)/pdn
 $(NOC_ROW)/power_sources.toml: $(NOC_ROW)/pdn.odb
 
 # Copy the bump feed points into the committed file that signoff/noc_row.toml includes
-signoff/noc_row.power.toml: $(NOC_ROW)/power_sources.toml
-	cp $< $@
+# This is run by hand after a grid change; signoff's rebuilt check compares the two files on every run.
+noc_row-power-sources: $(NOC_ROW)/power_sources.toml
+	cp $< signoff/noc_row.power.toml
 
 $(NOC_ROW_STAMPS)/place: $(NOC_ROW)/pdn.odb flow/noc_row/place.tcl flow/noc_row/scan_stitch.tcl flow/common/layers.tcl \
     $(NOC_ROW_TCL) \
@@ -130,7 +131,7 @@ noc_row-global-route: $(NOC_ROW)/global_route.odb
 noc_row-route: $(NOC_ROW)/route.odb
 noc_row-eco: $(NOC_ROW)/final.odb
 noc_row-gds: $(NOC_ROW)/final.gds
-noc_row: noc_row-place noc_row-report signoff/noc_row.power.toml noc_row-eco noc_row-gds
+noc_row: noc_row-place noc_row-report noc_row-eco noc_row-gds
 
 # Checks that CI holds the placed block to
 $(NOC_ROW_STAMPS)/checks: $(NOC_ROW)/place.odb $(ROUTER_LATEST) scripts/check_floorplan.tcl flow/noc_row/place.tcl \

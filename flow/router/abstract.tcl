@@ -47,6 +47,12 @@ foreach line [split $sdc_text \n] {
 close $channel
 read_constraints $view_sdc
 
+# Keep the scan arcs in the view
+# The functional SDC holds scan_en low, which would leave the view without the scan_in setup and scan_out arcs that
+# the row times in its scan mode. One view serves both modes, so the test controls are released here.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
 # Read the extracted parasitics of a routed stage, or estimate them from placement
 if {$stage in {route final}} {
   set spef $build/${stage}_$corner.spef

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Full build and sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+SIGNOFF_JOBS="${SIGNOFF_JOBS:-8}"
+LOGS=build/signoff_logs
+rm -rf "$LOGS"
+mkdir -p "$LOGS/status"
+
+# Read the open items that the project lists for its own steps
+# A row 'step:NAME reason' in signoff/pending or tb/pending says that step NAME is expected to fail.
+listed() {
+  cat signoff/pending tb/pending 2>/dev/null | grep -Eq "^step:$1[[:space:]]"
+}
+
+# Run one step with its own log, and keep its outcome
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  echo "signoff: $name started"
+  "$@" >"$LOGS/$name.log" 2>&1
+  local status=$?
+  local took=$((SECONDS - start))
+  if [ "$status" -eq 0 ] && listed "$name"; then
+    echo "signoff: $name passed in $took s, but is listed as open: remove its row"
+    echo stale >"$LOGS/status/$name"
+  elif [ "$status" -eq 0 ]; then
+    echo "signoff: $name passed in $took s"
+    echo pass >"$LOGS/status/$name"
+  elif listed "$name"; then
+    echo "signoff: $name failed in $took s, listed as open"
+    echo open >"$LOGS/status/$name"
+  else
+    echo "signoff: $name FAILED (exit $status) in $took s; last lines of $LOGS/$name.log:"
+    tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
+    echo fail >"$LOGS/status/$name"
+  fi
+  grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$LOGS/$name.log" | tail -n 1 | sed 's/^/    /'
+  return 0
+}
+
+# Build the router to GDS and sign it off; the row's levels check reads this run
+step router-build make THREADS="$THREADS" router
+step router-signoff signoff run signoff/router.toml -j "$SIGNOFF_JOBS"
+
+# Build the row on the router's final views and sign it off
+step noc_row-build make THREADS="$THREADS" noc_row
+step noc_row-signoff signoff run signoff/noc_row.toml -j "$SIGNOFF_JOBS"
+
+# Run the project's own checks on the final layouts, and show each one failing on its bad input
+for check in utilization slvt channels skew flat-timing; do
+  step checks-$check make THREADS="$THREADS" checks-$check
+done
+step checks-selftest make THREADS="$THREADS" checks-selftest
+step reset-sim make THREADS="$THREADS" reset-sim
+step scan-shift make THREADS="$THREADS" scan-shift
+step sim-selftest make THREADS="$THREADS" sim-selftest
+step allocation-stall make THREADS="$THREADS" allocation-stall
+
+# Count the outcomes
+for outcome in pass open stale fail; do
+  count=$(grep -lx "$outcome" "$LOGS"/status/* 2>/dev/null | wc -l)
+  printf '%s %s, ' "$count" "$outcome"
+done
+echo "logs in $LOGS"
+! grep -qxE 'fail|stale' "$LOGS"/status/*
