@@ -1,0 +1,17 @@
+name,figure,value
+router,bench_class0_throughput_pct,100
+router,bench_class1_throughput_pct,100
+router,bench_hop_latency_cycles,5
+router,bench_port_throughput_pct,100
+router,cell_area_um2,4379.09
+router,core_area_um2,14821.4
+router,die_area_um2,15352
+router,excepted_endpoints,0
+router,exceptions,3
+router,hold_slack_ns,0.000572
+router,period_ns,1
+router,power_mw,87.0023
+router,setup_slack_ns,0.011778
+router,synth_cells,28711
+router,timed_endpoints,25744
+router,wire_length_um,287576
