@@ -189,13 +189,13 @@ runs/router_final.png: $(ROUTER)/reports/final/summary.txt
 router-final-report: runs/router_final.png
 
 # Checks that CI holds the placed router to
-$(ROUTER_STAMPS)/checks: $(ROUTER)/global_place.odb flow/router/checks.tcl $(COMMON_TCL) $(ROUTER_SDC) FORCE
+$(ROUTER_STAMPS)/checks: $(ROUTER)/place.odb flow/router/checks.tcl $(COMMON_TCL) $(ROUTER_SDC) FORCE
 	$(call update_stamp,)
 
 $(ROUTER)/checks.pass: $(ROUTER_STAMPS)/checks
-	CHECK_DATABASE=$(ROUTER)/global_place.odb CHECK_CONSTRAINTS=constraints/router_func.sdc \
+	CHECK_DATABASE=$(ROUTER)/place.odb CHECK_CONSTRAINTS=constraints/router_func.sdc \
 	  $(OPENROAD_RUN) -log $(ROUTER_LOGS)/checks-func.log flow/router/checks.tcl
-	CHECK_DATABASE=$(ROUTER)/global_place.odb CHECK_CONSTRAINTS=constraints/router_scan.sdc \
+	CHECK_DATABASE=$(ROUTER)/place.odb CHECK_CONSTRAINTS=constraints/router_scan.sdc \
 	  $(OPENROAD_RUN) -log $(ROUTER_LOGS)/checks-scan.log flow/router/checks.tcl
 	@touch $@
 

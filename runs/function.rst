@@ -7,7 +7,7 @@ The block testbench runs twelve times through ``signoff run --only lock,design,b
 Bench
 -----
 
-All twelve runs pass on the RTL of this revision, in 9.2 s of simulation together (limit 40 s). The workload
+All twelve runs pass on the RTL of this revision, in 10.9 s of simulation together (limit 40 s). The workload
 prints ``FIGURE port_throughput_pct 100.00`` (every one of the 26 block outputs, both classes, multicast included,
 over a 1,000-cycle window), and each class alone also gives 100%. The latency probes print
 ``FIGURE hop_latency_cycles 5``.
@@ -46,3 +46,50 @@ These survivors remain, with the reason that no test catches them:
 * router 26 (``input_vc.sv``, the hold check ignores a branch's credits): an allocated branch always holds a
   credit, because a VC is allocated only with five credits to one packet of at most five flits. Only a packet
   longer than the interface allows could show it.
+
+The collision run has two streaming phases since ``router-first-pass``: three inputs stream 5-flit packets to one
+output, and a waiting head may see at most three heads of another input allocated. The run fails on the
+single-order allocator of design review finding R10 and passes on the present RTL. The mutant draws above were
+run again with it, with the same results.
+
+Coverage
+--------
+
+``signoff run --only coverage`` (no exclusions):
+
+=======  ===============  ================
+level    lines            branches
+=======  ===============  ================
+noc_row  100% (425/425)   99.4% (162/163)
+router   100% (275/275)   100% (103/103)
+=======  ===============  ================
+
+The one branch left is the arm of ``apb_slave.sv`` that keeps the slave in its drain state while the acknowledge
+is still high two ``pclk`` edges after a transfer that follows an APB reset. At 1.0 GHz on ``clk`` the acknowledge
+has always fallen by then.
+
+Gate-level simulation
+---------------------
+
+All twelve runs pass on both synthesized netlists from three random starts and from all ones
+(``signoff run --only gatesim``). On the router's final netlist the full ``router-first-pass`` signoff run passes
+them too. The row's final netlist has not been simulated yet.
+
+Reset and scan-shift simulations
+--------------------------------
+
+``make reset-sim`` starts the row RTL in Icarus from all X, holds ``rst_n`` and ``presetn`` low for 40 ``clk``
+cycles and checks every control output (every output but the flit data) on each clock edge until 300 cycles after
+release. None is unknown. A reset synchronizer whose second stage is left out of the reset
+(``tests/cases/reset_sim``) makes it fail. It covers one scenario, both resets together with idle links, and Icarus
+resolves an X condition optimistically, so it can miss an X that reaches only a branch.
+
+``make scan-shift`` checks each chain's order and polarity in the netlist and shifts random bits through every
+chain in Verilator with ``test_mode`` and ``scan_en`` high. On the router's clock-tree netlist, all eight chains
+(568 and 569 flops) pass. On the placed row with that router netlist, all eight block chains pass, chains 0 to 3
+through sixteen router chains each. ``make sim-selftest`` shows it failing on a short chain, a wrong polarity, a
+swapped order and a router skipped at the turn. It is a zero-delay, two-state shift test: capture and timing are
+left to the scan mode's static timing.
+
+``make allocation-stall`` runs the case of design review finding R11 on the row testbench. It fails, as expected:
+the multicast head from ``local3`` leaves 2,320 cycles after the 20-cycle bound. It stands in ``tb/pending``.

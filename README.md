@@ -6,35 +6,72 @@ destination bitmap, and each router splits it by XY quadrant into up to five rep
 cycle. The router is one partition (`router`, 10 two-port SRAMs), hardened once and placed eight times. The row
 logic holds the APB3 register interface on its own clock, the configuration broadcast and 80 event counters.
 
-![Placed row](runs/noc_row_place.png)
+![Routed router](runs/router_final.png)
 
-The design is **not signed off**. Both levels are placed at 1.0 GHz, and the RTL passes the block testbench at
-both levels, with 29 of 30 mutants caught in each level's draw (`runs/function.rst`). The Murphi models of the
-link protocol and the router pipeline find no error (`doc/models.rst`). The clock trees, scan stitching, routing,
-GDS and the full `signoff` run come next. Until that run, the checks that `make ci` runs are the only ones applied,
-and no open item is listed in `signoff/pending` yet.
+The design is **not signed off**. The router has been taken to GDS, and its full `signoff` run ends OPEN: 26
+checks pass, and the static IR drop (1.62% against 0.75%) is the one open item (`runs/router_route.rst`). The row
+has reached global routing on views of the router's clock-tree database. Its detailed routing, GDS and full
+`signoff` run are the next step. Every miss that is known stands in `signoff/pending` or `tb/pending`, and the
+project's own targets below say where they stand.
+
+## RTL freeze
+
+The RTL of this revision is frozen, with these outlines:
+
+| level | width | height | core |
+| --- | --- | --- | --- |
+| `router` | 123.876 um | 123.930 um | 121.716 x 121.770 um (14,821 um2), 46.05% utilization |
+| `noc_row` | 1091.664 um | 132.570 um | 1091.664 x 132.030 um (144,132 um2); routers on a 131.328 um pitch from x = 44.064 um, at y = 6.48 um |
+
+From here an RTL change needs a reason from a report, a review finding or a failing test. Design review finding
+R11 (the allocation order stalls behind a head that cannot request) is such a reason and is still open. The final
+drop bounds its multicast case.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +152.2 ps at placement | `router-place-allocation-order` in `runs/runs.csv` |
-| | | row setup WNS +186.1 ps at placement | `noc_row-place-allocation-order` |
-| fork loop reserve (base) | at least 150 ps of setup slack | +152.4 ps at placement | `router-place-allocation-order` |
-| hold | 8 ps uncertainty, also at FF | router -14.1 ps at FF with ideal clocks, before hold repair (SRAM write-data pins) | `router-place-allocation-order` |
+| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +11.8 ps (SS), hold +0.6 ps (FF), both modes | `router-first-pass` (signoff) |
+| | | row setup -49.6 ps (SS), hold -85.2 ps (FF) at global route | `row-on-router-cts` |
+| fork loop reserve (base) | at least 150 ps of setup slack | +116.3 ps | `router-first-pass` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
-| router utilization | about 44% in the base, at most 48% with the final drop | 45.2% at placement, before scan and clock tree | `router-place-allocation-order` |
-| router cells | planned 22,000 | 28,721 synthesized (`VC_COUNT` = 4) | `router-synth-vc4-allocation-order` |
-| row logic cells | planned 13,000 | 17,869 synthesized, about 14,300 without synthesis buffers | `noc_row-place-resynth` |
-| channels between routers | at most 8 um | 7.56 um | `noc_row-place-allocation-order` |
-| SLVT share | at most 35% of cells | 0.8% in the router | `router-place-allocation-order` |
-| static IR drop | 0.75% router, 2.25% block grid | not measured yet | |
-| scan | 8 chains per router, 4 at the top | ports in the RTL, chains not stitched yet | |
+| router utilization | about 44% in the base, at most 48% with the final drop | 46.05% | `router-first-pass` (`make checks-utilization`) |
+| router cells | planned 22,000 | 28,711 synthesized, 33,462 placed | `router-first-pass` |
+| row logic cells | planned 13,000 | 17,869 synthesized | `noc_row-place-resynth` |
+| channels between routers | at most 8 um | 7.452 um | `row-on-router-cts` (`make checks-channels`) |
+| SLVT share | at most 35% of cells | router 1.8%, row 0% | `router-first-pass`, `row-on-router-cts` (`make checks-slvt`) |
+| port registers against the mean clock arrival | within 10 ps | router up to 25.5 ps | `router-first-pass` (`make checks-skew`) |
+| adjacent router `clk` pins | within 40 ps at every corner | 1.1 / 1.3 / 1.2 ps (SS / FF / TT) | `row-on-router-cts` |
+| router registers against the row's mean arrival | within 10 ps | -24.4 / +32.2 / +10.7 ps (SS / FF / TT) | `row-on-router-cts` |
+| static IR drop | 0.75% router, 2.25% block grid | router 1.62% (VDD), row not measured | `router-first-pass` |
+| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` |
+| coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `signoff --only coverage` |
 
-Figures at placement use placement parasitics and ideal clocks, and the row is timed on router views written from
-the placed router before its clock tree, so they are estimates. The SRAM timing comes from the kit's abstract
-`fakeregfile_64x64` model, so every figure that involves it is an estimate too.
+The SRAM timing comes from the kit's abstract `fakeregfile_64x64` model, so every figure that involves it is an
+estimate. `signoff` adds the specification's 1.5 mW per SRAM to the kit model's own internal power (about 5.6 mW
+each), where the requirements count 1.5 mW per SRAM in all, so its power and IR figures overstate the SRAMs.
+
+## Checks of the project's own
+
+`signoff` is the sign-off. These scripts cover what it does not measure. Each prints its progress, ends in one
+PASS or FAIL line, and is shown failing on a bad input in `tests/cases`.
+
+| command | what it checks | bad input |
+| --- | --- | --- |
+| `make checks-utilization` | router cells, taps and SRAMs over the core, at most 48% | `router_over_utilized.def` |
+| `make checks-slvt` | SLVT cells at most 35% of each level's cells | `router_slvt_heavy.def` |
+| `make checks-channels` | gaps between adjacent routers at most 8 um | `noc_row_wide_channel.def` |
+| `make checks-skew` | port registers within 10 ps of the mean arrival, adjacent router `clk` pins within 40 ps, router registers within 10 ps of the row's mean, at SS, FF and TT | `router_skewed_clock.v`, `noc_row_late_router_clock.tcl` |
+| `make checks-flat-timing` | the row with its eight routers in `sta`, both modes at SS and FF, the 14 inter-router link groups, the spine, and each router port budget against the block budget plus buffer, wire and clock offset | `noc_row_slow_link.tcl` |
+| `make scan-shift` | order, polarity and a shift through every chain of both final netlists | `tests/cases/scan_shift` |
+| `make reset-sim` | no control output of the row unknown after reset, in Icarus from all X | `tests/cases/reset_sim` |
+| `make allocation-stall` | the R11 case on the row testbench (expected to fail, listed in `tb/pending`) | |
+
+`make checks-selftest` and `make sim-selftest` run every check on its bad input and expect it to fail. The row
+cases of the skew and flat-timing self-tests need the signoff runs of both levels, and count as misses until
+those exist. The timing checks read the netlists and parasitics that the full `signoff` runs write under
+`build/signoff`, so they run after them.
 
 ## Tools
 
@@ -48,16 +85,19 @@ packages that the project's scripts use.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: reference model and test cases, `signoff --only lock,design,bench,mutants` at both levels, the router through placement with its checks, the row through its power grid, `signoff --early` at both levels and the floorplan check |
+| `make ci` | the test command: reference model and test cases, the reset simulation and the simulation self-tests, `signoff --only lock,design,bench,mutants` at both levels, the router through placement with its checks, the row through placement, `signoff --early` at both levels and the floorplan check |
+| `make signoff THREADS=8` | both levels from the committed files to GDS, the full `signoff` run of each, and every check above; a step listed as `step:NAME` in a pending list counts as open |
 | `make bench` | the block testbench through `signoff` |
 | `make mutants` | the mutant runs of both levels |
 | `make synth`, `make synth-vc6` | router synthesis, and a cell count at six virtual channels |
-| `make router` | the router through placement and its timing report |
-| `make noc_row` | the router views, the row's synthesis, floorplan, grid and placement |
+| `make router` | the router through scan, clock tree, routing and the ECO round to `build/router/final.gds` |
+| `make router-final-report` | the routed router's timing and fork loop from its extracted parasitics, and its picture |
+| `make noc_row` | the router views, the row's synthesis, floorplan, grid, placement with scan, clock trunk, routing, ECO round and GDS |
 | `make model` | the Murphi models of the link protocol and the router pipeline (outside CI) |
 
 `build/` holds every result and is not part of the repository. Stages rerun when the content of their inputs
-changes, and `THREADS` (default 4) fixes the thread count so that runs repeat.
+changes, and `THREADS` (default 4) fixes the thread count so that runs repeat. The router's recorded run was made
+at `THREADS=8`.
 
 ## Contents
 
