@@ -52,7 +52,15 @@ set hold_slack [sta::worst_slack -min]
 test_controls held
 puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
   $setup_slack $hold_slack $slew_misses $capacitance_misses]
-if {$setup_slack < 0 || $slew_misses || $capacitance_misses} {
+# Allow the repair round to be left out by ECO_ROUNDS=0, for a first pass that only needs the routed database
+# written as final; such a run must say so in its record.
+set eco_rounds 1
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set eco_rounds $::env(ECO_ROUNDS)
+}
+if {!$eco_rounds} {
+  puts "eco: repair round left out (ECO_ROUNDS=0)"
+} elseif {$setup_slack < 0 || $slew_misses || $capacitance_misses} {
   remove_fillers
   global_route -start_incremental
   repair_design
