@@ -68,6 +68,6 @@ A covering run that does not exist yet names the stage that adds it.
      - The allocation order of R10 stops while its top-ranked input has a head that cannot request: a multicast head whose branches never have free VCs in the same cycle, or a head of a class held up downstream. The input ranked second then wins every conflict against those below it. With a multicast head at ``local`` between crossing west-east streams, the multicast head waits until the streams end. In a router-level simulation that is not part of the project, a unicast head at ``south`` also waited about 3,700 cycles there.
      - medium
      - Open. The final drop bounds the multicast head's wait, which ends the first case. The base design keeps the order and states the wait (specification, deadlock section). A bound for a head behind a held-up class needs a change to the rotation rule, which must keep R10's case fixed.
-     - ``make allocation-stall`` runs the multicast case (``tests/cases/allocation_stall.txt``) on the block testbench. It fails, 2,320 cycles past the 20-cycle bound, and stands as an open item in ``tb/pending``. No committed test shows the unicast wait.
+     - ``make allocation-stall`` runs the multicast case (``tests/cases/allocation_stall.txt``) on the block testbench. It fails, 2,320 cycles past the 20-cycle bound, and stands as an open item in ``signoff/pending``. No committed test shows the unicast wait.
 
 The check also covered these and found them to hold: pin counts per edge against the layer pitches, the channels, the spine and the north band, the room from 44% to 48% utilization for the final drop, the SRAM read and crossbar stage, the five-cycle hop latency, and the credit round trip against 10 to 16 credits per VC. The fork loop's 150 ps reserve could not be settled by estimate and is judged at the first placement.

@@ -92,4 +92,4 @@ swapped order and a router skipped at the turn. It is a zero-delay, two-state sh
 left to the scan mode's static timing.
 
 ``make allocation-stall`` runs the case of design review finding R11 on the row testbench. It fails, as expected:
-the multicast head from ``local3`` leaves 2,320 cycles after the 20-cycle bound. It stands in ``tb/pending``.
+the multicast head from ``local3`` leaves 2,320 cycles after the 20-cycle bound. It stands in ``signoff/pending``.

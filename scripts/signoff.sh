@@ -10,9 +10,9 @@ rm -rf "$LOGS"
 mkdir -p "$LOGS/status"
 
 # Read the open items that the project lists for its own steps
-# A row 'step:NAME reason' in signoff/pending or tb/pending says that step NAME is expected to fail.
+# A row 'step:NAME reason' in signoff/pending says that step NAME is expected to fail.
 listed() {
-  cat signoff/pending tb/pending 2>/dev/null | grep -Eq "^step:$1[[:space:]]"
+  cat signoff/pending 2>/dev/null | grep -Eq "^step:$1[[:space:]]"
 }
 
 # Run one step with its own log, and keep its outcome

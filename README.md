@@ -11,7 +11,7 @@ logic holds the APB3 register interface on its own clock, the configuration broa
 The design is **not signed off**. The router has been taken to GDS, and its full `signoff` run ends OPEN: 26
 checks pass, and the static IR drop (1.62% against 0.75%) is the one open item (`runs/router_route.rst`). The row
 has reached global routing on views of the router's clock-tree database. Its detailed routing, GDS and full
-`signoff` run are the next step. Every miss that is known stands in `signoff/pending` or `tb/pending`, and the
+`signoff` run are the next step. Every miss that is known stands in `signoff/pending`, and the
 project's own targets below say where they stand.
 
 ## RTL freeze
@@ -66,7 +66,7 @@ PASS or FAIL line, and is shown failing on a bad input in `tests/cases`.
 | `make checks-flat-timing` | the row with its eight routers in `sta`, both modes at SS and FF, the 14 inter-router link groups, the spine, and each router port budget against the block budget plus buffer, wire and clock offset | `noc_row_slow_link.tcl` |
 | `make scan-shift` | order, polarity and a shift through every chain of both final netlists | `tests/cases/scan_shift` |
 | `make reset-sim` | no control output of the row unknown after reset, in Icarus from all X | `tests/cases/reset_sim` |
-| `make allocation-stall` | the R11 case on the row testbench (expected to fail, listed in `tb/pending`) | |
+| `make allocation-stall` | the R11 case on the row testbench (expected to fail, listed in `signoff/pending`) | |
 
 `make checks-selftest` and `make sim-selftest` run every check on its bad input and expect it to fail. The row
 cases of the skew and flat-timing self-tests need the signoff runs of both levels, and count as misses until
