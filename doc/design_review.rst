@@ -48,12 +48,12 @@ A covering run that does not exist yet names the stage that adds it.
      - A router that meets a 370 ps local budget drives its pin at 600 ps. The block's port buffer alone adds 22 to 34 ps against the block's 620 ps, before any clock offset between router and block registers.
      - medium
      - Router budgets of 400 ps (local) and 550 ps (north and south), and a block clock tree that puts router registers within 10 ps of the block's mean arrival.
-     - flat timing at SS and FF (added with the first routed row); a script comparing each router budget with the block budget plus the measured buffer, wire and clock offset (added with the first routed row)
+     - ``make checks-flat-timing``: flat timing of the row with its routers at SS and FF, and each router budget against the block budget plus the measured buffer, wire and clock offset; ``make checks-skew``: router registers against the block's mean arrival
    * - R8
      - West and east budgets of 500 ps let each router use 470 ps, which leaves about 30 ps for the link before the clock derate and the skew between adjacent routers. The westbound link misses.
      - medium
      - Budgets of 540 ps on each side, and a skew of at most 40 ps between adjacent router ``clk`` pins at every corner.
-     - flat timing of all 14 links between routers at SS and FF (added with the first routed row); a script checking the budget sum against the constraints (added with the block constraints)
+     - ``make checks-flat-timing``: all 14 links between routers at SS and FF; ``make checks-skew``: adjacent router ``clk`` pins at SS, FF and TT; a script checking the budget sum against the constraints (added with the block constraints)
    * - R9
      - About 0.2 W over 0.108 mm2, fed at points under bumps 50 um apart, gives about 3% in the block grid alone, while a router uses about 0.2% of its 1%.
      - low

@@ -11,10 +11,14 @@ set routing_adjustment 0.25
 source flow/common/layers.tcl
 
 # Route on the global route's guides
-# The repair iterations are capped, so that a congested first pass still reaches a database and a GDS in bounded
-# time; what is left stands in the DRC report and in the routing check.
+# The repair iterations are capped by ROUTE_ITERATIONS (default 64, the router's own), so that a congested first
+# pass can reach a database and a GDS in bounded time. What is left stands in the DRC report and the routing check.
+set route_iterations 64
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(ROUTE_ITERATIONS)
+}
 detailed_route -output_drc $report_dir/route_drc.rpt \
-  -drc_report_iter_step 5 -droute_end_iter 6 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 
 # Fill the empty sites
 # Only plain fillers go in after routing, because decap cells carry metal that can break spacing to the wires.
