@@ -11,8 +11,9 @@ set routing_adjustment 0.25
 source flow/common/layers.tcl
 
 # Route on the global route's guides
-# The repair iterations are capped by ROUTE_ITERATIONS (default 64, the router's own), so that a congested first
-# pass can reach a database and a GDS in bounded time. What is left stands in the DRC report and the routing check.
+# The repair iterations end at ROUTE_ITERATIONS (default 64, the router's own; 0 is the first pass alone), so that
+# a congested row can reach a database and a GDS in bounded time. What is left stands in the DRC report and the
+# routing check.
 set route_iterations 64
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ROUTE_ITERATIONS)
