@@ -1,0 +1,71 @@
+Row first pass to GDS
+=====================
+
+The run is ``noc_row-first-pass``. The row was built by the stage scripts of ``flow/noc_row`` on views of the
+router written from its clock-tree database (``build/router/cts.odb``). Their LEF equals the final router's, and
+their timing does not: the clock insertion is 173 ps in them and 230 ps in the final views (SS). The stages ran
+at mixed thread counts (4 up to global routing, 12 for the detailed route and the ECO stage), so the run does not
+repeat exactly. The detailed route ended after its first repair iteration (``ROUTE_ITERATIONS=1``), and the ECO
+stage wrote the routed database as final without its repair round (``ECO_ROUNDS=0``), to reach GDS in this
+pass. ``make noc_row`` from a clean build runs both in full.
+
+``signoff`` was run by parts on ``build/noc_row/final.odb`` and ``final.gds``, with the final router views, each
+part with its own ``--out``. ``drc`` and the function checks (already passed on the RTL) were not run in this
+pass, so there is no whole-run verdict yet.
+
+.. image:: noc_row_final.png
+
+Result
+------
+
+=========================================  =============================================
+figure                                     value
+=========================================  =============================================
+die / core                                 1091.664 x 132.570 um / 1091.664 x 132.030 um
+router pitch / channels / spine            131.328 um / 7.452 um / 6.480 um
+placed cells (row logic)                   30,873 (0% SLVT), 7,186 hold buffers after the tree
+global route overflow                      652
+detailed route                             2,793 violations after the first repair iteration
+adjacent router ``clk`` pins (SS / FF)     33.2 / 27.4 ps at most (``make checks-skew``)
+router registers against the row mean      +102 to +171 ps at SS (``make checks-skew``)
+setup WNS, func (SS / TT / FF)             -154.8 / -115.1 / -88.7 ps (ECO stage)
+hold WNS, func (SS / TT / FF)              -97.2 / -136.1 / -160.8 ps (ECO stage)
+=========================================  =============================================
+
+=============  =====================================================================================
+check          result
+=============  =====================================================================================
+placement      pass
+macros         pass
+grid           pass
+parasitics     pass
+corners        pass
+power          pass (each router counts with the 87 mW of its own run)
+structure      pass
+crossings      pass (11 items)
+equiv, rtl     pass
+size           pass
+gatesim        pass on the final netlist (24 items)
+levels         open: the router's run is OPEN
+electrical     fail: 2 pins over the 320 ps slew limit at SS
+slack          fail: hold at the routers' link inputs, scan-mode hold across ``clk`` and ``pclk``,
+               ``scan_out`` budgets, reset removal in scan mode
+routing        fail: 40 of 44 items, corner spacing on M2 to M6 and cut spacing on V2 to V6
+=============  =====================================================================================
+
+Cause and fix
+-------------
+
+The row logic is placed in a top region 44 um wide and in the spine, at 88% of the core with the routers
+counted. The tree and hold repair added 7,186 buffers there, and global routing left 652 overflows, mostly at
+the top region's edge. The detailed route therefore ends with 2,793 violations, most of them corner spacing.
+
+Hold misses at the routers' inputs (``north1_in_valid`` to ``gen_router[1].u_router/north_in_valid``, -166 ps at
+SS) come from input delays of 0 at the mean arrival against the router's own hold arcs, with no room in the north
+band and the spine for the delay cells that they need. The scan-mode hold misses run between ``clk`` and ``pclk``
+registers (``request`` into ``u_register_bridge.u_request_sync``, -763 ps), which the scan constraints time as one
+clock.
+
+The trunk was balanced to the clock-tree views of the router. With the final views (57 ps more insertion) and
+extracted wires, the routers' registers sit 102 to 171 ps after the row's mean arrival, and the trunk's arrival
+falls by 65 ps from router 0 to router 7. The next pass rebalances the trunk on the final views.

@@ -8,11 +8,14 @@ logic holds the APB3 register interface on its own clock, the configuration broa
 
 ![Routed router](runs/router_final.png)
 
-The design is **not signed off**. The router has been taken to GDS, and its full `signoff` run ends OPEN: 26
-checks pass, and the static IR drop (1.62% against 0.75%) is the one open item (`runs/router_route.rst`). The row
-has reached global routing on views of the router's clock-tree database. Its detailed routing, GDS and full
-`signoff` run are the next step. Every miss that is known stands in `signoff/pending`, and the
-project's own targets below say where they stand.
+![Routed row](runs/noc_row_final.png)
+
+The design is **not signed off**. Both levels have been taken to GDS once. The router's full `signoff` run ends
+OPEN: 26 checks pass, and the static IR drop (1.62% against 0.75%) is its one open item (`runs/router_route.rst`).
+The row was routed on views of the router's clock-tree database, with its detailed route stopped after the first
+repair iteration and the ECO round left out, and `signoff` was run on it by parts (`runs/noc_row_route.rst`):
+routing, LVS shorts, slack, slew and IR drop fail there, and `drc` has not been run on it yet. Every miss that is
+known stands in `signoff/pending`, and the project's own targets below say where they stand.
 
 ## RTL freeze
 
@@ -32,20 +35,20 @@ drop bounds its multicast case.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +11.8 ps (SS), hold +0.6 ps (FF), both modes | `router-first-pass` (signoff) |
-| | | row setup -49.6 ps (SS), hold -85.2 ps (FF) at global route | `row-on-router-cts` |
+| | | row setup -154.8 ps (SS), hold -160.8 ps (FF), routed without its ECO round | `noc_row-first-pass` |
 | fork loop reserve (base) | at least 150 ps of setup slack | +116.3 ps | `router-first-pass` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
 | router utilization | about 44% in the base, at most 48% with the final drop | 46.05% | `router-first-pass` (`make checks-utilization`) |
 | router cells | planned 22,000 | 28,711 synthesized, 33,462 placed | `router-first-pass` |
 | row logic cells | planned 13,000 | 17,869 synthesized | `noc_row-place-resynth` |
-| channels between routers | at most 8 um | 7.452 um | `row-on-router-cts` (`make checks-channels`) |
-| SLVT share | at most 35% of cells | router 1.8%, row 0% | `router-first-pass`, `row-on-router-cts` (`make checks-slvt`) |
+| channels between routers | at most 8 um | 7.452 um | `noc_row-first-pass` (`make checks-channels`) |
+| SLVT share | at most 35% of cells | router 1.8%, row 0% | `router-first-pass`, `noc_row-first-pass` (`make checks-slvt`) |
 | port registers against the mean clock arrival | within 10 ps | router up to 25.5 ps | `router-first-pass` (`make checks-skew`) |
-| adjacent router `clk` pins | within 40 ps at every corner | 1.1 / 1.3 / 1.2 ps (SS / FF / TT) | `row-on-router-cts` |
-| router registers against the row's mean arrival | within 10 ps | -24.4 / +32.2 / +10.7 ps (SS / FF / TT) | `row-on-router-cts` |
-| static IR drop | 0.75% router, 2.25% block grid | router 1.62% (VDD), row not measured | `router-first-pass` |
-| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` |
+| adjacent router `clk` pins | within 40 ps at every corner | 33.2 ps (SS), 27.4 ps (FF) | `noc_row-first-pass` (`make checks-skew`) |
+| router registers against the row's mean arrival | within 10 ps | +102 to +171 ps (SS), the trunk balanced to the clock-tree views | `noc_row-first-pass` (`make checks-skew`) |
+| static IR drop | 0.75% router, 2.25% block grid | router 1.62% (VDD); row 8.18% (VSS), 6.19% (VDD) | `router-first-pass`, `noc_row-first-pass` |
+| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on the router's clock-tree netlist and the placed row |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `signoff --only coverage` |
 
 The SRAM timing comes from the kit's abstract `fakeregfile_64x64` model, so every figure that involves it is an
