@@ -36,6 +36,7 @@ drop bounds its multicast case.
 | --- | --- | --- | --- |
 | core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +11.8 ps (SS), hold +0.6 ps (FF), both modes | `router-first-pass` (signoff) |
 | | | row setup -154.8 ps (SS), hold -160.8 ps (FF), routed without its ECO round | `noc_row-first-pass` |
+| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | setup +503 ps or more (SS); hold -8.3 ps on router 4 west to router 3 east (FF), +7.1 ps or more elsewhere | `noc_row-first-pass` (`make checks-flat-timing`) |
 | fork loop reserve (base) | at least 150 ps of setup slack | +116.3 ps | `router-first-pass` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
