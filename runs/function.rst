@@ -72,8 +72,7 @@ Gate-level simulation
 ---------------------
 
 All twelve runs pass on both synthesized netlists from three random starts and from all ones
-(``signoff run --only gatesim``). On the router's final netlist the full ``router-first-pass`` signoff run passes
-them too. The row's final netlist has not been simulated yet.
+(``signoff run --only gatesim``), and so do the final netlists of ``router-first-pass`` and ``noc_row-first-pass``.
 
 Reset and scan-shift simulations
 --------------------------------
@@ -85,8 +84,8 @@ release. None is unknown. A reset synchronizer whose second stage is left out of
 resolves an X condition optimistically, so it can miss an X that reaches only a branch.
 
 ``make scan-shift`` checks each chain's order and polarity in the netlist and shifts random bits through every
-chain in Verilator with ``test_mode`` and ``scan_en`` high. On the router's clock-tree netlist, all eight chains
-(568 and 569 flops) pass. On the placed row with that router netlist, all eight block chains pass, chains 0 to 3
+chain in Verilator with ``test_mode`` and ``scan_en`` high. On the final netlists of ``router-first-pass`` and
+``noc_row-first-pass``, all eight router chains (568 and 569 flops) and all eight block chains pass, chains 0 to 3
 through sixteen router chains each. ``make sim-selftest`` shows it failing on a short chain, a wrong polarity, a
 swapped order and a router skipped at the turn. It is a zero-delay, two-state shift test: capture and timing are
 left to the scan mode's static timing.

@@ -49,7 +49,7 @@ drop bounds its multicast case.
 | adjacent router `clk` pins | within 40 ps at every corner | 33.2 ps (SS), 27.4 ps (FF) | `noc_row-first-pass` (`make checks-skew`) |
 | router registers against the row's mean arrival | within 10 ps | +102 to +171 ps (SS), the trunk balanced to the clock-tree views | `noc_row-first-pass` (`make checks-skew`) |
 | static IR drop | 0.75% router, 2.25% block grid | router 1.62% (VDD); row 8.18% (VSS), 6.19% (VDD) | `router-first-pass`, `noc_row-first-pass` |
-| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on the router's clock-tree netlist and the placed row |
+| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists (pass) |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `signoff --only coverage` |
 
 The SRAM timing comes from the kit's abstract `fakeregfile_64x64` model, so every figure that involves it is an
