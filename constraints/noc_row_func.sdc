@@ -63,6 +63,13 @@ set_port_budget {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] sca
 # Chain 7 holds the pclk flops, so its ports are timed against pclk like the APB.
 set_port_budget {scan_in[7] scan_out[7]} $apb_outside 4000
 
+# Router scan outputs
+# Each router drives scan_out through an AND with scan_en, so every router scan_out pin is low in this mode, where
+# scan_en is held low. The router's timing views keep the arcs to these pins for the scan mode, and cannot show
+# the AND, so setup through them is not checked here. Their hold checks stay, as in the scan mode. The scan-shift
+# simulation asserts that every scan_out stays low while scan_en is low and scan_in is unknown.
+set_false_path -setup -through [get_pins {gen_router[*].u_router/scan_out[*]}]
+
 # row_id must be stable while rst_n is high, and the routers leave reset at least ten clk cycles after rst_n rises
 # (synchronizer and spine), so its wires along the row are bounded to five clk periods instead of one. The hold check
 # stays.

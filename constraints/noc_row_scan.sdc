@@ -1,9 +1,15 @@
 # Row block constraints, scan shift and capture
 
 # Clocks
-# The tester drives clk and pclk from one timing generator at 100 MHz, so paths between them are timed as synchronous.
+# The tester shifts clk and pclk together at 100 MHz, and the chains never cross between them (chain 7 holds the
+# pclk flops alone). A capture cycle pulses clk or pclk, never both, so no path between the two clocks is
+# captured. Such paths are bounded to one period, and their hold is not checked.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -45,9 +51,15 @@ set_port_budget apb_* $apb_outside 4000
 
 # Strap and test controls
 set_port_budget {row_id* test_mode scan_en} $core_outside 4000
+# scan_en also reaches the pclk flops and clock gates, so it has a budget against pclk as well.
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
 
 # Scan chains
-set_port_budget {scan_in* scan_out*} $core_outside 4000
+# Chain 7 holds the pclk flops, so its ports are timed against pclk.
+set_port_budget {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} $core_outside 4000
+set_port_budget {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} $core_outside 4000
+set_port_budget {scan_in[7] scan_out[7]} $apb_outside 4000
 
 # Resets
 # With test_mode high the reset synchronizers are bypassed, so the tester drives rst_n and presetn like any other input.

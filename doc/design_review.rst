@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of the row was checked against the requirements alone before design work began. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the two levels and the corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the architecture was fixed before the specification was written. Findings R10 and R11 came later, from simulation of the router. R10 changes the architecture, R11 is open, and both are listed with the others.
+The architecture of the row was checked against the requirements alone before design work began. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the two levels and the corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the architecture was fixed before the specification was written. Findings R10 and R11 came later, from simulation of the router. R10 changes the architecture, R11 is open, and both are listed with the others. Findings R12 to R15 came from a second reading of the architecture against the requirements, after RTL freeze. Each was then given a directed test, or a rule where the part is not built yet.
 
 A covering run that does not exist yet names the stage that adds it.
 
@@ -22,7 +22,7 @@ A covering run that does not exist yet names the stage that adds it.
    * - R2
      - The bitmap has one bit per tile, so router 0 never finds a destination west of column 0 and router 7 none east of column 7. ``west_out`` and ``east_out`` could carry nothing, while the throughput goal covers every output.
      - high
-     - Head bits 64 and 65 address the west or east agent of a row. Such a packet is routed XY to tile (0, r) or (7, r) and leaves on the end port there.
+     - Head bits 71:64 and 79:72 address the west and east agents, one bit for each row. An agent bit is routed XY as a tile of column -1 or 8 to router (0, r) or (7, r), and leaves on the end port there.
      - reference model self-check (``model/noc_model.py --check``), routes at ``coord_x`` 0 and 7; ``+test=end_agents``; ``+test=workload``, throughput of each output with the end ports included
    * - R3
      - At ``VC_COUNT`` = 3, class 0 has VC 0 only. A second class 0 packet to the same output gets its VC in the cycle after the first tail forks, so the output idles one cycle in six (83%). 64 / ``VC_COUNT`` is also not whole at 3, 5 and 6.
@@ -69,5 +69,25 @@ A covering run that does not exist yet names the stage that adds it.
      - medium
      - Open. The final drop bounds the multicast head's wait, which ends the first case. The base design keeps the order and states the wait (specification, deadlock section). A bound for a head behind a held-up class needs a change to the rotation rule, which must keep R10's case fixed.
      - ``make allocation-stall`` runs the multicast case (``tests/cases/allocation_stall.txt``) on the block testbench. It fails, 2,320 cycles past the 20-cycle bound, and stands as an open item in ``signoff/pending``. No committed test shows the unicast wait.
+   * - R12
+     - The final drop's reservation holds some outputs while it waits for others. Router A is west of router B. A local multicast in A needs north and east, one in B north and west, and both reserve north first. A waits for east, but B's west input is full of heads that need B's north output, which B's reservation refuses. B waits for west in the same way, and neither reservation completes.
+     - high
+     - Not built yet. The rule for the drop is in the specification (Final RTL drop, Reservation rule): a reservation takes its outputs in the fixed order east, west, north, south, ``local``, end-agent exit, refuses only new VC allocations of its own class, and there is one reservation for each class. The deadlock argument is extended for it (Deadlock freedom, Reservations of the final drop).
+     - ``+test=reservation_crossed`` and the other cases of the drop's test plan (specification, Final RTL drop), added with the drop
+   * - R13
+     - An order that rotates only when its top-ranked input advances stops on an input that never carries a flit, such as ``north`` in the chip's northern row. With ``west`` then ranked above ``local``, a class 0 stream from ``west`` wins the east output in every cycle, and a class 1 packet at ``local`` waits for class 0.
+     - medium
+     - Already handled in the design. The switch order also rotates when its top-ranked input offers no flit (specification, Switch allocator and switch order), and the VC allocator resolves conflicts within a class only, so class 1 never loses to class 0 there.
+     - ``+test=collision``, last phase: router 6 with ``north``, ``south`` and ``east`` idle, a class 0 stream from ``west`` and class 1 packets from ``local`` to one output. Every local head leaves within 35 cycles and each input gets at least 38% of the output. It fails on a copy of the RTL whose order stops behind an idle input (local heads wait up to 576 cycles).
+   * - R14
+     - A single west or east agent flag turned every column 0 or column 7 bit of a head into an agent address. One packet could not reach tile (0, 5) and the west agent of row 2, nor tile (0, 2) and the agent beside it. A sender that meant the tile got the agent instead.
+     - medium
+     - Fixed. Head bits 71:64 and 79:72 carry one bit for each row's west and east agent, routed and pruned like tile bits (Interface, Packets and Routing). The reference model and the case files carry the agent bits on their own.
+     - ``+test=end_agents`` in rows 0, 2, 3, 5 and 7: tile and agent of one row together, tile (0, 5) with the west agent of row 2, the same at column 7, broadcasts to all 80 destination bits, and agent bits entering on the column 0 and 7 mesh inputs. All fail on the flag design.
+   * - R15
+     - The ``pclk`` flag that a core reset sets asynchronously could reach ``apb_pready`` and ``apb_pslverr`` by paths of different delay. A reset falling near a ``pclk`` edge could then end a read with ``apb_pready`` high and ``apb_pslverr`` low, returning stale data as OKAY.
+     - medium
+     - Already handled in the design. The flag reaches the APB state machine only through a two-flop synchronizer, and ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are loaded on the same ``pclk`` edge from that one synchronized level. The ``signoff`` crossings check holds the flag and the synchronizer to their listed schemes.
+     - ``+test=apb_reset``, last phase: ``rst_n`` falls at five phases of a ``pclk`` period before each edge of reads in wait states. Every error returns zero and every OKAY returns the register's value. A zero-delay simulation cannot show a race between two paths, so the structure above is what rules it out.
 
 The check also covered these and found them to hold: pin counts per edge against the layer pitches, the channels, the spine and the north band, the room from 44% to 48% utilization for the final drop, the SRAM read and crossbar stage, the five-cycle hop latency, and the credit round trip against 10 to 16 credits per VC. The fork loop's 150 ps reserve could not be settled by estimate and is judged at the first placement.

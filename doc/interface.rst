@@ -52,12 +52,12 @@ The head flit holds the destination.
 head bits    meaning
 ===========  ==================================================================================
 63:0         destination bitmap, one bit for each tile (bit ``8 * row + column``)
-64           west agent flag: every column-0 bit addresses the west edge agent of that row
-65           east agent flag: every column-7 bit addresses the east edge agent of that row
-127:66       carried unchanged
+71:64        west agent bits, bit 64 + ``r`` for the west edge agent of row ``r``
+79:72        east agent bits, bit 72 + ``r`` for the east edge agent of row ``r``
+127:80       carried unchanged
 ===========  ==================================================================================
 
-Data flits are carried unchanged. A router changes only bits 63:0 of a head replica.
+Bits 79:0 are the packet's destination bits. Data flits are carried unchanged. A router changes only bits 79:0 of a head replica.
 
 Once a sender has sent a head, it must send the rest of that packet as its credits allow, without waiting for any other transfer. A tile or edge agent must accept flits of at least one class without waiting to send anything, and a class-1 packet must never wait for a class-0 packet to be accepted. These rules keep the network free of deadlock, as the specification shows.
 
@@ -73,23 +73,27 @@ A link partner must enter reset and leave reset no more than 12 cycles apart fro
 Routing
 -------
 
-A router at column ``x`` = ``coord_x`` and row ``y`` = ``coord_y`` splits the head's bitmap into up to five branches, by dimension order (west or east first, then north or south, then the tile).
+A router at column ``x`` = ``coord_x`` and row ``y`` = ``coord_y`` splits the head's destination bits into up to five branches, by dimension order (west or east first, then north or south, then the tile or edge agent). Below, ``W[r]`` is head bit 64 + ``r`` and ``E[r]`` is head bit 72 + ``r``.
 
-=========  ===========================================================================================
-branch     bitmap bits that it takes
-=========  ===========================================================================================
-west       every bit with column < ``x``; at ``x`` = 0, the bit of (0, ``y``) when the west flag is set
-east       every bit with column > ``x``; at ``x`` = 7, the bit of (7, ``y``) when the east flag is set
-north      column = ``x`` and row < ``y``
-south      column = ``x`` and row > ``y``
-local      the bit of (``x``, ``y``), unless the west or east branch takes it as above
-=========  ===========================================================================================
+=========  ===========================================================================================================
+branch     destination bits that it takes
+=========  ===========================================================================================================
+west       tile bits with column < ``x``, every ``W`` bit at ``x`` > 0, and only ``W[y]`` at ``x`` = 0
+east       tile bits with column > ``x``, every ``E`` bit at ``x`` < 7, and only ``E[y]`` at ``x`` = 7
+north      tile bits with column = ``x`` and row < ``y``, and ``W[r]`` (at ``x`` = 0) or ``E[r]`` (at ``x`` = 7) with ``r`` < ``y``
+south      tile bits with column = ``x`` and row > ``y``, and ``W[r]`` (at ``x`` = 0) or ``E[r]`` (at ``x`` = 7) with ``r`` > ``y``
+local      the tile bit of (``x``, ``y``)
+=========  ===========================================================================================================
 
-Every branch with at least one bit gets one replica of the packet. A head replica's bitmap is the head's bitmap ANDed with its branch's bits, and bits 127:64 are copied. A packet whose bitmap selects no branch is consumed without output, and its entries are freed. A router sends a replica back on the link that it arrived on only where a tile or edge agent addresses itself or a sender broke the dimension order, which the routing above never does.
+An edge agent is routed as a tile of column -1 (west) or column 8 (east). Its bit travels XY to router (0, ``r``) or (7, ``r``) and leaves there on ``west_out`` or ``east_out``. Tile bits and agent bits are independent, so one packet can reach tile (0, 2) and the west agent of row 2, or tile (0, 5) and the west agent of row 2.
+
+Every branch with at least one bit, tile or agent, gets one replica of the packet. A head replica's bits 79:0 are the head's bits 79:0 ANDed with its branch's bits, and bits 127:80 are copied. A packet whose destination bits select no branch is consumed without output, and its entries are freed. A router sends a replica back on the link that it arrived on only where a tile or edge agent addresses itself or a sender broke the dimension order, which the routing above never does.
 
 A tile or edge agent may address itself, and the replica then leaves on its own output link, five cycles after it arrived on an idle router.
 
-At the block pins, then, a packet is delivered by its bitmap alone, whichever input it entered: tile bits of row ``row_id`` leave on ``local<c>_out`` (or on ``west_out`` and ``east_out`` for flagged column-0 and column-7 bits), bits of column ``c`` in rows above leave on ``north<c>_out``, and bits of column ``c`` in rows below on ``south<c>_out``. A legal packet entering on ``north<c>_in`` holds only column-``c`` bits of rows ``row_id`` and below, and one entering on ``south<c>_in`` only column-``c`` bits of rows ``row_id`` and above.
+At the block pins, then, a packet is delivered by its destination bits alone, whichever input it entered. Tile bits of row ``row_id`` leave on ``local<c>_out``, bits of column ``c`` in rows above leave on ``north<c>_out``, and bits of column ``c`` in rows below on ``south<c>_out``. ``W[row_id]`` leaves on ``west_out`` and ``E[row_id]`` on ``east_out``. ``W`` bits of rows above leave on ``north0_out`` and those of rows below on ``south0_out``. ``E`` bits leave on ``north7_out`` and ``south7_out`` in the same way.
+
+A legal packet entering on ``north<c>_in`` holds only column-``c`` tile bits of rows ``row_id`` and below, and ``W`` bits (at ``c`` = 0) or ``E`` bits (at ``c`` = 7) of the same rows. One entering on ``south<c>_in`` likewise holds only bits of rows ``row_id`` and above. Packets on ``local<c>_in``, ``west_in`` and ``east_in`` may carry any destination bits.
 
 Flow and ordering
 -----------------
@@ -248,4 +252,4 @@ No port accepts a transfer while the logic behind it is in reset. The first tran
 Scan and test
 -------------
 
-``test_mode`` must be low in functional operation. With ``test_mode`` high, the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly, and the clock gates pass the clock whenever ``scan_en`` is high. With ``test_mode`` high, an APB transfer whose setup phase starts two or more ``pclk`` cycles after ``rst_n`` rises ends normally. ``scan_out`` is low until scan is inserted in the layout.
+``test_mode`` must be low in functional operation. With ``test_mode`` high, the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly, and the clock gates pass the clock whenever ``scan_en`` is high. With ``test_mode`` high, an APB transfer whose setup phase starts two or more ``pclk`` cycles after ``rst_n`` rises ends normally. ``scan_out`` is low while ``scan_en`` is low. In ``scan``, ``clk`` and ``pclk`` shift together at 100 MHz, and each capture cycle pulses one of the two clocks, never both, because paths between them are not timed for capture.

@@ -62,7 +62,7 @@ The two macros of a port share their addresses and enables, both ``wclk`` and ``
 Links and credits
 -----------------
 
-Each port has an input link and an output link with valid and credit flow control. A link carries one flit per cycle with its VC and head and tail flags, and returns at most one credit per cycle. A packet is a head flit and up to four data flits. The field meanings, the end-agent flags and the credit allowance are specified in the Interface document (sections Links, Packets and Credits).
+Each port has an input link and an output link with valid and credit flow control. A link carries one flit per cycle with its VC and head and tail flags, and returns at most one credit per cycle. A packet is a head flit and up to four data flits. The field meanings, the destination bits and the credit allowance are specified in the Interface document (sections Links, Packets and Credits).
 
 Inside the router, credits are kept in three sets of counters.
 
@@ -85,24 +85,25 @@ Router pipeline
 cycle  stage                       work
 =====  ==========================  =================================================================================
 0      link in                     the flit is on the input pins and is captured in the link register
-1      buffer write, route         the flit is written to its VC queue; a head's bitmap is split by XY quadrant
-                                   against ``coord_x`` and ``coord_y`` into a branch mask, stored beside the entry
+1      buffer write, route         the flit is written to its VC queue; a head's destination bits are split by XY
+                                   quadrant against ``coord_x`` and ``coord_y`` into a branch mask, stored beside the
+                                   entry
 2      VC allocation               a head gets a downstream VC on all its branches or on none
 3      switch allocation, fork     each input offers one VC and sends its head entry's address to the SRAMs; the flit
                                    moves only if all its branches grant it and hold a credit, and the credits, read
                                    pointer and crossbar select update in this cycle
-4      buffer read, crossbar       read data passes the 5x5 crossbar; each head replica's bitmap is ANDed with its
-                                   branch's bits; the result enters the output register
+4      buffer read, crossbar       read data passes the 5x5 crossbar; each head replica's destination bits are ANDed
+                                   with its branch's bits; the result enters the output register
 5      link out                    the output register drives the output pins
 =====  ==========================  =================================================================================
 
-A head flit on an idle router therefore leaves five cycles after it arrives, against the bound of six. The sixth cycle is held in reserve for one purpose, a register after the SRAMs if the read and crossbar stage cannot close. That stage has 1000 - 30 - 218 = 752 ps at the slow corner for the crossbar, the bitmap mask and the output register's setup. Data flits follow their head one per cycle and skip VC allocation.
+A head flit on an idle router therefore leaves five cycles after it arrives, against the bound of six. The sixth cycle is held in reserve for one purpose, a register after the SRAMs if the read and crossbar stage cannot close. That stage has 1000 - 30 - 218 = 752 ps at the slow corner for the crossbar, the destination mask and the output register's setup. Data flits follow their head one per cycle and skip VC allocation.
 
 The fork in cycle 3 is one cycle by requirement. The decision for a flit must see the credits, read pointer and grants left by the flit before it, and back-to-back flits of a packet must move in consecutive cycles. A two-cycle loop would move a packet at most every other cycle, or need speculative credit updates that are undone on a lost grant. The final drop adds its logic inside this loop, so the base must close it with 150 ps of setup slack at the slow corner.
 
 An entry counts as present only from the clock edge after its write. An SRAM word is therefore not read on the edge that writes it. The read in cycle 3 happens whether or not the flit then wins the fork. A lost read changes no state, and the entry is read again when the flit is offered next.
 
-A packet whose bitmap selects no branch is removed one flit per cycle without output, and its entries are freed. The branch rules themselves are given in the Interface document (section Routing).
+A packet whose destination bits select no branch is removed one flit per cycle without output, and its entries are freed. The branch rules themselves are given in the Interface document (section Routing).
 
 VC allocator
 ------------
@@ -165,7 +166,7 @@ C. Shared priority orders. The switch allocator grants all outputs of the eligib
 
 D. Two message classes. Each class has separate VCs and buffer entries in each router. The classes share only the switch, which rule C does not leave blocked, and the allocation order, which can stall but never blocks a requesting head. A class that is held up at its destinations therefore cannot stop the other, although it can delay it (see the last paragraph of this section).
 
-The argument then runs as follows. Rank the links of one class: injection links (``local_in``, and the end-agent inputs) lowest, then west-east links in their direction of travel, then north-south links in their direction of travel, and ejection links (``local_out`` and the end-agent outputs) highest. Under XY routing a packet that arrives on a west-east link branches only onward in the same direction, north, south or to an ejection link. A packet that arrives on a north-south link branches only onward in the same direction or to an ejection link. Any VC that a packet waits for thus lies on a link of higher rank than the one it occupies.
+The argument then runs as follows. Rank the links of one class: injection links (``local_in``, and the end-agent inputs) lowest, then west-east links in their direction of travel, then north-south links in their direction of travel, and ejection links (``local_out`` and the end-agent outputs) highest. Under XY routing a packet that arrives on a west-east link branches only onward in the same direction, north, south or to an ejection link. A packet that arrives on a north-south link branches only onward in the same direction or to an ejection link. An edge agent's bit is routed as a tile of column -1 or 8, so it turns north or south at column 0 or 7 like any tile bit and leaves on the end-agent output, an ejection link. Any VC that a packet waits for thus lies on a link of higher rank than the one it occupies.
 
 An allocated packet waits only for its remaining flits and for switch grants (rules B and C). Those flits come from an upstream copy that is itself allocated, and so on back to the source, which sends the whole packet. Every allocated packet therefore drains in bounded time, freeing its downstream VCs and, as the next router moves its flits on, their credits. A head that is not yet allocated waits only for VCs on higher-ranked links. The highest-ranked links are ejection links, whose VCs drain as the agents consume. By induction down the ranks, in every state with a waiting head, a state follows in which some head can request, and the requesting head ranked highest in the allocation order is then allocated. No set of packets can wait on each other forever, in either class.
 
@@ -178,6 +179,35 @@ The row relies on its neighbours for three things.
 * Each tile and edge agent accepts flits of at least one class without waiting to send a packet. A dependency between classes at an agent may run one way only (a class 0 request may wait to send a class 1 reply, never the reverse).
 * A source that has sent a head sends the rest of its packet as its credits allow, and sends at most five flits.
 * The rows above and below follow the same rules. An output whose ``out_enable`` bit is cleared holds its flits by intent, and the argument assumes the outputs that traffic needs are enabled.
+
+Reservations of the final drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final drop lets the oldest starving multicast head of a router hold some of its branches while it waits for the others (see Final RTL drop for the rule). That breaks rule A, and the argument is extended for it here. The drop is not built yet, so this is the argument that its rule must meet.
+
+The order in which a reservation takes its outputs decides whether it can hang. Take router A west of router B and one message class. A local multicast head in A needs north and east, and one in B needs north and west. Suppose that both pass the threshold, find north free and hold it. A then waits for east, but the VCs of B's west input are full, and their front heads need B's north output, which B's reservation refuses. B waits for west, and the VCs of A's east input are full of heads that need A's north output, refused in the same way. Neither reservation completes, and both routers stop.
+
+The drop therefore takes outputs in one fixed order: east, west, north, south, and then the ejection outputs. A must hold east before north, and B west before north. While A waits for east it holds nothing, so the heads at B's west input are allocated B's north output and drain, and A's east output opens. B's wait for west ends in the same way.
+
+The general argument needs a finer ranking of the links of one class than the one above. Injection links are lowest, followed by eastbound, westbound, northbound and southbound links, each group in its direction of travel, and ejection links are highest. XY routing still sends a head only onto links above the one it arrived on. A reservation refuses a head only on a branch that the reservation holds, and it then waits for an output later in the order. As the table shows, that output always lies above the refused head's own link.
+
+================  ==============================  ======================================
+head arrived on   its branches                    a reservation refusing it waits for
+================  ==============================  ======================================
+injection link    any                             any later output
+eastbound link    east, north, south, ejection    west, north, south or ejection
+westbound link    west, north, south, ejection    north, south or ejection
+northbound link   north, ejection                 south or ejection
+southbound link   south, ejection                 ejection
+================  ==============================  ======================================
+
+A refused head thus waits only for the reservation to end, and the reservation does not wait for it. When the reservation ends, its head takes one VC on each held output, the refusal is lifted, and the refused head waits like any other.
+
+The rest is an induction over the order from its end. Suppose that from some cycle on no head is allocated and no reservation takes an output. Allocated packets still drain, because the drop leaves switch grants alone. After a while no packet holds a VC and the credits stop changing. Call an output open if it then has a free VC of the class with at least five credits. A reservation would take its next output if that output were open. A head that is not refused and has all its branches open would request, and the highest-ranked requester would be allocated. So each reservation waits for a closed output, and each waiting head is refused or has a closed branch.
+
+Ejection outputs are open, because the agents consume (class 1 at once, and class 0 once the agents' class 1 packets can enter, which the argument for class 1 settles first). Now assume that all outputs above some rank are open, and take an output of that rank. It is closed only if each VC of the class at its far end holds a queue whose front head waits. That head needs only outputs of higher rank, which are open. A reservation that refuses it waits for an output of higher rank, which is open and would be taken. The head is therefore neither refused nor short of a branch, and the output is open. Read along the order, a south output feeds heads that need only south or ejection, and a reservation that holds south there waits only for ejection. A north output feeds heads that need north or ejection, and a reservation that holds north there waits only for south or ejection. West and east outputs feed heads that need the same direction, north, south or ejection, and the reservations that refuse them wait for later outputs in the same way. By induction down the ranks all outputs are open, against the assumption. No set of heads and reservations can wait on each other forever. This holds for each class alone, because a reservation refuses only heads of its head's class.
+
+The argument excludes a hang, not a long wait, and it gives no bound on a reservation while other traffic keeps moving. A multicast head at the far end of the awaited output, if it is not refused, still waits for its turn at its router's reservation for its class, and an older head can hold that reservation while it waits for an output earlier in the order. A unicast head there has no reservation and can lose each VC that frees to successive reservations. Each class has a reservation of its own, so a class that is held up downstream holds back no reservation of the other. The drop bounds a multicast head's wait where the outputs it reserves keep opening, as in the single-router case of design review finding R11.
 
 Reset and start-up
 ------------------
@@ -422,11 +452,50 @@ Each chain leaves a router through a lockup latch, because the next router's fir
 Final RTL drop
 --------------
 
-The drop adds multicast anti-starvation to the router. Each input VC counts the cycles its multicast head has waited. Past a threshold in ``cfg[23:16]``, the oldest such VC alone reserves each requested output as it frees, refuses it to other requests until it holds all of them, and then forks. The drop is about 8% more router logic, inside the one-cycle fork loop, with no new pins at either level.
+The drop adds multicast anti-starvation to the router. Each input VC counts the cycles its multicast head has waited. Past a threshold in ``cfg[23:16]``, the oldest such VC of each class takes its requested outputs one at a time in a fixed order, refuses them to other heads of its class until it holds all of them, and then forks. The drop is about 8% more router logic, inside the one-cycle fork loop, with no new pins at either level.
 
 The block and router outlines, all pin positions and the SRAM count stay as at RTL freeze. Placement and routing may be redone. The base leaves room for the drop in two ways, the 150 ps of fork-loop slack and the outline sized at 44% (45.9% with the drop, against 48%). The drop is delivered as an ECO on the frozen base with its own sign-off configuration.
 
-The drop changes the switch allocator and can refuse an output to the top-ranked input. The deadlock argument above is therefore redone for it before its RTL is written.
+The drop changes the VC allocator and leaves switch grants alone. It is not built yet, and the rules below are those that its RTL must follow. The deadlock argument for them is given under Deadlock freedom (Reservations of the final drop).
+
+Reservation rule
+~~~~~~~~~~~~~~~~
+
+A head with more than one branch counts the cycles that it waits for allocation at the front of its VC. The count starts at zero, stops at 255 and clears when the head is allocated. The head is starving from the cycle in which its count reaches the threshold in ``cfg[23:16]``. A threshold of 0 turns the reservation off. The field resets to 0, so the router behaves as the base design until software writes a threshold from 1 to 255.
+
+A router holds at most one reservation for each class at a time, for the oldest starving VC of that class, so the classes never wait on each other's reservations. Starving VCs of a class take its reservation in the order in which they became starving, and VCs that became starving in the same cycle go in port order (``local`` first) and then by VC number. A starving head without the reservation requests as before.
+
+A reservation takes its head's branches one at a time in a fixed order of outputs: east, west, north, south, ``local``, and then the end-agent exit. At router 0 the west output leads to the west agent and counts as the exit, and at router 7 the east output does. The reservation takes an output only when it already holds each branch earlier in that order. It takes it in the first cycle in which the output has a free VC of the head's class with at least five credits, ahead of other requests. While the reservation holds an output, no other head of that class is allocated a VC there, and the output stays open because credits only return to it. Once the reservation holds all its branches, its head is allocated one VC on each of them at once, and the reservation ends.
+
+A reservation refuses nothing else. Heads of the other class are allocated as before, and packets that already hold VCs keep their switch grants and drain, on held outputs too. A refused head counts as a head that cannot request. While its input is top-ranked in the allocation order, that order stops until the reservation ends. The switch order moves past an input that has no eligible flit, as in the base design.
+
+Test plan
+~~~~~~~~~
+
+These cases will be added to the block testbench with the drop, and their traffic files generated into ``tests/cases/`` with the others. Each case writes the threshold into ``CFG`` before its traffic starts. A packet's bound counts from the cycle in which its tail enters the block. It is the bound of ``+test=collision`` (the hop latency for each router passed, plus 20 cycles), plus the threshold, plus 20 cycles for each output that the reservation takes. Twenty cycles cover one packet on the output and the credit loop of about eight cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - testbench case
+     - traffic
+     - passes when
+   * - ``+test=reservation_crossed`` (``tests/cases/reservation_crossed.txt``)
+     - Routers 3 and 4 of one row, class 0, threshold 16. The north sinks of both routers hold back their credits while six packets for router 4's north output fill the VCs of its west input, six packets for router 3's north output fill the VCs of its east input, and a local multicast head in router 3 (north and east) and one in router 4 (north and west) pass the threshold. The sinks then return credits at full rate.
+     - All tails leave within 200 cycles of the release. Each north output then carries 35 flits. The bound is loose, because the hang that the case looks for does not end.
+   * - ``+test=starvation`` (``tests/cases/allocation_stall.txt``)
+     - The multicast head at ``local3`` between crossing west-east streams, which in the base design waits until the streams end (design review finding R11). Threshold 16.
+     - All tails leave within the bound, with east and west taken by the reservation.
+   * - ``+test=starvation +threshold=1`` and ``+threshold=255``
+     - The same case at both ends of the threshold's range.
+     - All tails leave within the bound, which also catches a count that wraps. At 255 the head is not allocated before it has waited 255 cycles.
+   * - ``+test=starvation +threshold=0``
+     - The same case with the reservation off, the reset value.
+     - The multicast head waits as in the base design, and ``+test=collision`` passes unchanged.
+   * - ``+test=reservation_rank`` (``tests/cases/reservation_rank.txt``)
+     - Router 3, class 0, threshold 16. A local multicast head (east and north) holds east while streams from ``south`` and ``east`` keep north busy. The ``west`` input, timed with the reference model to be top-ranked in both orders when east is taken, sends an allocated packet on east and then offers a head for east, which is refused.
+     - The allocated packet keeps moving on east, the refused head is allocated after the reservation ends, and all tails leave within the bound.
 
 Verification figures
 --------------------

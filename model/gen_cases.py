@@ -21,18 +21,18 @@ class CaseFile:
         self.tags = 0
         self.rows = {}
 
-    def stream(self, phase, link, start, count, length, vcmask, gap, bitmap, flags):
-        if not m.legal(self.row_id, link, bitmap, flags):
-            raise ValueError("%s: illegal packet on %s: %016x/%d" % (self.name, m.link_name(link), bitmap, flags))
+    def stream(self, phase, link, start, count, length, vcmask, gap, dest):
+        if not m.legal(self.row_id, link, dest):
+            raise ValueError("%s: illegal packet on %s: %020x" % (self.name, m.link_name(link), dest))
         tag = self.tags
         self.tags += 1
         row = self.rows.setdefault(phase, m.Row(self.row_id))
-        outputs = row.add(link, bitmap, flags, length, count)
-        self.lines.append("stream %d %d %s %d %d %d %x %d %016x %x" %
-                          (tag, phase, m.link_name(link), start, count, length, vcmask, gap, bitmap, flags))
+        outputs = row.add(link, dest, length, count)
+        self.lines.append("stream %d %d %s %d %d %d %x %d %016x %04x" %
+                          ((tag, phase, m.link_name(link), start, count, length, vcmask, gap) + m.split(dest)))
         for out in sorted(outputs):
             mask, hops = outputs[out]
-            self.lines.append("route %d %s %016x %d" % (tag, m.link_name(out), mask, hops))
+            self.lines.append("route %d %s %016x %04x %d" % ((tag, m.link_name(out)) + m.split(mask) + (hops,)))
         return tag
 
     def write(self, folder):
@@ -54,10 +54,10 @@ def conflict_free_streams(case, phase, vcmask, count, y):
     for k in range(8):
         north_bits = sum(m.bit(k, r) for r in range(y))
         south_bits = sum(m.bit(k, r) for r in range(y + 1, 8) if (r - y) % 2 == 1 or r == 7)
-        case.stream(phase, k, 0, count, 5, vcmask, 0, north_bits | south_bits, 0)
-        case.stream(phase, 8 + k, 0, count, 5, vcmask, 0, m.bit(k, y), 0)
-    case.stream(phase, m.LINK_WEST, 0, count, 5, vcmask, 0, m.bit(7, y), m.EAST_FLAG)
-    case.stream(phase, m.LINK_EAST, 0, count, 5, vcmask, 0, m.bit(0, y), m.WEST_FLAG)
+        case.stream(phase, k, 0, count, 5, vcmask, 0, north_bits | south_bits)
+        case.stream(phase, 8 + k, 0, count, 5, vcmask, 0, m.bit(k, y))
+    case.stream(phase, m.LINK_WEST, 0, count, 5, vcmask, 0, m.east_agent(y))
+    case.stream(phase, m.LINK_EAST, 0, count, 5, vcmask, 0, m.west_agent(y))
 
 
 def workload(folder):
@@ -79,45 +79,45 @@ def latency(folder):
     start = 0
     probes = []
     for k in range(8):
-        probes.append((k, m.bit(k, 1), 0, 1))
-        probes.append((8 + k, m.bit(k, y), 0, 1))
-        probes.append((16 + k, m.bit(k, 0), 0, 1))
-        probes.append((k, m.bit(k, 6), 0, 1))
+        probes.append((k, m.bit(k, 1), 1))
+        probes.append((8 + k, m.bit(k, y), 1))
+        probes.append((16 + k, m.bit(k, 0), 1))
+        probes.append((k, m.bit(k, 6), 1))
     for k in range(8):
-        probes.append((m.LINK_WEST, m.bit(k, y), 0, 1))
-        probes.append((m.LINK_EAST, m.bit(k, y), 0, 1))
-    probes.append((m.LINK_WEST, m.bit(7, y), m.EAST_FLAG, 1))
-    probes.append((m.LINK_EAST, m.bit(0, y), m.WEST_FLAG, 1))
-    probes.append((3, m.bit(3, 0) | m.bit(3, 7) | m.bit(0, y) | m.bit(7, y), m.WEST_FLAG | m.EAST_FLAG, 1))
-    probes.append((5, m.bit(1, 2) | m.bit(6, y), 0, 5))
-    probes.append((16 + 6, m.bit(6, 1), 0, 5))
-    for link, bitmap, flags, length in probes:
-        outputs = m.block_delivery(y, bitmap, flags)
-        hops = max(m.deliver(y, link, bitmap, flags)[0][o][1] for o in outputs)
-        case.stream(0, link, start, 1, length, 0x1 << (start // 8 % 4), 0, bitmap, flags)
+        probes.append((m.LINK_WEST, m.bit(k, y), 1))
+        probes.append((m.LINK_EAST, m.bit(k, y), 1))
+    probes.append((m.LINK_WEST, m.east_agent(y), 1))
+    probes.append((m.LINK_EAST, m.west_agent(y), 1))
+    probes.append((3, m.bit(3, 0) | m.bit(3, 7) | m.west_agent(y) | m.east_agent(y), 1))
+    probes.append((5, m.bit(1, 2) | m.bit(6, y), 5))
+    probes.append((16 + 6, m.bit(6, 1), 5))
+    for link, dest, length in probes:
+        outputs = m.block_delivery(y, dest)
+        hops = max(m.deliver(y, link, dest)[0][o][1] for o in outputs)
+        case.stream(0, link, start, 1, length, 0x1 << (start // 8 % 4), 0, dest)
         start += 5 * hops + length + 8
 
     # Probe every VC of every input port, in batches whose probes share no router. Between routers
     # the VC follows the class, and two probes of one class take both VCs of it in rotation.
     middle = range(1, 7)
     batches = [
-        [(k, m.bit(k, 1), 0) for k in range(8)],
-        [(8 + k, m.bit(k, y), 0) for k in range(8)],
-        [(16 + k, m.bit(k, 0), 0) for k in range(8)],
-        [(k, m.bit(k, y), 0) for k in middle] + [(m.LINK_WEST, m.bit(0, y), 0), (m.LINK_EAST, m.bit(7, y), 0)],
-        [(16 + k, m.bit(k, y), 0) for k in middle] + [(0, m.bit(0, y), 0), (7, m.bit(7, y), 0)],
-        [(k, m.bit(k, 7), 0) for k in middle] + [(m.LINK_WEST, m.bit(0, y), m.WEST_FLAG), (m.LINK_EAST, m.bit(7, y), m.EAST_FLAG)],
-        [(k - 1, m.bit(k, 6), 0) for k in (1, 3, 5, 7)],
-        [(k - 1, m.bit(k, 6), 0) for k in (2, 4, 6)],
-        [(k + 1, m.bit(k, 1), 0) for k in (0, 2, 4, 6)],
-        [(k + 1, m.bit(k, 1), 0) for k in (1, 3, 5)],
+        [(k, m.bit(k, 1)) for k in range(8)],
+        [(8 + k, m.bit(k, y)) for k in range(8)],
+        [(16 + k, m.bit(k, 0)) for k in range(8)],
+        [(k, m.bit(k, y)) for k in middle] + [(m.LINK_WEST, m.bit(0, y)), (m.LINK_EAST, m.bit(7, y))],
+        [(16 + k, m.bit(k, y)) for k in middle] + [(0, m.bit(0, y)), (7, m.bit(7, y))],
+        [(k, m.bit(k, 7)) for k in middle] + [(m.LINK_WEST, m.west_agent(y)), (m.LINK_EAST, m.east_agent(y))],
+        [(k - 1, m.bit(k, 6)) for k in (1, 3, 5, 7)],
+        [(k - 1, m.bit(k, 6)) for k in (2, 4, 6)],
+        [(k + 1, m.bit(k, 1)) for k in (0, 2, 4, 6)],
+        [(k + 1, m.bit(k, 1)) for k in (1, 3, 5)],
     ]
     for vc in range(4):
         for batch in batches:
             hops = 1
-            for link, bitmap, flags in batch:
-                hops = max([hops] + [h for _, h in m.deliver(y, link, bitmap, flags)[0].values()])
-                case.stream(0, link, start, 1, 1, 0x1 << vc, 0, bitmap, flags)
+            for link, dest in batch:
+                hops = max([hops] + [h for _, h in m.deliver(y, link, dest)[0].values()])
+                case.stream(0, link, start, 1, 1, 0x1 << vc, 0, dest)
             start += 5 * hops + 9
     case.write(folder)
 
@@ -136,39 +136,39 @@ def collision(folder):
     def prime(k, count, at):
         for index in range(count):
             link, bitmap = primers[index % len(primers)](k)
-            case.stream(0, link, at + index, 1, 1, 0x1 << (index % 4), 0, bitmap, 0)
+            case.stream(0, link, at + index, 1, 1, 0x1 << (index % 4), 0, bitmap)
 
     # two inputs of router k want north and east
     for k in (1, 3, 6):
         for count in range(5):
             prime(k, count, start)
-            case.stream(0, k - 1, start + 6, 1, 5, 0x1, 0, m.bit(k, 0) | m.bit(k + 1, 6), 0)
-            case.stream(0, k, start + 11, 1, 5, 0x4, 0, m.bit(k, 1) | m.bit(k + 1, y), 0)
+            case.stream(0, k - 1, start + 6, 1, 5, 0x1, 0, m.bit(k, 0) | m.bit(k + 1, 6))
+            case.stream(0, k, start + 11, 1, 5, 0x4, 0, m.bit(k, 1) | m.bit(k + 1, y))
             start += 70
     for count in range(3):
         prime(0, count, start)
-        case.stream(0, m.LINK_WEST, start + 6, 1, 5, 0x2, 0, m.bit(0, 0) | m.bit(1, 6), 0)
-        case.stream(0, 0, start + 6, 1, 5, 0x8, 0, m.bit(0, 1) | m.bit(1, y), 0)
+        case.stream(0, m.LINK_WEST, start + 6, 1, 5, 0x2, 0, m.bit(0, 0) | m.bit(1, 6))
+        case.stream(0, 0, start + 6, 1, 5, 0x8, 0, m.bit(0, 1) | m.bit(1, y))
         start += 70
         prime(7, count, start)
-        case.stream(0, m.LINK_EAST, start + 6, 1, 5, 0x1, 0, m.bit(7, 0) | m.bit(6, 6), 0)
-        case.stream(0, 7, start + 6, 1, 5, 0x4, 0, m.bit(7, 1) | m.bit(6, y), 0)
+        case.stream(0, m.LINK_EAST, start + 6, 1, 5, 0x1, 0, m.bit(7, 0) | m.bit(6, 6))
+        case.stream(0, 7, start + 6, 1, 5, 0x4, 0, m.bit(7, 1) | m.bit(6, y))
         start += 70
 
     # three inputs of router k want north
     for k in (2, 5):
         for count in (0, 2):
             prime(k, count, start)
-            case.stream(0, k - 1, start + 6, 1, 5, 0x1, 0, m.bit(k, 0) | m.bit(k + 1, 6), 0)
-            case.stream(0, k + 1, start + 6, 1, 5, 0x2, 0, m.bit(k, 2) | m.bit(k, 5), 0)
-            case.stream(0, k, start + 11, 1, 5, 0x8, 0, m.bit(k, 1) | m.bit(k + 1, y), 0)
+            case.stream(0, k - 1, start + 6, 1, 5, 0x1, 0, m.bit(k, 0) | m.bit(k + 1, 6))
+            case.stream(0, k + 1, start + 6, 1, 5, 0x2, 0, m.bit(k, 2) | m.bit(k, 5))
+            case.stream(0, k, start + 11, 1, 5, 0x8, 0, m.bit(k, 1) | m.bit(k + 1, y))
             start += 80
 
     # north and south inputs both want local and one mesh output
     for k in (0, 4, 7):
-        case.stream(0, 8 + k, start, 1, 5, 0x1, 0, m.bit(k, y) | m.bit(k, 5), 0)
-        case.stream(0, 16 + k, start, 1, 5, 0x4, 0, m.bit(k, y) | m.bit(k, 1), 0)
-        case.stream(0, k, start + 1, 1, 5, 0x2, 0, m.bit(k, 0) | m.bit(k, 7), 0)
+        case.stream(0, 8 + k, start, 1, 5, 0x1, 0, m.bit(k, y) | m.bit(k, 5))
+        case.stream(0, 16 + k, start, 1, 5, 0x4, 0, m.bit(k, y) | m.bit(k, 1))
+        case.stream(0, k, start + 1, 1, 5, 0x2, 0, m.bit(k, 0) | m.bit(k, 7))
         start += 60
 
     # Two inputs of router k request one output in the same cycle, at five phases of the allocation
@@ -195,21 +195,21 @@ def collision(folder):
                         bitmap = shared(k, (first, second))
                         for port in (first, second):
                             link, lead = feed(k, port)
-                            case.stream(0, link, start + 5 - lead, 1, 5, vcmask, 0, bitmap, 0)
+                            case.stream(0, link, start + 5 - lead, 1, 5, vcmask, 0, bitmap)
                     start += 21
     start += 20
 
     # VC turnover: short packets of one class from two inputs to one output
-    case.stream(0, 16 + 4, start, 40, 1, 0x1, 0, m.bit(4, 1), 0)
-    case.stream(0, 4, start, 20, 2, 0x1, 0, m.bit(4, 0), 0)
-    case.stream(0, m.LINK_WEST, start, 12, 3, 0x2, 0, m.bit(4, 2), 0)
+    case.stream(0, 16 + 4, start, 40, 1, 0x1, 0, m.bit(4, 1))
+    case.stream(0, 4, start, 20, 2, 0x1, 0, m.bit(4, 0))
+    case.stream(0, m.LINK_WEST, start, 12, 3, 0x2, 0, m.bit(4, 2))
 
     # Stream from three inputs of router 4 to local4_out, then of router 0 to the west agent, on both class 0 VCs.
     # The west input of router 4 is fed through router 3, five cycles ahead.
     for link, lead in ((8 + 4, 0), (16 + 4, 0), (3, 5)):
-        case.stream(1, link, 5 - lead, 40, 5, 0x3, 0, m.bit(4, y), 0)
+        case.stream(1, link, 5 - lead, 40, 5, 0x3, 0, m.bit(4, y))
     for link in (0, 8, 16):
-        case.stream(2, link, 0, 40, 5, 0x3, 0, m.bit(0, y), m.WEST_FLAG)
+        case.stream(2, link, 0, 40, 5, 0x3, 0, m.west_agent(y))
     case.write(folder)
 
 
@@ -218,47 +218,72 @@ def allocation_stall(folder):
     y = 3
 
     # Keep both class 0 VCs of router 3's east and west outputs busy
-    case.stream(0, 2, 0, 400, 5, 0x1, 0, m.bit(5, y), 0)
-    case.stream(0, 1, 0, 400, 5, 0x2, 0, m.bit(6, y), 0)
-    case.stream(0, 4, 2, 400, 5, 0x1, 0, m.bit(1, y), 0)
-    case.stream(0, 5, 2, 400, 5, 0x2, 0, m.bit(0, y), 0)
+    case.stream(0, 2, 0, 400, 5, 0x1, 0, m.bit(5, y))
+    case.stream(0, 1, 0, 400, 5, 0x2, 0, m.bit(6, y))
+    case.stream(0, 4, 2, 400, 5, 0x1, 0, m.bit(1, y))
+    case.stream(0, 5, 2, 400, 5, 0x2, 0, m.bit(0, y))
 
     # Send a multicast packet from local3 that needs both outputs
-    case.stream(0, 3, 400, 1, 5, 0x1, 0, m.bit(1, y) | m.bit(5, y), 0)
+    case.stream(0, 3, 400, 1, 5, 0x1, 0, m.bit(1, y) | m.bit(5, y))
     case.write(folder)
 
 
 def end_agents(folder):
-    for row_id in (3, 0, 7):
+    for row_id in (3, 0, 7, 2, 5):
         name = "end_agents.txt" if row_id == 3 else "end_agents_row%d.txt" % row_id
         case = CaseFile(name, row_id, "Packets to the west and east edge agents, row %d" % row_id)
         y = row_id
         packets = []
-        for column, flag in ((0, m.WEST_FLAG), (7, m.EAST_FLAG)):
+
+        # Enter on the mesh inputs of columns 0 and 7 with agent bits of this row and the rows beyond
+        for column, agent in ((0, m.west_agent), (7, m.east_agent)):
             if y > 0:
-                packets.append((8 + column, m.bit(column, y), flag))
+                packets.append((8 + column, agent(y)))
                 if y < 7:
-                    packets.append((8 + column, m.bit(column, y) | m.bit(column, 7), flag))
-                packets.append((8 + column, m.bit(column, y), flag ^ 3))
+                    packets.append((8 + column, agent(y) | agent(7)))
+                    packets.append((8 + column, agent((y + 7) // 2) | m.bit(column, y + 1)))
+                packets.append((8 + column, m.bit(column, y)))
+                packets.append((8 + column, agent(y) | m.bit(column, y)))
+                packets.append((8 + column, sum(agent(r) | m.bit(column, r) for r in range(y, 8))))
             if y < 7:
-                packets.append((16 + column, m.bit(column, y), flag))
+                packets.append((16 + column, agent(y)))
                 if y > 0:
-                    packets.append((16 + column, m.bit(column, y) | m.bit(column, 0), flag))
-        packets.append((3, m.bit(0, y) | m.bit(7, y), 3))
-        packets.append((1, m.bit(0, y) | m.bit(0, (y + 2) % 8) | m.bit(0, (y + 5) % 8), m.WEST_FLAG))
-        packets.append((6, m.bit(7, y) | m.bit(7, (y + 3) % 8) | m.bit(2, y), m.EAST_FLAG))
-        packets.append((5, m.bit(0, (y + 1) % 8), m.WEST_FLAG))
-        packets.append((2, m.bit(7, (y + 6) % 8), m.EAST_FLAG))
-        packets.append((m.LINK_WEST, m.bit(7, y), m.EAST_FLAG))
-        packets.append((m.LINK_EAST, m.bit(0, y), m.WEST_FLAG))
-        packets.append((m.LINK_WEST, m.bit(0, y), 0))
-        packets.append((m.LINK_EAST, m.bit(7, y), 0))
-        packets.append((4, m.bit(5, y), m.WEST_FLAG))
-        packets.append((4, 0, 3))
-        packets.append((7, 0, 0))
+                    packets.append((16 + column, agent(y) | agent(0)))
+                    packets.append((16 + column, agent(y // 2) | m.bit(column, y - 1)))
+                packets.append((16 + column, agent(y) | m.bit(column, y)))
+                packets.append((16 + column, sum(agent(r) | m.bit(column, r) for r in range(y + 1))))
+
+        # Send from local inputs to agents of several rows, and to a tile and an agent at one row end
+        packets.append((3, m.west_agent(y) | m.east_agent(y)))
+        packets.append((1, m.west_agent(y) | m.west_agent((y + 2) % 8) | m.west_agent((y + 5) % 8)))
+        packets.append((6, m.east_agent(y) | m.east_agent((y + 3) % 8) | m.bit(2, y)))
+        packets.append((5, m.west_agent((y + 1) % 8)))
+        packets.append((2, m.east_agent((y + 6) % 8)))
+        packets.append((4, m.bit(0, 5) | m.west_agent(2)))
+        packets.append((4, m.bit(0, 2) | m.west_agent(2)))
+        packets.append((2, m.bit(7, 5) | m.east_agent(2)))
+        packets.append((2, m.bit(7, 2) | m.east_agent(2)))
+        packets.append((0, m.bit(0, y) | m.west_agent(y)))
+        packets.append((7, m.bit(7, y) | m.east_agent(y)))
+
+        # Send between the end ports, to the sender itself and to the tiles at the row ends
+        packets.append((m.LINK_WEST, m.east_agent(y)))
+        packets.append((m.LINK_EAST, m.west_agent(y)))
+        packets.append((m.LINK_WEST, m.west_agent(y)))
+        packets.append((m.LINK_EAST, m.east_agent(y)))
+        packets.append((m.LINK_WEST, m.bit(0, y) | m.west_agent((y + 4) % 8)))
+        packets.append((m.LINK_EAST, m.bit(7, y) | m.east_agent((y + 4) % 8)))
+
+        # Broadcast to every tile and agent, and send packets with no destination
+        packets.append((3, (1 << m.DEST_BITS) - 1))
+        packets.append((7, (1 << m.DEST_BITS) - 1))
+        packets.append((4, m.bit(5, y)))
+        packets.append((4, 0))
+        packets.append((7, 0))
+
         start = 0
-        for index, (link, bitmap, flags) in enumerate(packets):
-            case.stream(0, link, start, 2, 1 + index % 5, 0x1 << (index % 4), 1, bitmap, flags)
+        for index, (link, dest) in enumerate(packets):
+            case.stream(0, link, start, 2, 1 + index % 5, 0x1 << (index % 4), 1, dest)
             start += 6
         case.write(folder)
 
@@ -266,9 +291,9 @@ def end_agents(folder):
 def random_streams(case, rng, phase, per_link, links, spread):
     for link in links:
         for _ in range(per_link):
-            bitmap, flags = m.random_legal(rng, case.row_id, link, rng.choice([0.03, 0.08, 0.2]))
+            dest = m.random_legal(rng, case.row_id, link, rng.choice([0.03, 0.08, 0.2]))
             length = rng.randrange(1, 6)
-            case.stream(phase, link, rng.randrange(spread), 1, length, 0xF, 0, bitmap, flags)
+            case.stream(phase, link, rng.randrange(spread), 1, length, 0xF, 0, dest)
 
 
 def credits(folder):
@@ -276,7 +301,7 @@ def credits(folder):
     rng = random.Random(11)
     busy = [link for link in range(m.LINK_COUNT) if link not in (16 + 1, 16 + 5, 8 + 6)]
     random_streams(case, rng, 0, 6, busy, 40)
-    case.stream(0, 16 + 3, 0, 6, 5, 0xF, 0, m.bit(3, 2), 0)
+    case.stream(0, 16 + 3, 0, 6, 5, 0xF, 0, m.bit(3, 2))
 
     # Send on every VC of every busy input while the start-up credits are still coming in, through
     # one router. South2 sends to its own row, because north2_out holds its credits.
@@ -290,7 +315,7 @@ def credits(folder):
         else:
             bitmap = m.bit(column, 0)
         for vc in range(4):
-            case.stream(0, link, 0, 1, 5, 0x1 << vc, 0, bitmap, 0)
+            case.stream(0, link, 0, 1, 5, 0x1 << vc, 0, bitmap)
     case.write(folder)
 
 
@@ -299,10 +324,10 @@ def config(folder):
                     "heads held at every input VC by disabled outputs")
     y = 3
     for k in range(8):
-        case.stream(0, 8 + k, 0, 400, 5, 0xF, 0, m.bit(k, y) | m.bit(k, 5), 0)
-        case.stream(0, 16 + k, 0, 400, 5, 0xF, 0, m.bit(k, 1), 0)
-    case.stream(0, m.LINK_WEST, 0, 400, 5, 0xF, 0, m.bit(7, y), m.EAST_FLAG)
-    case.stream(0, m.LINK_EAST, 0, 400, 5, 0xF, 0, m.bit(0, y), m.WEST_FLAG)
+        case.stream(0, 8 + k, 0, 400, 5, 0xF, 0, m.bit(k, y) | m.bit(k, 5))
+        case.stream(0, 16 + k, 0, 400, 5, 0xF, 0, m.bit(k, 1))
+    case.stream(0, m.LINK_WEST, 0, 400, 5, 0xF, 0, m.east_agent(y))
+    case.stream(0, m.LINK_EAST, 0, 400, 5, 0xF, 0, m.west_agent(y))
 
     # Phases 1 and 2 hold heads while their outputs are disabled: phase 1 at the west and east inputs,
     # with local, north and south disabled, and phase 2 at the other inputs with every output disabled.
@@ -310,21 +335,20 @@ def config(folder):
     for k in range(8):
         for vc in range(4):
             if k < 7:
-                case.stream(1, k, 0, 1, 5, 0x1 << vc, 0, m.bit(k + 1, y), 0)
+                case.stream(1, k, 0, 1, 5, 0x1 << vc, 0, m.bit(k + 1, y))
             else:
-                case.stream(1, m.LINK_EAST, 0, 1, 5, 0x1 << vc, 0, m.bit(7, 0), 0)
+                case.stream(1, m.LINK_EAST, 0, 1, 5, 0x1 << vc, 0, m.bit(7, 0))
             if k > 0:
-                case.stream(1, k, 0, 1, 5, 0x1 << (3 - vc), 0, m.bit(k - 1, 0), 0)
+                case.stream(1, k, 0, 1, 5, 0x1 << (3 - vc), 0, m.bit(k - 1, 0))
             else:
-                case.stream(1, m.LINK_WEST, 0, 1, 5, 0x1 << vc, 0, m.bit(0, y), 0)
+                case.stream(1, m.LINK_WEST, 0, 1, 5, 0x1 << vc, 0, m.bit(0, y))
     for k in range(8):
-        west = m.bit(k - 1, y) if k > 0 else m.bit(0, y)
-        east = m.bit(k + 1, y) if k < 7 else m.bit(7, y)
-        flags = (m.WEST_FLAG if k == 0 else 0) | (m.EAST_FLAG if k == 7 else 0)
+        west = m.bit(k - 1, y) if k > 0 else m.west_agent(y)
+        east = m.bit(k + 1, y) if k < 7 else m.east_agent(y)
         for vc in range(4):
-            case.stream(2, k, 0, 1, 5, 0x1 << vc, 0, west | east, flags)
-            case.stream(2, 8 + k, 0, 1, 5, 0x1 << vc, 0, m.bit(k, y) | m.bit(k, 7), 0)
-            case.stream(2, 16 + k, 0, 1, 5, 0x1 << vc, 0, m.bit(k, 0), 0)
+            case.stream(2, k, 0, 1, 5, 0x1 << vc, 0, west | east)
+            case.stream(2, 8 + k, 0, 1, 5, 0x1 << vc, 0, m.bit(k, y) | m.bit(k, 7))
+            case.stream(2, 16 + k, 0, 1, 5, 0x1 << vc, 0, m.bit(k, 0))
     case.write(folder)
 
 
@@ -336,10 +360,10 @@ def counters(folder):
         random_streams(case, rng, 0, 3, range(m.LINK_COUNT), 200)
         if min(case.rows[0].router_flits.values()) > 0:
             break
-    case.stream(1, 8 + 2, 0, 4, 5, 0xF, 0, m.bit(2, 3), 0)
-    case.stream(1, m.LINK_WEST, 0, 4, 5, 0xF, 0, m.bit(7, 3), m.EAST_FLAG)
-    case.stream(1, 3, 0, 4, 5, 0xF, 0, m.bit(4, 3), 0)
-    case.stream(2, 8 + 5, 0, 160, 5, 0xF, 0, m.bit(5, 3), 0)
+    case.stream(1, 8 + 2, 0, 4, 5, 0xF, 0, m.bit(2, 3))
+    case.stream(1, m.LINK_WEST, 0, 4, 5, 0xF, 0, m.east_agent(3))
+    case.stream(1, 3, 0, 4, 5, 0xF, 0, m.bit(4, 3))
+    case.stream(2, 8 + 5, 0, 160, 5, 0xF, 0, m.bit(5, 3))
     case.write(folder)
 
 
@@ -349,15 +373,15 @@ def routes(folder):
     for index in range(130):
         row_id = index % 8
         link = rng.randrange(m.LINK_COUNT)
-        bitmap, flags = m.random_legal(rng, row_id, link, rng.choice([0.05, 0.15, 0.5]))
-        outputs, usage = m.deliver(row_id, link, bitmap, flags)
+        dest = m.random_legal(rng, row_id, link, rng.choice([0.05, 0.15, 0.5]))
+        outputs, usage = m.deliver(row_id, link, dest)
         used = 0
         for (k, p) in usage:
             used |= 1 << (5 * k + p)
-        lines.append("packet %d %d %s %016x %x %010x\n" % (index, row_id, m.link_name(link), bitmap, flags, used))
+        lines.append("packet %d %d %s %016x %04x %010x\n" % ((index, row_id, m.link_name(link)) + m.split(dest) + (used,)))
         for out in sorted(outputs):
             mask, hops = outputs[out]
-            lines.append("route %d %s %016x %d\n" % (index, m.link_name(out), mask, hops))
+            lines.append("route %d %s %016x %04x %d\n" % ((index, m.link_name(out)) + m.split(mask) + (hops,)))
     lines.append("end\n")
     path = os.path.join(folder, "routes.txt")
     with open(path, "w") as handle:

@@ -334,6 +334,8 @@ def write_bench(modules, top, chain_count, out):
             continue
         if name in CLOCK_PORTS:
             declarations.append(f"  assign {signal} = {{{bits}{{clock}}}};")
+        elif name == "scan_en":
+            declarations.append(f"  assign {signal} = scan_enable;")
         elif name in HIGH_PORTS:
             declarations.append(f"  assign {signal} = '1;")
         else:
@@ -345,7 +347,9 @@ def write_bench(modules, top, chain_count, out):
         text.write(f"""// Scan shift bench, written by scripts/scan_shift.py
 `timescale 1ns/1ps
 module scan_shift_tb;
+  localparam int HOLD_CYCLES = 16;
   logic clock = 1'b0;
+  logic scan_enable = 1'b1;
   logic [{width - 1}:0] scan_in = '0;
   logic [{width - 1}:0] scan_out;
 {chr(10).join(declarations)}
@@ -371,6 +375,16 @@ module scan_shift_tb;
       scan_in = {width}'($urandom);
     end
     $display("SHIFT END");
+
+    // Drop scan_en and leave scan_in unknown: every scan_out must then stay low
+    scan_enable = 1'b0;
+    scan_in = 'x;
+    for (int cycle = 0; cycle < HOLD_CYCLES; cycle++) begin
+      @(posedge clock);
+      #4;
+      $display("HOLD %0d %b", cycle, scan_out);
+    end
+    $display("HOLD END");
     $finish;
   end
 endmodule
@@ -395,6 +409,23 @@ def analyse(log_path, expected):
                 inputs.append(int(scan_in, 16))
     if not ended:
         raise Failure(f"the simulation ended early (log {log_path})")
+
+    # Check that scan_out stays low while scan_en is low, whatever scan_in carries
+    hold_lines = []
+    hold_ended = False
+    with open(log_path) as log:
+        for line in log:
+            if line.startswith("HOLD END"):
+                hold_ended = True
+            elif line.startswith("HOLD "):
+                hold_lines.append(line.split()[2])
+    if not hold_ended or not hold_lines:
+        raise Failure(f"the scan_en low phase did not run (log {log_path})")
+    hold_failed = [value for value in hold_lines if set(value) != {"0"}]
+    if hold_failed:
+        say(f"scan_en low: FAIL, scan_out was {hold_failed[0]} in {len(hold_failed)} of {len(hold_lines)} cycles")
+    else:
+        say(f"scan_en low: every scan_out stayed low for {len(hold_lines)} cycles with scan_in unknown")
 
     # Find the delay and polarity that reproduce each chain's input at its output
     # A bit driven after the sample of cycle n enters the chain at the next edge, so it reaches scan_out in
@@ -425,6 +456,8 @@ def analyse(log_path, expected):
         else:
             say(f"chain {chain}: {found[0]} stages, {'inverted' if found[1] else 'not inverted'}, as expected "
                 f"({cycles - found[0]} bits compared)")
+    if hold_failed:
+        failed.append("scan_en low")
     return failed
 
 
@@ -574,7 +607,7 @@ def main():
         run([os.path.join(out, "obj", "scan_shift_tb"), f"+cycles={cycles}", f"+seed={args.seed}"], log_path, 1800)
         failed = analyse(log_path, expected)
         if failed:
-            raise Failure(f"{len(failed)} of {len(expected)} chains failed: {', '.join(map(str, failed))}")
+            raise Failure(f"failed on chains or phases: {', '.join(map(str, failed))}")
         if order_failure:
             raise Failure(order_failure)
         print(f"SCAN SHIFT PASS {top}: {len(expected)} chains", flush=True)

@@ -1,6 +1,9 @@
 include = ["signoff/noc_row.limits.toml", "signoff/noc_row.power.toml"]
 design = "designs/noc_row.json"
 
+# The row times 31,000 cells with eight router views in two modes; its timing audits ran past the default time-outs
+patience = 4
+
 [files]
 synth = "build/noc_row/synth/noc_row.v"
 odb = "$row_database"
@@ -104,4 +107,4 @@ reason = "the row number is tied at the chip level and never changes while the r
 scheme = "other"
 from = ["request", "acknowledge", "apb_core_ready", "request_write", "request_address", "request_write_data", "read_data", "rst_n", "presetn", "row_id", "scan_lockup_7"]
 modes = ["scan"]
-reason = "in scan mode the tester drives clk and pclk from one scan clock, test_mode bypasses the reset synchronizers, the pclk chain leaves on the tester's clock, and shift and capture are timed by the scan mode's constraints"
+reason = "in scan mode the tester shifts clk and pclk together and pulses one of them in each capture cycle, test_mode bypasses the reset synchronizers, the pclk chain leaves on the tester's clock, and paths between the two clocks are bounded by the scan mode's constraints"

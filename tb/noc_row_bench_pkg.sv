@@ -8,7 +8,7 @@ package noc_row_bench_pkg;
 
     // Loop bounds kept in variables, so the simulator does not unroll the large loops
     int link_count = LINKS;
-    int bit_count = 64;
+    int bit_count = DEST_BITS;
 
     // Run state
     string test_name = "workload";
@@ -27,6 +27,7 @@ package noc_row_bench_pkg;
     int last_seq [LINK_SLOTS][LINK_SLOTS][VCS];
     longint flits_seen [LINK_SLOTS];
     longint window_flits [LINK_SLOTS];
+    longint window_class_flits [LINK_SLOTS][2];
     longint window_start = -1;
     longint window_end = -1;
     longint first_flit [LINK_SLOTS];
@@ -106,8 +107,7 @@ package noc_row_bench_pkg;
       int length;
       int vcmask;
       int gap;
-      logic [63:0] bitmap;
-      logic [1:0] flags;
+      logic [79:0] destination;
     } stream_t;
     stream_t streams[$];
     Route stream_routes[$];
@@ -215,36 +215,26 @@ package noc_row_bench_pkg;
     endfunction
 
     // Junk heads address one output, so a junk flit that an input accepts shows at the outputs
-    function void junk_route(int link, output logic [63:0] bitmap, output logic [1:0] flags);
+    function logic [79:0] junk_route(int link);
       int column;
       column = link_column(link);
-      flags = 2'b00;
       case (link_port(link))
-        PORT_LOCAL: bitmap = 64'd1 << (8 * ((int'(bus.row_id) + 1) % 8) + column);
-        PORT_NORTH, PORT_SOUTH: bitmap = 64'd1 << (8 * int'(bus.row_id) + column);
-        PORT_WEST: begin
-          bitmap = 64'd1 << (8 * int'(bus.row_id) + 7);
-          flags = 2'b10;
-        end
-        default: begin
-          bitmap = 64'd1 << (8 * int'(bus.row_id));
-          flags = 2'b01;
-        end
+        PORT_LOCAL: return 80'd1 << (8 * ((int'(bus.row_id) + 1) % 8) + column);
+        PORT_NORTH, PORT_SOUTH: return 80'd1 << (8 * int'(bus.row_id) + column);
+        PORT_WEST: return 80'd1 << (EAST_AGENTS + int'(bus.row_id));
+        default: return 80'd1 << (WEST_AGENTS + int'(bus.row_id));
       endcase
     endfunction
 
     // Flits without credit, which the inputs must discard
     function void drive_junk();
       for (int link = 0; link < link_count; link++) begin
-        logic [63:0] bitmap;
-        logic [1:0] flags;
         if ($urandom_range(1, 0) == 0) continue;
-        junk_route(link, bitmap, flags);
         bus.in_valid[link] = 1'b1;
         bus.in_vc[link] = 2'($urandom_range(3, 0));
         bus.in_head[link] = 1'($urandom_range(3, 0) != 0);
         bus.in_tail[link] = 1'($urandom_range(1, 0));
-        bus.in_flit[link] = bus.in_head[link] ? head_flit(32'hf000_0000 + junk_count, bitmap, flags)
+        bus.in_flit[link] = bus.in_head[link] ? head_flit(32'hf000_0000 + junk_count, junk_route(link))
                                       : data_flit(32'hf000_0000 + junk_count, 1);
         junk_count++;
       end
@@ -255,18 +245,15 @@ package noc_row_bench_pkg;
     function void drive_startup_junk();
       for (int link = 0; link < link_count; link++) begin
         int vc;
-        logic [63:0] bitmap;
-        logic [1:0] flags;
         if (bus.in_valid[link] === 1'b1) continue;
         vc = -1;
         for (int v = VCS - 1; v >= 0; v--) if (!vc_credited[link][v]) vc = v;
         if (vc < 0) continue;
-        junk_route(link, bitmap, flags);
         bus.in_valid[link] = 1'b1;
         bus.in_vc[link] = 2'(vc);
         bus.in_head[link] = 1'b1;
         bus.in_tail[link] = 1'b1;
-        bus.in_flit[link] = head_flit(32'hf000_0000 + junk_count, bitmap, flags);
+        bus.in_flit[link] = head_flit(32'hf000_0000 + junk_count, junk_route(link));
         junk_count++;
       end
     endfunction
@@ -292,7 +279,10 @@ package noc_row_bench_pkg;
         flits_seen[link]++;
         flits_received++;
         if (first_flit[link] < 0) first_flit[link] = bus.cycle;
-        if (bus.cycle >= window_start && bus.cycle < window_end) window_flits[link]++;
+        if (bus.cycle >= window_start && bus.cycle < window_end) begin
+          window_flits[link]++;
+          window_class_flits[link][message_class(vc)]++;
+        end
         if (track_cycles && link == track_link) tracked.push_back(bus.cycle);
         if (snk_avail[link][vc] <= 0) begin
           fail($sformatf("%s_out sends on VC %0d without a credit", link_name(link), vc));
@@ -325,9 +315,9 @@ package noc_row_bench_pkg;
             fail($sformatf("%s_out: packet %0d of class %0d arrived on VC %0d", link_name(link), id, packet.message_class, vc));
           else
             check_rotation(link, vc, packet);
-          if (bus.out_flit[link] !== head_flit(id, packet.route.replica[link], packet.flags))
+          if (bus.out_flit[link] !== head_flit(id, packet.route.replica[link]))
             fail($sformatf("%s_out: packet %0d head %h, expected %h", link_name(link), id, bus.out_flit[link],
-                           head_flit(id, packet.route.replica[link], packet.flags)));
+                           head_flit(id, packet.route.replica[link])));
           if (packet.route.hops[link] == 1) begin
             if (packet.seq <= last_seq[link][packet.input_link][packet.vc])
               fail($sformatf("%s_out: packet %0d overtook an earlier packet of %s VC %0d", link_name(link), id,
@@ -455,7 +445,7 @@ package noc_row_bench_pkg;
         bus.in_vc[link] = 2'(choice);
         bus.in_head[link] = (packet.sent == 0);
         bus.in_tail[link] = (packet.sent == packet.length - 1);
-        bus.in_flit[link] = (packet.sent == 0) ? head_flit(packet.id, packet.bitmap, packet.flags)
+        bus.in_flit[link] = (packet.sent == 0) ? head_flit(packet.id, packet.destination)
                                            : data_flit(packet.id, packet.sent);
         src_credit[link][choice]--;
         flits_sent++;
@@ -552,15 +542,14 @@ package noc_row_bench_pkg;
       end
     endfunction
 
-    function Packet new_packet(int link, logic [63:0] bitmap, logic [1:0] flags, int length,
-                                         int message_class, int vc, longint earliest, Route route);
+    function Packet new_packet(int link, logic [79:0] destination, int length, int message_class, int vc,
+                               longint earliest, Route route);
       Packet packet;
       packet = new();
       packet.id = packets.size();
       packet.epoch = epoch;
       packet.input_link = link;
-      packet.bitmap = bitmap;
-      packet.flags = flags;
+      packet.destination = destination;
       packet.length = length;
       packet.message_class = message_class;
       packet.vc = vc;
@@ -568,7 +557,7 @@ package noc_row_bench_pkg;
       packet.earliest = earliest;
       if (route == null) begin
         packet.route = new();
-        packet.route.compute(int'(bus.row_id), link, bitmap, flags);
+        packet.route.compute(int'(bus.row_id), link, destination);
       end else begin
         packet.route = route;
       end
@@ -579,54 +568,52 @@ package noc_row_bench_pkg;
       return packet;
     endfunction
 
-    // Tell whether a bitmap bit is legal on an input link; a sender addressing itself is legal but optional
-    function bit legal_bit(int link, int index, logic [1:0] flags, bit to_self);
+    // Tell whether a destination bit is legal on an input link; a sender addressing itself is legal but optional
+    function bit legal_bit(int link, int index, bit to_self);
       int column;
       int port;
+      int row;
       int bit_column;
       int bit_row;
       column = link_column(link);
       port = link_port(link);
-      bit_column = index % 8;
-      bit_row = index / 8;
-      if ((port == PORT_NORTH || port == PORT_SOUTH) && bit_column != column) return 1'b0;
-      if (port == PORT_NORTH && bit_row < int'(bus.row_id)) return 1'b0;
-      if (port == PORT_SOUTH && bit_row > int'(bus.row_id)) return 1'b0;
-      if (!to_self && bit_row == int'(bus.row_id) && bit_column == column) begin
-        bit to_west;
-        bit to_east;
-        to_west = (column == 0) && flags[0];
-        to_east = (column == 7) && flags[1];
-        if (port == PORT_LOCAL && !(to_west || to_east)) return 1'b0;
-        if (port == PORT_WEST && to_west) return 1'b0;
-        if (port == PORT_EAST && to_east) return 1'b0;
+      row = int'(bus.row_id);
+      bit_column = dest_column(index);
+      bit_row = dest_row(index);
+      if (port == PORT_NORTH || port == PORT_SOUTH) begin
+        if (((bit_column < 0) ? 0 : (bit_column > 7) ? 7 : bit_column) != column) return 1'b0;
+        if (port == PORT_NORTH && bit_row < row) return 1'b0;
+        if (port == PORT_SOUTH && bit_row > row) return 1'b0;
+      end
+      if (!to_self) begin
+        if (port == PORT_LOCAL && index == 8 * row + column) return 1'b0;
+        if (port == PORT_WEST && index == WEST_AGENTS + row) return 1'b0;
+        if (port == PORT_EAST && index == EAST_AGENTS + row) return 1'b0;
       end
       return 1'b1;
     endfunction
 
-    // Draw a legal bitmap for an input link
-    function void random_legal(int link, output logic [63:0] bitmap, output logic [1:0] flags);
+    // Draw legal destination bits for an input link
+    function logic [79:0] random_legal(int link);
+      logic [79:0] destination;
       int density;
       int pick;
-      flags = 2'($urandom_range(3, 0));
       pick = $urandom_range(9, 0);
       density = (pick < 4) ? 4 : (pick < 7) ? 12 : (pick < 9) ? 30 : 70;
-      bitmap = '0;
-      if ($urandom_range(29, 0) == 0) return;
+      destination = '0;
+      if ($urandom_range(29, 0) == 0) return destination;
       for (int index = 0; index < bit_count; index++) begin
-        if (!legal_bit(link, index, flags, 1'b0)) continue;
-        if ($urandom_range(99, 0) < density) bitmap[index] = 1'b1;
+        if (!legal_bit(link, index, 1'b0)) continue;
+        if ($urandom_range(99, 0) < density) destination[index] = 1'b1;
       end
+      return destination;
     endfunction
 
     function void random_traffic(int per_link, longint base, int spread);
       for (int link = 0; link < link_count; link++) begin
         for (int n = 0; n < per_link; n++) begin
-          logic [63:0] bitmap;
-          logic [1:0] flags;
           Packet packet;
-          random_legal(link, bitmap, flags);
-          packet = new_packet(link, bitmap, flags, $urandom_range(5, 1), $urandom_range(1, 0), -1,
+          packet = new_packet(link, random_legal(link), $urandom_range(5, 1), $urandom_range(1, 0), -1,
                               base + $urandom_range(spread, 0), null);
         end
       end
@@ -658,9 +645,12 @@ package noc_row_bench_pkg;
         end else if (keyword == "stream") begin
           stream_t stream;
           Route route;
+          logic [63:0] bitmap;
+          logic [15:0] agents;
           count = $sscanf(line, "%s %d %d %s %d %d %d %h %d %h %h", keyword, stream.tag, stream.phase, link_text,
-                          stream.start, stream.count, stream.length, stream.vcmask, stream.gap, stream.bitmap, stream.flags);
+                          stream.start, stream.count, stream.length, stream.vcmask, stream.gap, bitmap, agents);
           if (count != 11 || stream.tag != streams.size()) fail($sformatf("%s: bad stream line: %s", name, line));
+          stream.destination = {agents, bitmap};
           stream.input_link = link_index(link_text);
           streams.push_back(stream);
           route = new();
@@ -669,13 +659,14 @@ package noc_row_bench_pkg;
           int tag;
           int hops;
           int link;
-          logic [63:0] mask;
-          count = $sscanf(line, "%s %d %s %h %d", keyword, tag, link_text, mask, hops);
+          logic [63:0] bitmap;
+          logic [15:0] agents;
+          count = $sscanf(line, "%s %d %s %h %h %d", keyword, tag, link_text, bitmap, agents, hops);
           link = link_index(link_text);
-          if (count != 5 || tag >= stream_routes.size() || link < 0) begin
+          if (count != 6 || tag >= stream_routes.size() || link < 0) begin
             fail($sformatf("%s: bad route line: %s", name, line));
           end else begin
-            stream_routes[tag].add_output(link, mask, hops);
+            stream_routes[tag].add_output(link, {agents, bitmap}, hops);
           end
         end else if (keyword == "count") begin
           int phase;
@@ -704,7 +695,7 @@ package noc_row_bench_pkg;
         for (int k = 0; k < 8; k++)
           for (int p = 0; p < 5; p++) usage[phase][k][p] = 0;
       foreach (streams[tag]) begin
-        own.compute(case_row, streams[tag].input_link, streams[tag].bitmap, streams[tag].flags);
+        own.compute(case_row, streams[tag].input_link, streams[tag].destination);
         if (own.outputs != stream_routes[tag].outputs)
           fail($sformatf("%s stream %0d: bench outputs %b, model %b", name, tag, own.outputs, stream_routes[tag].outputs));
         for (int link = 0; link < link_count; link++) begin
@@ -737,7 +728,7 @@ package noc_row_bench_pkg;
       int model_row;
       int model_link;
       logic [63:0] model_bitmap;
-      logic [1:0] model_flags;
+      logic [15:0] model_agents;
       logic [39:0] model_used;
       own = new();
       model = null;
@@ -750,28 +741,32 @@ package noc_row_bench_pkg;
       while (1) begin
         int id;
         int hops;
-        logic [63:0] mask;
+        logic [63:0] bitmap;
+        logic [15:0] agents;
         if ($feof(fd) || $fgets(line, fd) == 0) line = "end";
         if (line.len() < 2 || line.substr(0, 1) == "//") continue;
         count = $sscanf(line, "%s", keyword);
         if ((keyword == "packet" || keyword == "end") && model != null) begin
-          own.compute(model_row, model_link, model_bitmap, model_flags);
+          own.compute(model_row, model_link, {model_agents, model_bitmap});
           if (own.outputs != model.outputs || own.used != model_used)
-            fail($sformatf("routes.txt: bench and model differ for %s row %0d bitmap %h flags %0d",
-                           link_name(model_link), model_row, model_bitmap, model_flags));
+            fail($sformatf("routes.txt: bench and model differ for %s row %0d bitmap %h agents %h",
+                           link_name(model_link), model_row, model_bitmap, model_agents));
           for (int link = 0; link < link_count; link++)
             if (own.replica[link] !== model.replica[link] || own.hops[link] != model.hops[link])
-              fail($sformatf("routes.txt: bench and model differ at %s for bitmap %h", link_name(link), model_bitmap));
+              fail($sformatf("routes.txt: bench and model differ at %s for bitmap %h agents %h", link_name(link),
+                             model_bitmap, model_agents));
           checked++;
         end
         if (keyword == "end") break;
         if (keyword == "packet") begin
-          count = $sscanf(line, "%s %d %d %s %h %h %h", keyword, id, model_row, link_text, model_bitmap, model_flags, model_used);
+          count = $sscanf(line, "%s %d %d %s %h %h %h", keyword, id, model_row, link_text, model_bitmap, model_agents, model_used);
+          if (count != 7) fail($sformatf("routes.txt: bad packet line: %s", line));
           model_link = link_index(link_text);
           model = new();
         end else if (keyword == "route") begin
-          count = $sscanf(line, "%s %d %s %h %d", keyword, id, link_text, mask, hops);
-          model.add_output(link_index(link_text), mask, hops);
+          count = $sscanf(line, "%s %d %s %h %h %d", keyword, id, link_text, bitmap, agents, hops);
+          if (count != 6 || model == null) fail($sformatf("routes.txt: bad route line: %s", line));
+          else model.add_output(link_index(link_text), {agents, bitmap}, hops);
         end
       end
       $fclose(fd);
@@ -793,7 +788,7 @@ package noc_row_bench_pkg;
           Packet packet;
           int vc;
           vc = vcs[n % vcs.size()];
-          packet = new_packet(stream.input_link, stream.bitmap, stream.flags, stream.length, message_class(vc), vc,
+          packet = new_packet(stream.input_link, stream.destination, stream.length, message_class(vc), vc,
                               base + stream.start + longint'(n) * (stream.length + stream.gap), stream_routes[tag]);
           packet.tag = tag;
           packet.phase = phase;
@@ -1188,7 +1183,7 @@ package noc_row_bench_pkg;
 
     task test_collision();
       string case_name;
-      watchdog_cycles = 10000;
+      watchdog_cycles = 14000;
       case_name = "tests/cases/collision.txt";
       void'($value$plusargs("case=%s", case_name));
       load_case(case_name);
@@ -1220,6 +1215,74 @@ package noc_row_bench_pkg;
           fail($sformatf("%s phase %0d: no output is shared by its streams", case_name, phase));
         check_idle_credits();
       end
+      idle_input_share();
+      check_idle_credits();
+    endtask
+
+    // Local and west inputs of router 6 share its east output while its north, south and east inputs stay idle.
+    // The west stream is class 0 from local5 on both class 0 VCs, one flit per cycle, and local6 sends class 1,
+    // both to tile (7, row_id) through router 7, which has no other traffic.
+    //
+    // A local head alone at its input leaves local7_out at most 35 cycles after it entered local6_in. That is two
+    // idle hops of HOP_CYCLES, 2 cycles of VC allocation at router 6 (west can be allocated the east output in two
+    // cycles in a row, once for each class 0 VC, and then has no free VC until a tail leaves), 5 x VC_COUNT = 20 cycles
+    // at router 6's switch, the switch order's bound for an eligible flit, and VC_COUNT - 1 = 3 cycles of router 7's
+    // west input offering its VCs in turn to an output that no other input wants.
+    //
+    // With both inputs always eligible, the switch order rotates one place each cycle and starts by port number, so
+    // local wins the cycles in which local or east ranks first and west the three others: 40% and 60% of the output.
+    // Each must get at least 38% of the flits on local7_out over a 1,000-cycle window, and the output must be busy in
+    // at least 99% of its cycles.
+    task idle_input_share();
+      int bound;
+      logic [79:0] destination;
+      int first;
+      longint worst;
+      longint busy;
+      real share [2];
+      bound = 2 * HOP_CYCLES + 2 + 5 * VCS + VCS - 1;
+      destination = 80'd1 << (8 * int'(bus.row_id) + 7);
+
+      // Send single local heads beside a steady west stream
+      delay_min = 1;
+      delay_max = 1;
+      steady_stream(5, destination, 120);
+      first = packets.size();
+      for (int n = 0; n < 24; n++)
+        void'(new_packet(6, destination, 5, 1, 2 + n % 2, bus.cycle + 40 + 23 * n, null));
+      wait_drain(3000);
+      worst = 0;
+      for (int id = first; id < packets.size(); id++) begin
+        longint latency;
+        latency = packets[id].head_out[7] - packets[id].head_in;
+        if (latency > worst) worst = latency;
+        if (packets[id].head_out[7] < 0 || latency > bound)
+          fail($sformatf("idle input: local6 head of packet %0d took %0d cycles to local7_out beside the west stream (bound %0d)",
+                         id, latency, bound));
+      end
+      $display("idle input: %0d local6 heads beside a class 0 stream from the west, slowest %0d cycles (bound %0d)",
+               packets.size() - first, worst, bound);
+
+      // Saturate the east output of router 6 from both inputs
+      steady_stream(5, destination, 200);
+      for (int n = 0; n < 200; n++) void'(new_packet(6, destination, 5, 1, 2 + n % 2, bus.cycle, null));
+      wait_cycles(150);
+      for (int c = 0; c < 2; c++) window_class_flits[7][c] = 0;
+      window_flits[7] = 0;
+      window_start = bus.cycle;
+      window_end = window_start + 1000;
+      while (bus.cycle < window_end + 1) clk_fall();
+      busy = window_flits[7];
+      for (int c = 0; c < 2; c++) share[c] = 100.0 * real'(window_class_flits[7][c]) / real'(busy > 0 ? busy : 1);
+      $display("idle input: local7_out busy %0d of 1000 cycles, west stream %0.1f%%, local6 stream %0.1f%%", busy,
+               share[0], share[1]);
+      if (busy < 990) fail($sformatf("idle input: router 6 east output sent only %0d flits in 1000 cycles", busy));
+      if (share[0] < 38.0 || share[1] < 38.0)
+        fail($sformatf("idle input: shares of router 6 east output are %0.1f%% (west) and %0.1f%% (local), 38%% each at least",
+                       share[0], share[1]));
+      window_start = -1;
+      window_end = -1;
+      wait_drain(4000);
     endtask
 
     // Streams of five-flit packets that meet at one router output from different inputs, with no other traffic in
@@ -1289,15 +1352,18 @@ package noc_row_bench_pkg;
     endfunction
 
     task test_end_agents();
-      string names [4];
-      int rows [4];
-      watchdog_cycles = 9000;
+      string names [5];
+      int errors_before;
+      watchdog_cycles = 12000;
       names[0] = "tests/cases/end_agents.txt";
       names[1] = "tests/cases/end_agents_row0.txt";
       names[2] = "tests/cases/end_agents_row7.txt";
+      names[3] = "tests/cases/end_agents_row2.txt";
+      names[4] = "tests/cases/end_agents_row5.txt";
       delay_min = 1;
       delay_max = 4;
-      for (int run = 0; run < 3; run++) begin
+      foreach (names[run]) begin
+        errors_before = errors;
         load_case(names[run]);
         if (run > 0) begin
           fork
@@ -1314,11 +1380,13 @@ package noc_row_bench_pkg;
         $display("end_agents: row %0d delivered %0d flits at west_out and %0d at east_out", case_row,
                  flits_seen[LINK_WEST], flits_seen[LINK_EAST]);
         check_idle_credits();
+        $display("end_agents: %s %s (%0d errors)", names[run], errors == errors_before ? "passed" : "FAILED",
+                 errors - errors_before);
       end
       row_sweep();
     endtask
 
-    // In every row, each input sends a packet to every tile that it may address, itself included
+    // In every row, each input sends a packet to every tile and agent that it may address, itself included
     task row_sweep();
       void'($urandom(seed + 29));
       for (int row = 0; row < 8; row++) begin
@@ -1330,13 +1398,11 @@ package noc_row_bench_pkg;
           end
         join
         for (int link = 0; link < link_count; link++) begin
-          logic [63:0] bitmap;
-          logic [1:0] flags;
-          flags = 2'($urandom_range(3, 0));
-          bitmap = '0;
+          logic [79:0] destination;
+          destination = '0;
           for (int index = 0; index < bit_count; index++)
-            if (legal_bit(link, index, flags, 1'b1)) bitmap[index] = 1'b1;
-          void'(new_packet(link, bitmap, flags, $urandom_range(5, 1), $urandom_range(1, 0), -1, bus.cycle, null));
+            if (legal_bit(link, index, 1'b1)) destination[index] = 1'b1;
+          void'(new_packet(link, destination, $urandom_range(5, 1), $urandom_range(1, 0), -1, bus.cycle, null));
         end
         wait_drain(2000);
         $display("end_agents: row %0d broadcast from all %0d inputs delivered", row, link_count);
@@ -1406,11 +1472,11 @@ package noc_row_bench_pkg;
       y = int'(bus.row_id);
       first = packets.size();
       for (int vc = 0; vc < VCS; vc++) begin
-        void'(new_packet(LINK_EAST, 64'd1 << (8 * y), 2'b00, 5, message_class(vc), vc, bus.cycle, null));
-        void'(new_packet(LINK_EAST, 64'd1 << (8 * 0), 2'b00, 3, message_class(vc), vc, bus.cycle, null));
-        void'(new_packet(LINK_EAST, 64'd1 << (8 * 7 + 3), 2'b00, 2, message_class(vc), vc, bus.cycle, null));
-        void'(new_packet(LINK_WEST, 64'd1 << (8 * 6), 2'b00, 4, message_class(vc), vc, bus.cycle, null));
-        void'(new_packet(7, (64'd1 << (8 * y + 2)) | (64'd1 << 5), 2'b00, 5, message_class(vc), vc, bus.cycle, null));
+        void'(new_packet(LINK_EAST, 80'd1 << (8 * y), 5, message_class(vc), vc, bus.cycle, null));
+        void'(new_packet(LINK_EAST, 80'd1 << (8 * 0), 3, message_class(vc), vc, bus.cycle, null));
+        void'(new_packet(LINK_EAST, 80'd1 << (8 * 7 + 3), 2, message_class(vc), vc, bus.cycle, null));
+        void'(new_packet(LINK_WEST, 80'd1 << (8 * 6), 4, message_class(vc), vc, bus.cycle, null));
+        void'(new_packet(7, (80'd1 << (8 * y + 2)) | (80'd1 << 5), 5, message_class(vc), vc, bus.cycle, null));
       end
       wait_cycles(300);
       for (int id = first; id < packets.size(); id++) begin
@@ -1651,7 +1717,81 @@ package noc_row_bench_pkg;
         $display("apb_reset: first OKAY transfer after rst_n rises at pclk offset %0d in functional mode, %0d in test mode",
                  first_okay[0], first_okay[1]);
       end
+      reset_phase_sweep();
     endtask
+
+    // Pulse rst_n at set phases before a pclk rising edge of a CFG read, from its setup edge to the edge after its
+    // wait states. Phase 0 puts the dut's rst_n change in the same time step as the pclk edge, which the simulator
+    // orders one way only, so phase 0.005 (50 ps) is swept as well.
+    task reset_phase_sweep();
+      real phases [5];
+      real widths [2];
+      int okay;
+      int errored;
+      phases = '{0.0, 0.005, 0.1, 0.5, 0.9};
+      widths = '{1.0, 20.0};
+      okay = 0;
+      errored = 0;
+      wait_cycles(100);
+      bus.copy_step_ns = 0.05;
+      foreach (widths[w]) begin
+        foreach (phases[p]) begin
+          for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+            logic [31:0] value;
+            realtime base;
+            realtime fall_at;
+            value = 32'h3c00_0000 | 32'(w << 16) | 32'(p << 8) | 32'(edge_number);
+            reg_write(CFG_ADDR, value);
+            pclk_fall();
+            base = $realtime;
+
+            // The read's setup phase starts at the next pclk fall, so its setup edge is 15 ns after base
+            fall_at = base + 15.0 + 10.0 * (edge_number - 1) - 10.0 * phases[p];
+            fork
+              apb_transfer(1'b0, CFG_ADDR, 32'd0);
+              begin
+                // Write 10 ps ahead of the 50 ps copy grid, so that the dut sees rst_n change at fall_at exactly
+                #(fall_at - 0.01 - $realtime);
+                bus.rst_n = 1'b0;
+                reset_fall_time.push_back(fall_at);
+                #(widths[w]);
+                bus.rst_n = 1'b1;
+                reset_rise_time.push_back(fall_at + widths[w]);
+              end
+            join
+            check_reset_read(value, fall_at, widths[w], $sformatf("phase %0.3f edge %0d width %0.0f ns", phases[p],
+                             edge_number, widths[w]));
+            if (apb_error) errored++;
+            else okay++;
+            wait_cycles(80);
+          end
+        end
+      end
+      bus.copy_step_ns = 0.1;
+      reg_expect(CFG_ADDR, CFG_RESET, "CFG after the phase sweep");
+      $display("apb_reset: phase sweep of %0d reads met rst_n pulses, %0d ended OKAY and %0d with PSLVERR", okay + errored,
+               okay, errored);
+    endtask
+
+    // Judge a read that met one rst_n pulse. It ends with PSLVERR and zero data, or OKAY with the register's value,
+    // which is the value written before the pulse unless the pulse fell before the setup phase. A pulse that falls
+    // before the read's last four pclk cycles, and rises after its setup phase, must end it with PSLVERR.
+    function void check_reset_read(logic [31:0] written, realtime fall_at, real width, string what);
+      logic [31:0] expected;
+      bit must_fail;
+      bit may_fail;
+      expected = (fall_at < apb_setup_time) ? CFG_RESET : written;
+      must_fail = fall_at <= apb_done_time - 40.0 && fall_at + width > apb_setup_time;
+      may_fail = fall_at <= apb_done_time + 1.0 && fall_at + width > apb_setup_time - 60.0;
+      $display("apb_reset: %s, read from %0.2f to %0.2f ns, rst_n low %0.2f to %0.2f ns: %s %h", what, apb_setup_time,
+               apb_done_time, fall_at, fall_at + width, apb_aborted ? "aborted" : apb_error ? "PSLVERR" : "OKAY", apb_rdata);
+      if (apb_aborted) fail($sformatf("%s: read aborted", what));
+      else if (apb_error && apb_rdata !== 32'd0) fail($sformatf("%s: read with PSLVERR returned %h", what, apb_rdata));
+      else if (apb_error && !may_fail) fail($sformatf("%s: read ended with PSLVERR away from the core reset", what));
+      else if (!apb_error && must_fail) fail($sformatf("%s: read met the core reset and ended OKAY", what));
+      else if (!apb_error && apb_rdata !== expected)
+        fail($sformatf("%s: read ended OKAY with %h, the register holds %h", what, apb_rdata, expected));
+    endfunction
 
     // Start a read at each pclk offset after a core reset, and find the first that ends OKAY
     task release_sweep(bit mode, output int first_okay);
@@ -1741,9 +1881,9 @@ package noc_row_bench_pkg;
     endtask
 
     // Back-to-back five-flit packets of class 0 on alternate VCs, so the input never waits between packets
-    function void steady_stream(int link, logic [63:0] bitmap, logic [1:0] flags, int count);
+    function void steady_stream(int link, logic [79:0] destination, int count);
       for (int n = 0; n < count; n++)
-        void'(new_packet(link, bitmap, flags, 5, 0, n % 2, bus.cycle, null));
+        void'(new_packet(link, destination, 5, 0, n % 2, bus.cycle, null));
     endfunction
 
     // Two outputs of one router, cleared by one CFG write, stop in the same cycle. Each pair feeds both outputs
@@ -1762,24 +1902,24 @@ package noc_row_bench_pkg;
         case (step)
           0: begin
             cleared = 5'b01100;
-            steady_stream(LINK_EAST, (64'd1 << (8 * y + 7)) | (64'd1 << (8 * y + 6)), 2'b00, 60);
-            steady_stream(7, 64'd1 << (8 * 6 + 7), 2'b00, 60);
+            steady_stream(LINK_EAST, (80'd1 << (8 * y + 7)) | (80'd1 << (8 * y + 6)), 60);
+            steady_stream(7, 80'd1 << (8 * 6 + 7), 60);
             first = '{7, 23};
             second = '{-1, -1};
           end
           1: begin
             cleared = 5'b10010;
-            steady_stream(LINK_WEST, (64'd1 << (8 * y)) | (64'd1 << (8 * y + 1)), 2'b00, 60);
-            steady_stream(16, 64'd1 << 8, 2'b00, 60);
+            steady_stream(LINK_WEST, (80'd1 << (8 * y)) | (80'd1 << (8 * y + 1)), 60);
+            steady_stream(16, 80'd1 << 8, 60);
             first = '{0, 8};
             second = '{-1, -1};
           end
           default: begin
             cleared = 5'b00011;
-            steady_stream(11, 64'd1 << (8 * y + 3), 2'b00, 60);
-            steady_stream(19, 64'd1 << (8 * 1 + 3), 2'b00, 60);
-            steady_stream(4, 64'd1 << (8 * 0 + 4), 2'b00, 60);
-            steady_stream(12, 64'd1 << (8 * y + 4), 2'b00, 60);
+            steady_stream(11, 80'd1 << (8 * y + 3), 60);
+            steady_stream(19, 80'd1 << (8 * 1 + 3), 60);
+            steady_stream(4, 80'd1 << (8 * 0 + 4), 60);
+            steady_stream(12, 80'd1 << (8 * y + 4), 60);
             first = '{3, 11};
             second = '{12, 4};
           end
@@ -1808,27 +1948,21 @@ package noc_row_bench_pkg;
       end
     endtask
 
-    // Draw a legal one-tile bitmap whose packet leaves its entry router on the given port
-    function bit unicast_through(int link, int port, output logic [63:0] bitmap, output logic [1:0] flags);
+    // Draw a legal one-destination packet that leaves its entry router on the given port
+    function bit unicast_through(int link, int port, output logic [79:0] destination);
       int entry;
       int found;
       Route route;
       route = new();
       entry = link_column(link);
       found = 0;
-      bitmap = '0;
-      flags = 2'b00;
+      destination = '0;
       for (int index = 0; index < bit_count; index++) begin
-        for (int flag = 0; flag < 3; flag++) begin
-          if (!legal_bit(link, index, 2'(flag), 1'b1)) continue;
-          route.compute(int'(bus.row_id), link, 64'd1 << index, 2'(flag));
-          if (!route.used[5 * entry + port]) continue;
-          found++;
-          if ($urandom_range(found - 1, 0) == 0) begin
-            bitmap = 64'd1 << index;
-            flags = 2'(flag);
-          end
-        end
+        if (!legal_bit(link, index, 1'b1)) continue;
+        route.compute(int'(bus.row_id), link, 80'd1 << index);
+        if (!route.used[5 * entry + port]) continue;
+        found++;
+        if ($urandom_range(found - 1, 0) == 0) destination = 80'd1 << index;
       end
       return found > 0;
     endfunction
@@ -1844,11 +1978,10 @@ package noc_row_bench_pkg;
         created = 0;
         for (int link = 0; link < link_count; link++) begin
           for (int c = 0; c < 2; c++) begin
-            logic [63:0] bitmap;
-            logic [1:0] flags;
+            logic [79:0] destination;
             Packet packet;
-            if (!unicast_through(link, port, bitmap, flags)) continue;
-            packet = new_packet(link, bitmap, flags, $urandom_range(5, 1), c, -1, bus.cycle, null);
+            if (!unicast_through(link, port, destination)) continue;
+            packet = new_packet(link, destination, $urandom_range(5, 1), c, -1, bus.cycle, null);
             created++;
           end
         end

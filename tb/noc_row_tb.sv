@@ -159,10 +159,11 @@ module noc_row_tb;
     end
   end
 
-  // Copy resets, straps, test mode and APB every 100 ps; the agents change them at least 200 ps away from the edges that sample them
+  // Copy resets, straps, test mode and APB at multiples of 100 ps; the agents change them at least 200 ps away from
+  // the edges that sample them. The APB phase sweep moves rst_n onto pclk edges, and copies every 50 ps meanwhile.
   initial begin
     forever begin
-      #(0.1);
+      #(bus.copy_step_ns * ($floor($realtime / bus.copy_step_ns + 0.001) + 1.0) - $realtime);
       rst_n = bus.rst_n;
       presetn = bus.presetn;
       test_mode = bus.test_mode;

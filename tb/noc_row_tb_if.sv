@@ -5,6 +5,7 @@ interface noc_row_tb_if;
 
   // Clocks, resets and straps
   real period_ns = 1.0;
+  real copy_step_ns = 0.1;
   longint clk_falls = 0;
   longint pclk_falls = 0;
   longint pclk_rises = 0;

@@ -12,9 +12,14 @@ package noc_row_tb_pkg;
   localparam int LINK_WEST = 24;
   localparam int LINK_EAST = 25;
 
+  // Head bits 79:0 hold the destinations: the tile bitmap, then one west and one east agent bit per row
+  localparam int DEST_BITS = 80;
+  localparam int WEST_AGENTS = 64;
+  localparam int EAST_AGENTS = 72;
+
   // Loop bounds kept in variables, so the simulator does not unroll the large loops
   int link_total = LINKS;
-  int bit_total = 64;
+  int bit_total = DEST_BITS;
 
   localparam int PORT_LOCAL = 0;
   localparam int PORT_NORTH = 1;
@@ -62,10 +67,21 @@ package noc_row_tb_pkg;
     return x * 32'h85ebca6b;
   endfunction
 
-  function automatic logic [127:0] head_flit(int id, logic [63:0] bitmap, logic [1:0] flags);
+  function automatic logic [127:0] head_flit(int id, logic [79:0] destination);
     logic [31:0] check;
     check = mix(id);
-    return {id[31:0], check[29:0], flags, bitmap};
+    return {id[31:0], check[15:0], destination};
+  endfunction
+
+  // Column and row of a destination bit; the west agents are column -1 and the east agents column 8
+  function automatic int dest_column(int index);
+    if (index < WEST_AGENTS) return index % 8;
+    return (index < EAST_AGENTS) ? -1 : 8;
+  endfunction
+
+  function automatic int dest_row(int index);
+    if (index < WEST_AGENTS) return index / 8;
+    return (index < EAST_AGENTS) ? index - WEST_AGENTS : index - EAST_AGENTS;
   endfunction
 
   function automatic logic [127:0] data_flit(int id, int index);
@@ -78,7 +94,7 @@ package noc_row_tb_pkg;
 
   // Route of one packet through the row
   class Route;
-    logic [63:0] replica[LINK_SLOTS];
+    logic [79:0] replica[LINK_SLOTS];
     int hops[LINK_SLOTS];
     logic [LINKS-1:0] outputs;
     logic [39:0] used;
@@ -96,15 +112,15 @@ package noc_row_tb_pkg;
       end
     endfunction
 
-    function void add_output(int link, logic [63:0] mask, int routers);
+    function void add_output(int link, logic [79:0] mask, int routers);
       if (link < 0 || link >= LINKS) return;
       outputs = outputs | (LINKS'(1) << link);
       replica[link] = mask;
       hops[link] = routers;
     endfunction
 
-    // Deliver by the bitmap alone, then walk the row from the entry column
-    function void compute(int row_id, int input_link, logic [63:0] bitmap, logic [1:0] flags);
+    // Deliver by the destination bits alone, then walk the row from the entry column
+    function void compute(int row_id, int input_link, logic [79:0] destination);
       int entry;
       int exit_column;
       int out;
@@ -113,13 +129,15 @@ package noc_row_tb_pkg;
       for (int index = 0; index < bit_total; index++) begin
         int column;
         int row;
-        if (!bitmap[index]) continue;
-        column = index % 8;
-        row = index / 8;
-        if (row < row_id) out = 8 + column;
-        else if (row > row_id) out = 16 + column;
-        else if (column == 0 && flags[0]) out = LINK_WEST;
-        else if (column == 7 && flags[1]) out = LINK_EAST;
+        int edge_column;
+        if (!destination[index]) continue;
+        column = dest_column(index);
+        row = dest_row(index);
+        edge_column = (column < 0) ? 0 : (column > 7) ? 7 : column;
+        if (row < row_id) out = 8 + edge_column;
+        else if (row > row_id) out = 16 + edge_column;
+        else if (column < 0) out = LINK_WEST;
+        else if (column > 7) out = LINK_EAST;
         else out = column;
         replica[out][index] = 1'b1;
         outputs[out] = 1'b1;
@@ -147,8 +165,7 @@ package noc_row_tb_pkg;
     int message_class;
     int length;
     longint earliest;
-    logic [63:0] bitmap;
-    logic [1:0] flags;
+    logic [79:0] destination;
     Route route;
     logic [LINKS-1:0] done;
     int sent;

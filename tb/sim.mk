@@ -33,6 +33,8 @@ sim-selftest:
 	  --chains $(SCAN_CASES)/scan_pair_chains_polarity.txt --out $(SIM)/selftest/scan_pair_polarity --jobs $(THREADS)
 	! python3 scripts/scan_shift.py --netlist $(SCAN_CASES)/scan_pair.v --top scan_pair \
 	  --chains $(SCAN_CASES)/scan_pair_chains_order.txt --out $(SIM)/selftest/scan_pair_order --jobs $(THREADS)
+	! python3 scripts/scan_shift.py --netlist $(SCAN_CASES)/scan_pair_ungated.v --top scan_pair \
+	  --chains $(SCAN_CASES)/scan_pair_chains.txt --out $(SIM)/selftest/scan_pair_ungated --jobs $(THREADS)
 	python3 scripts/scan_shift.py --netlist $(SCAN_CASES)/scan_strip.v --top scan_strip \
 	  --chains $(SCAN_CASES)/scan_strip_chains.txt --router-chains $(SCAN_CASES)/scan_strip_router_chains.txt \
 	  --out $(SIM)/selftest/scan_strip --jobs $(THREADS)

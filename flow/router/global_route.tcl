@@ -19,13 +19,14 @@ set_dont_use $dont_use
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
 
 # Repair timing on global-route parasitics
-# Repair is incremental, so the route of every net that it touches is redone.
+# Repair is incremental, so the route of every net that it touches is redone. Setup keeps the fork loop's
+# 150 ps reserve here too, since the routed wires cost the loop 35 ps after a repair at 50 ps.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 50 -repair_tns 100
+repair_timing -setup -setup_margin 150 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repaired.rpt

@@ -23,9 +23,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the SRAMs' M4 rails to the M5 straps that cross them
+# Strap each SRAM on M5 at 1.08 um
+# An SRAM draws several times the current of the cells around it through M4 rails only 8.4 um long, which the
+# core's 5.4 um M5 pitch crosses once or twice. Eight strap pairs over each SRAM feed every rail along its length.
+# The SRAM's signal pins sit on M4 at its side edge, outside the straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_names -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -1,4 +1,4 @@
-// Crossbar with head bitmap rewrite
+// Crossbar with head destination rewrite
 module crossbar (
   input  logic [7:0]        own_column,
   input  logic [7:0]        own_row,
@@ -12,7 +12,7 @@ module crossbar (
   output logic [4:0][127:0] flit
 );
 
-  logic [4:0][63:0] bits;
+  logic [4:0][79:0] bits;
 
   branch_bits u_bits (
     .own_column   (own_column),
@@ -26,7 +26,7 @@ module crossbar (
 
   for (genvar b = 0; b < 5; b++) begin : gen_output
     logic [127:0] routed;
-    logic [63:0]  keep;
+    logic [79:0]  keep;
 
     // Pass the selected input's read data
     always_comb begin
@@ -36,9 +36,9 @@ module crossbar (
       end
     end
 
-    // Keep only this branch's bitmap bits in a head replica
-    assign keep = bits[b] | {64{~head[b]}};
-    assign flit[b] = {routed[127:64], routed[63:0] & keep};
+    // Keep only this branch's destination bits in a head replica
+    assign keep = bits[b] | {80{~head[b]}};
+    assign flit[b] = {routed[127:80], routed[79:0] & keep};
   end
 
 endmodule

@@ -142,8 +142,8 @@ module input_port #(
     .north_rows   (north_rows),
     .south_rows   (south_rows),
     .bitmap       (link_flit[63:0]),
-    .west_flag    (link_flit[64]),
-    .east_flag    (link_flit[65]),
+    .west_agents  (link_flit[71:64]),
+    .east_agents  (link_flit[79:72]),
     .branch_mask  (route)
   );
 

@@ -7,14 +7,13 @@ module route_compute (
   input  logic [7:0]  north_rows,
   input  logic [7:0]  south_rows,
   input  logic [63:0] bitmap,
-  input  logic        west_flag,
-  input  logic        east_flag,
+  input  logic [7:0]  west_agents,
+  input  logic [7:0]  east_agents,
   output logic [4:0]  branch_mask
 );
 
   logic [7:0] column_any;
   logic [7:0] column_bits;
-  logic       home;
   logic       west_end;
   logic       east_end;
 
@@ -31,16 +30,23 @@ module route_compute (
     end
   end
 
-  // Find the router's own tile, which an end agent takes at the row ends
-  assign home = |(column_bits & own_row);
-  assign west_end = west_flag & own_column[0];
-  assign east_end = east_flag & own_column[7];
+  // Place the edge agents in columns -1 and 8, reached along column 0 or 7
+  assign west_end = own_column[0];
+  assign east_end = own_column[7];
 
-  // Split the bitmap by quadrant
-  assign branch_mask[0] = home & ~west_end & ~east_end;
-  assign branch_mask[1] = |(column_bits & north_rows);
-  assign branch_mask[2] = |(column_bits & south_rows);
-  assign branch_mask[3] = |(column_any & west_columns) | (home & west_end);
-  assign branch_mask[4] = |(column_any & east_columns) | (home & east_end);
+  // Split the destinations by quadrant
+  assign branch_mask[0] = |(column_bits & own_row);
+  assign branch_mask[1] = |(column_bits & north_rows)
+                        | (west_end & |(west_agents & north_rows))
+                        | (east_end & |(east_agents & north_rows));
+  assign branch_mask[2] = |(column_bits & south_rows)
+                        | (west_end & |(west_agents & south_rows))
+                        | (east_end & |(east_agents & south_rows));
+  assign branch_mask[3] = |(column_any & west_columns)
+                        | (~west_end & |west_agents)
+                        | (west_end & |(west_agents & own_row));
+  assign branch_mask[4] = |(column_any & east_columns)
+                        | (~east_end & |east_agents)
+                        | (east_end & |(east_agents & own_row));
 
 endmodule

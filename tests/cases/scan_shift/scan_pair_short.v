@@ -33,7 +33,7 @@ module scan_pair (clk, pclk, rst_n, scan_en, test_mode, data_in, scan_in, scan_o
   SDFHx1_ASAP7_75t_L chain0_reg3 (.CLK(pclk), .D(data_in[1]), .SE(scan_en), .SI(chain0_lockup), .QN(chain0_stage3));
   SDFHx1_ASAP7_75t_L chain0_reg4 (.CLK(pclk), .D(chain0_stage3), .SE(scan_en), .SI(chain0_stage3), .QN(chain0_stage4));
   DLLx1_ASAP7_75t_L chain0_lockup1 (.CLK(pclk), .D(chain0_stage4), .Q(chain0_end));
-  BUFx2_ASAP7_75t_L chain0_out (.A(chain0_end), .Y(scan_out[0]));
+  AND2x2_ASAP7_75t_L chain0_out (.A(chain0_end), .B(scan_en), .Y(scan_out[0]));
 
   // Chain 1: four flops behind a clock gate, with an inverter inside the chain
   ICGx1_ASAP7_75t_L chain1_gate (.CLK(clk), .ENA(1'b0), .SE(scan_en), .GCLK(gated_clk));
@@ -44,7 +44,7 @@ module scan_pair (clk, pclk, rst_n, scan_en, test_mode, data_in, scan_in, scan_o
   SDFHx1_ASAP7_75t_SL chain1_reg2 (.CLK(gated_clk), .D(chain1_stage1), .SE(scan_en), .SI(chain1_stage0_n), .QN(chain1_stage2));
   SDFHx1_ASAP7_75t_L chain1_reg3 (.CLK(gated_clk), .D(chain1_stage2), .SE(scan_en), .SI(chain1_stage2), .QN(chain1_stage3));
   DLLx1_ASAP7_75t_L chain1_lockup (.CLK(clk), .D(chain1_stage3), .Q(chain1_end));
-  BUFx2_ASAP7_75t_L chain1_out (.A(chain1_end), .Y(scan_out[1]));
+  AND2x2_ASAP7_75t_L chain1_out (.A(chain1_end), .B(scan_en), .Y(scan_out[1]));
 
   assign data_out = {chain1_stage3, chain0_stage4};
 endmodule

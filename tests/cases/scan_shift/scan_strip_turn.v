@@ -9,17 +9,21 @@ module router (clk, scan_en, scan_in, scan_out);
   wire west0;
   wire west1;
   wire west2;
+  wire east_end;
+  wire west_end;
 
   // Eastbound chain 0: two flops and a lockup latch
   SDFHx1_ASAP7_75t_L east_reg0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(east0));
   SDFHx1_ASAP7_75t_L east_reg1 (.CLK(clk), .D(east0), .SE(scan_en), .SI(east0), .QN(east1));
-  DLLx1_ASAP7_75t_L east_lockup (.CLK(clk), .D(east1), .Q(scan_out[0]));
+  DLLx1_ASAP7_75t_L east_lockup (.CLK(clk), .D(east1), .Q(east_end));
+  AND2x2_ASAP7_75t_L east_out (.A(east_end), .B(scan_en), .Y(scan_out[0]));
 
   // Westbound chain 1: three flops and a lockup latch
   SDFHx1_ASAP7_75t_L west_reg0 (.CLK(clk), .D(1'b1), .SE(scan_en), .SI(scan_in[1]), .QN(west0));
   SDFHx1_ASAP7_75t_L west_reg1 (.CLK(clk), .D(west0), .SE(scan_en), .SI(west0), .QN(west1));
   SDFHx1_ASAP7_75t_L west_reg2 (.CLK(clk), .D(west1), .SE(scan_en), .SI(west1), .QN(west2));
-  DLLx1_ASAP7_75t_L west_lockup (.CLK(clk), .D(west2), .Q(scan_out[1]));
+  DLLx1_ASAP7_75t_L west_lockup (.CLK(clk), .D(west2), .Q(west_end));
+  AND2x2_ASAP7_75t_L west_out (.A(west_end), .B(scan_en), .Y(scan_out[1]));
 endmodule
 
 module scan_strip (clk, scan_en, test_mode, scan_in, scan_out);
@@ -45,5 +49,5 @@ module scan_strip (clk, scan_en, test_mode, scan_in, scan_out);
   SDFHx1_ASAP7_75t_L top_reg0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(top0));
   SDFHx1_ASAP7_75t_L top_reg1 (.CLK(clk), .D(top0), .SE(scan_en), .SI(top0), .QN(top1));
   DLLx1_ASAP7_75t_L top_lockup (.CLK(clk), .D(top1), .Q(top_end));
-  BUFx2_ASAP7_75t_L top_out (.A(top_end), .Y(scan_out[1]));
+  AND2x2_ASAP7_75t_L top_out (.A(top_end), .B(scan_en), .Y(scan_out[1]));
 endmodule
