@@ -38,8 +38,13 @@ set growth 1.10
 set site_width 0.054
 set row_height 0.270
 set side [expr {sqrt(($growth * $cell_area + $macro_area) / $utilization)}]
-set core_width [expr {round($side / $site_width) * $site_width}]
-set core_height [expr {round($side / $row_height) * $row_height}]
+puts [format "floorplan: %.3f um square would hold this netlist at %.0f%%" $side [expr {100 * $utilization}]]
+
+# Keep the outline frozen at RTL freeze
+# The row places the router on its pitch and the final drop keeps every pin, so the core stays at the frozen
+# 121.716 x 121.770 um (2,254 sites by 451 rows) whatever the netlist's area.
+set core_width [expr {2254 * $site_width}]
+set core_height [expr {451 * $row_height}]
 
 # Leave a margin for the pins and row end caps
 set margin 1.08

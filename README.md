@@ -26,9 +26,12 @@ The RTL of this revision is frozen, with these outlines:
 | `router` | 123.876 um | 123.930 um | 121.716 x 121.770 um (14,821 um2), 46.05% utilization |
 | `noc_row` | 1091.664 um | 132.570 um | 1091.664 x 132.030 um (144,132 um2); routers on a 131.328 um pitch from x = 44.064 um, at y = 6.48 um |
 
-From here an RTL change needs a reason from a report, a review finding or a failing test. Design review finding
-R11 (the allocation order stalls behind a head that cannot request) is such a reason and is still open. The final
-drop bounds its multicast case.
+From here an RTL change needs a reason from a report, a review finding or a failing test. One change has been made
+since the freeze, for design review finding R14: the head's west and east agent flags became one agent bit for each
+row and side (head bits 71:64 and 79:72), so that a packet can reach a column 0 or column 7 tile and an edge agent
+together. It adds 482 cells to the synthesized router and no pin. Findings R12, R13 and R15 needed no RTL change
+(see the Design review document). Finding R11 (the allocation order stalls behind a head that cannot request) is still
+open, and the final drop bounds its multicast case.
 
 ## Targets and results
 
