@@ -42,23 +42,29 @@ step() {
   return 0
 }
 
-# Build the router to GDS and sign it off; the row's levels check reads this run
+# Build the router to GDS
 step router-build make THREADS="$THREADS" router
-step router-signoff signoff run signoff/router.toml -j "$SIGNOFF_JOBS"
 
-# Build the row on the router's final views and sign it off
+# Sign the router off while the row is built on its final views
+# The row's levels check reads the router's run, so the row's own run waits for both.
+step router-signoff signoff run signoff/router.toml -j "$SIGNOFF_JOBS" &
 step noc_row-build make THREADS="$THREADS" noc_row
-step noc_row-signoff signoff run signoff/noc_row.toml -j "$SIGNOFF_JOBS"
+wait
 
-# Run the project's own checks on the final layouts, and show each one failing on its bad input
-for check in utilization slvt channels skew flat-timing; do
-  step checks-$check make THREADS="$THREADS" checks-$check
-done
-step checks-selftest make THREADS="$THREADS" checks-selftest
+# Sign the row off while the simulations run on the final netlists
+step noc_row-signoff signoff run signoff/noc_row.toml -j "$SIGNOFF_JOBS" &
 step reset-sim make THREADS="$THREADS" reset-sim
 step scan-shift make THREADS="$THREADS" scan-shift
 step sim-selftest make THREADS="$THREADS" sim-selftest
 step allocation-stall make THREADS="$THREADS" allocation-stall
+wait
+
+# Run the project's own checks on the layouts and parasitics of both sign-off runs, and show each one failing
+# on its bad input
+for check in utilization slvt channels skew flat-timing; do
+  step checks-$check make THREADS="$THREADS" checks-$check
+done
+step checks-selftest make THREADS="$THREADS" checks-selftest
 
 # Count the outcomes
 for outcome in pass open stale fail; do
