@@ -7,7 +7,7 @@ The block testbench runs twelve times through ``signoff run --only lock,design,b
 Bench
 -----
 
-All twelve runs pass on the RTL of this revision, in 10.9 s of simulation together (limit 40 s). The workload
+All twelve runs pass on the RTL of this revision, in 16.8 s of simulation together (limit 40 s). The workload
 prints ``FIGURE port_throughput_pct 100.00`` (every one of the 26 block outputs, both classes, multicast included,
 over a 1,000-cycle window), and each class alone also gives 100%. The latency probes print
 ``FIGURE hop_latency_cycles 5``.
@@ -22,7 +22,7 @@ Mutants
 =====================================  ===========  ===========  ==========================================
 draw                                   first run    now          survivors now
 =====================================  ===========  ===========  ==========================================
-noc_row, all modules (bar 26 of 30)    23 of 30     29 of 30     0
+noc_row, all modules (bar 26 of 30)    23 of 30     28 of 30     0, 31
 noc_row, control logic (bar 14 of 20)  passed       18 of 20     97, 108
 router, all modules (bar 26 of 30)     23 of 30     29 of 30     26
 router, control logic (bar 14 of 20)   passed       20 of 20
@@ -39,6 +39,9 @@ These survivors remain, with the reason that no test catches them:
 * noc_row 0 (``output_port.sv``, class-1 VC index bit 1 stuck at 1): both class-1 VCs already have that bit set,
   and the value differs only when no VC is free, when nothing is allocated. The tool's proof of equivalence ran
   out of time.
+* noc_row 31 (``input_vc.sv``, bit 1 of a class-1 VC's downstream VC on the east branch stuck at 1): the same
+  reason as survivor 0, since a class-1 packet only ever takes VC 2 or 3. It first appeared in the draw made after
+  the agent-bit change of design review finding R14, which changed the netlist that the draw is taken from.
 * noc_row 97 (``input_vc.sv``, the entry route written every cycle): it rewrites only a free entry, or the head
   entry of a full VC whose route is already held. It is believed equivalent, and the proof was undecided.
 * noc_row 108 (``input_port.sv``, ``fresh_valid`` stuck at 0): a head allocated in the cycle in which another VC's
@@ -51,6 +54,12 @@ The collision run has two streaming phases since ``router-first-pass``: three in
 output, and a waiting head may see at most three heads of another input allocated. The run fails on the
 single-order allocator of design review finding R10 and passes on the present RTL. The mutant draws above were
 run again with it, with the same results.
+
+The runs were repeated after the agent-bit change of design review finding R14 (``make mutants``): the row's draw
+of 30 then held survivors 0 and 31, the others are unchanged. The collision run gained a last phase for finding R13
+(an idle input and two inputs streaming to one output, class 0 against class 1), and the APB reset run a sweep of
+``rst_n`` phases around each ``pclk`` edge of a read in wait states for finding R15. The end-agent runs cover rows 0,
+2, 3, 5 and 7 and fail on the flag design of finding R14.
 
 Coverage
 --------
