@@ -316,6 +316,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -group_path_count 10 -format end
+report_worst_slack -min -digits 1
 
 # Repair slew and setup in the functional mode, then hold with the test controls free
 # Shift paths run at the scan mode's 100 MHz, so they are repaired for hold alone. Each chain link runs straight

@@ -123,7 +123,7 @@ proc add_port_buffer {name net direction} {
 
 # Keep synchronizer first stages away from the chain ends
 # The flop before scan_out must not be the first stage of a synchronizer, because its value can go metastable
-# in capture. The last two flops swap places when it is.
+# in capture. When it is, the nearest flop before it that is no first stage moves to the end.
 proc first_stage {inst} {
   return [string match {*sync.stage_first*} [$inst getName]]
 }
@@ -132,10 +132,14 @@ dict for {chain flops} $chains {
     error "scan: chain $chain has no flops"
   }
   if {[first_stage [lindex $flops end]]} {
-    set flops [concat [lrange $flops 0 end-2] [list [lindex $flops end] [lindex $flops end-1]]]
-    if {[first_stage [lindex $flops end]]} {
-      error "scan: chain $chain ends on two synchronizer first stages"
+    set last [expr {[llength $flops] - 1}]
+    while {$last >= 0 && [first_stage [lindex $flops $last]]} {
+      incr last -1
     }
+    if {$last < 0} {
+      error "scan: chain $chain holds only synchronizer first stages"
+    }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     dict set chains $chain $flops
   }
 }
