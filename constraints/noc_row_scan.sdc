@@ -2,10 +2,13 @@
 
 # Clocks
 # The tester shifts clk and pclk together at 100 MHz, and the chains never cross between them (chain 7 holds the
-# pclk flops alone). A capture cycle pulses clk or pclk, never both, so no path between the two clocks is
-# captured. Such paths are bounded to one period, and their hold is not checked.
+# pclk flops alone).
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
+
+# Paths between the clocks
+# A capture cycle pulses clk or pclk, never both, so no path between the two clocks is captured. Such paths are
+# bounded to one period, and their hold is not checked.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
