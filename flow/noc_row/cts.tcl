@@ -177,41 +177,63 @@ foreach column [lsort [array names spine_nets]] {
 }
 puts "cts: $spine_clusters spine clock clusters"
 
+# Hang the register tree on the trunk beside router 0
+# Fed from the clk pin, the row's registers needed a chain of small buffers as long as the trunk (about 370 ps at
+# SS), which scales apart from the trunk's large buffers and long wires, so the routers sat 32 ps early at SS and
+# 37 ps late at FF. Fed from the net of router 0's leaf, the registers share the trunk's delay at every corner,
+# and a chain makes up only the difference between the router's own insertion and the register tree's.
+set leaf_zero [$block findInst clock_trunk_leaf_0]
+set tap_net [[$leaf_zero findITerm A] getNet]
+set register_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal] || [string match clock_trunk_* [[$iterm getInst] getName]]} continue
+  lappend register_loads $iterm
+}
+if {![llength $register_loads]} {
+  error "cts: the clk net has no register tree"
+}
+lassign [$leaf_zero getLocation] tap_x tap_y
+set register_net [add_clock_buffer clock_register_tap $tap_net [expr {$tap_x / double($dbu)}] $trunk_y]
+foreach iterm $register_loads {
+  $iterm disconnect
+  $iterm connect $register_net
+}
+puts "cts: register tree of [llength $register_loads] roots hung on the trunk beside router 0"
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# Add delay ahead of the register tree or the trunk until the router registers meet the row's own
-# Small buffers are added in a chain at the first load: ahead of the register tree when the routers are late,
-# and ahead of the trunk when they are early. Each round measures the delay of one stage and adds what is
+# Add delay ahead of the register tree or the router leaves until the router registers meet the row's own
+# Small buffers are added in a chain: behind the register tap when the routers are late, and ahead of each
+# router's leaf buffer when they are early. Each round measures the delay of one stage and adds what is
 # missing, and the rounds stop once the offset is under half a stage.
 proc add_delay_stages {side count} {
-  global block clock_net
-  set loads {}
-  foreach iterm [$clock_net getITerms] {
-    set name [[$iterm getInst] getName]
-    set on_trunk [expr {[string match clock_trunk_* $name] || [string match clock_delay_trunk_* $name]}]
-    if {($side eq "trunk") == $on_trunk} {
-      lappend loads $iterm
+  global block register_net routers
+  if {$side eq "trunk"} {
+    for {set index 0} {$index < [llength $routers]} {incr index} {
+      delay_input [$block findInst clock_trunk_leaf_$index] $count
     }
+    return
   }
-  if {![llength $loads]} {
-    error "cts: the clk net has no $side load"
-  }
+  set loads [lmap iterm [$register_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
   set index 0
-  while {[$block findInst clock_delay_${side}_$index] ne "NULL"} {
+  while {[$block findInst clock_delay_registers_$index] ne "NULL"} {
     incr index
   }
-  set first [lindex $loads 0]
-  lassign [[$first getInst] getLocation] x y
-  set net $clock_net
+  lassign [[$block findInst clock_register_tap] getLocation] x y
+  set net $register_net
   for {set stage 0} {$stage < $count} {incr stage} {
-    set net [add_clock_buffer clock_delay_${side}_[expr {$index + $stage}] $net \
+    set net [add_clock_buffer clock_delay_registers_[expr {$index + $stage}] $net \
       [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] 2]
   }
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
   }
+  set register_net $net
 }
 # Centre the offset between the corners
 # The trunk and the register tree scale differently from corner to corner, so the offset that is nulled is the
@@ -258,6 +280,26 @@ proc spine_offsets {corner} {
   return $offsets
 }
 
+# Balance the router registers against the row's own, then each spine group against its router
+detailed_placement
+estimate_parasitics -placement
+set stage_delay 15.0
+for {set round 0} {$round < 4} {incr round} {
+  set offset [centred_offset]
+  puts [format "cts: round %d, router registers %+.1f ps from the row's mean, centred over the corners" $round $offset]
+  if {abs($offset) > 1500.0} {
+    error "cts: the router registers are [format %.0f $offset] ps from the row's mean, beyond what a delay chain should mend"
+  }
+  set count [expr {int(round(abs($offset) / $stage_delay))}]
+  if {$count == 0} break
+  add_delay_stages [expr {$offset > 0 ? "registers" : "trunk"}] $count
+  detailed_placement
+  estimate_parasitics -placement
+  set change [expr {abs([centred_offset] - $offset)}]
+  set stage_delay [expr {max(5.0, $change / $count)}]
+}
+
+
 # Delay each spine group until it meets its own router's registers
 # The offsets are centred over the corners like the row's below, with a stage delay measured on the first round.
 detailed_placement
@@ -289,22 +331,6 @@ for {set round 0} {$round < 3} {incr round} {
       break
     }
   }
-}
-
-set stage_delay 15.0
-for {set round 0} {$round < 4} {incr round} {
-  set offset [centred_offset]
-  puts [format "cts: round %d, router registers %+.1f ps from the row's mean, centred over the corners" $round $offset]
-  if {abs($offset) > 1500.0} {
-    error "cts: the router registers are [format %.0f $offset] ps from the row's mean, beyond what a delay chain should mend"
-  }
-  set count [expr {int(round(abs($offset) / $stage_delay))}]
-  if {$count == 0} break
-  add_delay_stages [expr {$offset > 0 ? "registers" : "trunk"}] $count
-  detailed_placement
-  estimate_parasitics -placement
-  set change [expr {abs([centred_offset] - $offset)}]
-  set stage_delay [expr {max(5.0, $change / $count)}]
 }
 
 # Report the clock arrivals at each corner
