@@ -280,57 +280,75 @@ proc spine_offsets {corner} {
   return $offsets
 }
 
-# Balance the router registers against the row's own, then each spine group against its router
+# Balance the router registers against the row's own, and each spine group against its router
+# The spine registers count in the row's mean, and the router leaves hold the spine roots' nets, so the two
+# balances move each other. They alternate until neither adds a stage.
+proc balance_routers {} {
+  global stage_delay
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set offset [centred_offset]
+    puts [format "cts: round %d, router registers %+.1f ps from the row's mean, centred over the corners" $round $offset]
+    if {abs($offset) > 1500.0} {
+      error "cts: the router registers are [format %.0f $offset] ps from the row's mean, beyond what a delay chain should mend"
+    }
+    set count [expr {int(round(abs($offset) / $stage_delay))}]
+    if {$count == 0} break
+    add_delay_stages [expr {$offset > 0 ? "registers" : "trunk"}] $count
+    incr added $count
+    detailed_placement
+    estimate_parasitics -placement
+    set change [expr {abs([centred_offset] - $offset)}]
+    set stage_delay [expr {max(5.0, $change / $count)}]
+  }
+  return $added
+}
+
+# Delay each spine group until it meets its own router's registers
+# The offsets are centred over the corners like the routers', with a stage delay measured on the first round.
+proc balance_spine {} {
+  global spine_stage block
+  set total 0
+  for {set round 0} {$round < 3} {incr round} {
+    set per_corner [lmap corner {slow fast typical} {spine_offsets $corner}]
+    set added 0
+    set before {}
+    foreach column [dict keys [lindex $per_corner 0]] {
+      set values [lmap offsets $per_corner {dict get $offsets $column}]
+      set centred [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
+      dict set before $column $centred
+      puts [format "cts: round %d, spine %d registers %+.1f ps before their router's" $round $column $centred]
+      set count [expr {int(round($centred / $spine_stage))}]
+      if {$count > 0} {
+        delay_input [$block findInst clock_spine_$column] $count
+        incr added $count
+      }
+    }
+    if {!$added} break
+    incr total $added
+    detailed_placement
+    estimate_parasitics -placement
+    set after [spine_offsets slow]
+    foreach column [dict keys $before] {
+      set count [expr {int(round([dict get $before $column] / $spine_stage))}]
+      if {$count > 0} {
+        set spine_stage [expr {max(5.0, ([dict get $before $column] - [dict get $after $column]) / $count)}]
+        break
+      }
+    }
+  }
+  return $total
+}
+
 detailed_placement
 estimate_parasitics -placement
 set stage_delay 15.0
-for {set round 0} {$round < 4} {incr round} {
-  set offset [centred_offset]
-  puts [format "cts: round %d, router registers %+.1f ps from the row's mean, centred over the corners" $round $offset]
-  if {abs($offset) > 1500.0} {
-    error "cts: the router registers are [format %.0f $offset] ps from the row's mean, beyond what a delay chain should mend"
-  }
-  set count [expr {int(round(abs($offset) / $stage_delay))}]
-  if {$count == 0} break
-  add_delay_stages [expr {$offset > 0 ? "registers" : "trunk"}] $count
-  detailed_placement
-  estimate_parasitics -placement
-  set change [expr {abs([centred_offset] - $offset)}]
-  set stage_delay [expr {max(5.0, $change / $count)}]
-}
-
-
-# Delay each spine group until it meets its own router's registers
-# The offsets are centred over the corners like the row's below, with a stage delay measured on the first round.
-detailed_placement
-estimate_parasitics -placement
 set spine_stage 15.0
-for {set round 0} {$round < 3} {incr round} {
-  set per_corner [lmap corner {slow fast typical} {spine_offsets $corner}]
-  set added 0
-  set before {}
-  foreach column [dict keys [lindex $per_corner 0]] {
-    set values [lmap offsets $per_corner {dict get $offsets $column}]
-    set centred [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
-    dict set before $column $centred
-    puts [format "cts: round %d, spine %d registers %+.1f ps before their router's" $round $column $centred]
-    set count [expr {int(round($centred / $spine_stage))}]
-    if {$count > 0} {
-      delay_input [$block findInst clock_spine_$column] $count
-      incr added $count
-    }
-  }
+for {set pass 0} {$pass < 4} {incr pass} {
+  set added [balance_routers]
+  incr added [balance_spine]
+  puts "cts: balance pass $pass added $added stages"
   if {!$added} break
-  detailed_placement
-  estimate_parasitics -placement
-  set after [spine_offsets slow]
-  foreach column [dict keys $before] {
-    set count [expr {int(round([dict get $before $column] / $spine_stage))}]
-    if {$count > 0} {
-      set spine_stage [expr {max(5.0, ([dict get $before $column] - [dict get $after $column]) / $count)}]
-      break
-    }
-  }
 }
 
 # Report the clock arrivals at each corner
