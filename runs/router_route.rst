@@ -1,5 +1,8 @@
-Router first pass to GDS
-========================
+Router passes to GDS
+====================
+
+First pass
+----------
 
 ``make router THREADS=8`` takes the router from synthesis through scan, clock tree, routing and the ECO round to
 ``build/router/final.gds``. The run is ``router-first-pass``. Its figures come from the full ``signoff`` run on
@@ -9,7 +12,7 @@ which reads the flow's own extracted parasitics.
 .. image:: router_final.png
 
 Result
-------
+~~~~~~
 
 =========================================  =============================================
 figure                                     value
@@ -33,7 +36,7 @@ IR drop VDD / VSS                          1.62% / 1.43% (limit 0.75%)
 Every check of the run passes except ``ir`` (open in ``signoff/pending``).
 
 Cause and fix
--------------
+~~~~~~~~~~~~~
 
 The outline was sized from the scan netlist at 44%, with 10% allowed for the tree, the repairs and the hold
 buffers. The hold buffers took more, so the routed router stands at 46.05%. With the final drop's 8% of logic
@@ -57,9 +60,46 @@ that the kit's Liberty gives each SRAM, and the cells beside the SRAM pin edges 
 apart. A denser M5 and M6 grid over the SRAM edges is the next change.
 
 Not run or not met
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * Port registers sit up to 25.5 ps from the mean clock arrival (``make checks-skew``), against the 10 ps that the
   specification asks. ``signoff``'s own limit (5% or 30 ps) passes.
 * The ECO stage found nothing to mend in this run, so its repair branch has not run yet.
 * The kit has no antenna rules, so antenna repair has nothing to work on.
+
+Second pass
+-----------
+
+The run is ``router-second-pass``, at the RTL with the agent bits of design review finding R14 (482 more
+synthesized cells). It was built by ``make router THREADS=8`` and judged by the full ``signoff`` run that
+``make signoff`` starts (``signoff run signoff/router.toml``, not recorded). Three changes went in:
+
+* The floorplan keeps the frozen core of 121.716 x 121.770 um. Sized from the netlist, the larger RTL had grown
+  the router to 124.416 x 124.470 um, which would have moved every router on the row.
+* Each SRAM has its own M5 straps at 1.08 um over it, joined to its M4 rails and to the M6 straps. The core's
+  5.4 um M5 pitch had crossed each 8.4 um wide SRAM once or twice. On the power grid alone, with the SRAMs'
+  Liberty power, the worst drop fell from 8.8 mV to 2.4 mV (OpenROAD ``analyze_power_grid``, same activity).
+* Timing repair at global route keeps 150 ps of setup margin, as placement does, in place of 50 ps.
+
+===========================================  ==========================  ==========================
+figure                                       ``router-first-pass``       ``router-second-pass``
+===========================================  ==========================  ==========================
+placed cells                                 33,462                      34,031
+utilization (``make checks-utilization``)    46.05%                      46.45%
+setup WNS, func (SS / TT / FF)               +11.8 / +144.1 / +168.1 ps  +132.7 / +188.2 / +213.4 ps
+hold WNS, func (SS / TT / FF)                +9.8 / +8.0 / +0.6 ps       +15.4 / +10.9 / +3.3 ps
+fork loop (SS, ``make router-final-report``)  +116.3 ps                   +145.4 ps
+clock insertion / skew / port skew (SS)      237.7 / 56.7 / 31.3 ps      232.3 / 62.1 / 38.7 ps
+wire / vias                                  287,576 um / 353,392        296,525 um / 360,563
+DRC, LVS, router violations                  pass, pass, 0               pass, pass, 0
+power (workload)                             87.0 mW                     87.1 mW
+IR drop VDD / VSS (limit 0.75%)              1.62% / 1.43%               0.80% / pass
+===========================================  ==========================  ==========================
+
+26 checks pass. ``ir`` fails on VDD, 0.80% (5.6 mV) at ``sram_clock_buffer_5`` beside the north SRAMs, and
+``record`` fails because the figures moved from the recorded first pass. The next grid step is M5 core straps at
+2.7 um.
+
+The fork loop's worst path now runs from ``u_input_east.switch_request[0]`` to
+``u_input_north.gen_vc[1].u_vc.head_tail``. Its launch flop is clocked 40.1 ps after its capture flop (252.9 against
+212.8 ps), so the tree's skew costs the loop more than its logic does. It misses the 150 ps reserve by 4.6 ps.
