@@ -555,7 +555,12 @@ proc reaches_port {net name} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    set through [regexp {^BUF} [[$inst getMaster] getName]]
+    # Follow the scan_en gate from its data pin
+    if {[regexp {^AND2} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set through 1
+    }
+    if {$through && [[$inst findITerm Y] getNet] ne "NULL"} {
       if {[reaches_port [[$inst findITerm Y] getNet] $name]} {
         return 1
       }

@@ -31,10 +31,9 @@ proc extract_all {spef} {
 extract_all $build/route.spef
 
 # Mend the misses left after routing
-# A round removes the fillers, repairs slew and setup in the functional mode, legalizes, reroutes the changed
-# nets and fills again. It runs only when one of these misses, so a clean routed block passes through as it is.
-# Hold misses on the router inputs need delay cells in the north band and the spine, which the hold buffers
-# placed after the tree already fill, so hold is reported here and not mended.
+# A round removes the fillers, repairs slew and setup in the functional mode and hold with the test controls
+# free, legalizes, reroutes the changed nets and fills again. It runs only when one of these misses, so a clean
+# routed block passes through as it is.
 proc test_controls {state} {
   foreach port {test_mode scan_en} {
     if {$state eq "free"} {
@@ -60,12 +59,45 @@ if {[info exists ::env(ECO_ROUNDS)]} {
 }
 if {!$eco_rounds} {
   puts "eco: repair round left out (ECO_ROUNDS=0)"
-} elseif {$setup_slack < 0 || $slew_misses || $capacitance_misses} {
+} elseif {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $capacitance_misses} {
+  # Record every instance's master and place, to find what the repair touches
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  }
+
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  test_controls free
+  repair_timing -hold -hold_margin 2 -max_buffer_percent 10
+  test_controls held
+  set_dont_use $dont_use
   detailed_placement
+
+  # Take the wires off every net whose pins were added, resized or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: rerouting [dict size $touched] nets"
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 6 -verbose 1
   filler_placement [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]

@@ -148,11 +148,12 @@ dict for {chain flops} $chains {
 # The latch is transparent while the clock is low and takes the last flop's clock, so the value leaving the
 # chain holds through the next rising edge wherever the tester samples it.
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$primary_vt]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_$primary_vt]
 set chain_file [open $build/scan_chains.txt w]
 puts $chain_file "# Written by flow/noc_row/scan_stitch.tcl: scan chains of noc_row"
 puts $chain_file "# Each SDFH flop drives only QN, so every flop inverts the bit that it shifts. qn_inverted is 1 where"
 puts $chain_file "# the flop's QN holds the inverse of the bit that entered at the chain's scan_in. The lockup latch"
-puts $chain_file "# passes its D unchanged to the scan_out port."
+puts $chain_file "# passes its D unchanged, through an AND with scan_en, to the scan_out port."
 puts $chain_file "# chain position instance clock qn_inverted"
 dict for {chain flops} $chains {
   set input_net [[$scan_block findBTerm "scan_in\[$chain\]"] getNet]
@@ -200,12 +201,22 @@ dict for {chain flops} $chains {
   # Close the chain with its lockup latch beside the last flop
   set last [lindex $flops end]
   set latch [odb::dbInst_create $scan_block $latch_master "scan_lockup_$chain"]
+  set latch_net [odb::dbNet_create $scan_block scan_lockup_${chain}_out]
   [$latch findITerm D] connect $previous
   [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-  [$latch findITerm Q] connect $output_net
+  [$latch findITerm Q] connect $latch_net
   lassign [$last getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
+
+  # Gate scan_out with scan_en, as the routers do
+  # The port then stays low in functional operation instead of following the latch every falling edge.
+  set gate [odb::dbInst_create $scan_block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $latch_net
+  [$gate findITerm B] connect [[$last findITerm SE] getNet]
+  [$gate findITerm Y] connect $output_net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   puts $chain_file [format "# chain %d: %d flops, %s clock, scan_out %s" $chain $position $clock \
     [expr {$position % 2 ? "inverted" : "not inverted"}]]
   puts "scan: chain $chain has $position flops on $clock, lockup latch [$latch getName]"
