@@ -420,6 +420,8 @@ Timing budgets
 
 Block port budgets are the specification's: 350 ps on the local ports, 450 ps on the west and east end ports, 500 ps on the north and south mesh ports, 4 ns on APB against ``pclk``, and 4 ns on all ports in ``scan``. A router's budget adds 40 ps for the block's port buffer and wire, estimated at 22 to 34 ps, and 10 ps for the clock offset between router and block registers. The block's tree clocks each router ``clk`` pin early by the router's insertion delay, so router registers sit within 10 ps of the block's mean arrival.
 
+The block's clock runs as a trunk of BUFx12 buffers in the spine, a binary tree over the eight router ``clk`` pins with a buffer every half router pitch. The row logic's own register tree hangs on the trunk beside router 0, and each spine group on the trunk under its router. The row's registers thus share the trunk's delay at every corner, and short chains of small buffers make up only the difference between a router's own insertion and the register tree's. A chain long enough to match the whole trunk would scale apart from it between corners.
+
 ===========================  ===============  ==================================  =============
 router port                  block budget     sum                                 router budget
 ===========================  ===============  ==================================  =============
@@ -447,7 +449,9 @@ Scan
 
 Each router has eight chains. Chains 0 to 3 run west to east (``scan_in[3:0]`` on the west edge, ``scan_out[3:0]`` on the east edge), and chains 4 to 7 run east to west (``scan_in[7:4]`` on the east edge, ``scan_out[7:4]`` on the west edge). In the block, ``scan_in[3:0]`` enters router 0, the eastbound chains pass through all eight routers, turn at router 7 into the westbound chains, and leave router 0 on ``scan_out[3:0]``. Each of the four block chains thus holds 16 router chains. The top logic has four chains of its own, ``scan_in[7:4]`` to ``scan_out[7:4]``, one of them for the ``pclk`` flops.
 
-Each chain leaves a router through a lockup latch, because the next router's first flop sits on another clock branch. No chain ends on a synchronizer's first stage. The RTL ties all ``scan_out`` pins low, and the chains are stitched in the layout.
+Each chain leaves a router through a lockup latch, because the next router's first flop sits on another clock branch. No chain ends on a synchronizer's first stage. The RTL ties all ``scan_out`` pins low, and the chains are stitched in the layout. At both levels every chain reaches its ``scan_out`` pin through an AND with ``scan_en``, so ``scan_out`` is low in functional operation.
+
+In ``scan`` the tester shifts ``clk`` and ``pclk`` together, and each capture cycle pulses one of the two clocks. No chain crosses between them.
 
 Final RTL drop
 --------------

@@ -19,3 +19,4 @@ router-place-allocation-order,place,152.2,0.0,-14.1,0,,5951,29392,152.4,45.2
 noc_row-place-allocation-order,place,186.1,0.0,,,,2806.6,22249,,87
 router-first-pass,final,11.8,0.0,0.6,0,0,6719.9,33462,116.3,46.05
 noc_row-first-pass,final,-154.8,,-160.8,652,2793,,30873,,
+router-second-pass,final,132.7,0.0,3.3,0,0,6883.9,34031,145.4,46.45
