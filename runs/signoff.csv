@@ -3,15 +3,15 @@ router,bench_class0_throughput_pct,100
 router,bench_class1_throughput_pct,100
 router,bench_hop_latency_cycles,5
 router,bench_port_throughput_pct,100
-router,cell_area_um2,4379.09
+router,cell_area_um2,4437.36
 router,core_area_um2,14821.4
 router,die_area_um2,15352
 router,excepted_endpoints,0
 router,exceptions,3
-router,hold_slack_ns,0.000572
+router,hold_slack_ns,0.003274
 router,period_ns,1
-router,power_mw,87.0023
-router,setup_slack_ns,0.011778
-router,synth_cells,28711
+router,power_mw,87.0642
+router,setup_slack_ns,0.132717
+router,synth_cells,29193
 router,timed_endpoints,25744
-router,wire_length_um,287576
+router,wire_length_um,296525
