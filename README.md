@@ -10,11 +10,12 @@ logic holds the APB3 register interface on its own clock, the configuration broa
 
 ![Routed row](runs/noc_row_final.png)
 
-The design is **not signed off**. Both levels have been taken to GDS once. The router's full `signoff` run ends
-OPEN: 26 checks pass, and the static IR drop (1.62% against 0.75%) is its one open item (`runs/router_route.rst`).
-The row was routed on views of the router's clock-tree database, with its detailed route stopped after the first
-repair iteration and the ECO round left out, and `signoff` was run on it by parts (`runs/noc_row_route.rst`):
-routing, LVS shorts, slack, slew and IR drop fail there, and `drc` has not been run on it yet. Every miss that is
+The design is **not signed off**. The router's second pass (`router-second-pass`, `runs/router_route.rst`) ends
+SIGNOFF OPEN: 26 checks pass, and the static IR drop (0.80% against 0.75%) is its one open item. The row was
+first routed on views of the router's clock-tree database, with its detailed route stopped after the first repair
+iteration, and judged by parts (`noc_row-first-pass`, `runs/noc_row_route.rst`). Its second pass, built by
+`make signoff` on the router's final views with the row's register tree hung on the clock trunk, had not finished
+its detailed route when this revision was written, so the row has no whole `signoff` run yet. Every miss that is
 known stands in `signoff/pending`, and the project's own targets below say where they stand.
 
 ## RTL freeze
@@ -37,21 +38,21 @@ open, and the final drop bounds its multicast case.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +11.8 ps (SS), hold +0.6 ps (FF), both modes | `router-first-pass` (signoff) |
+| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +132.7 ps (SS), hold +3.3 ps (FF), both modes | `router-second-pass` (signoff) |
 | | | row setup -154.8 ps (SS), hold -160.8 ps (FF), routed without its ECO round | `noc_row-first-pass` |
 | router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | setup +503 ps or more (SS); hold -8.3 ps on router 4 west to router 3 east (FF), +7.1 ps or more elsewhere | `noc_row-first-pass` (`make checks-flat-timing`) |
-| fork loop reserve (base) | at least 150 ps of setup slack | +116.3 ps | `router-first-pass` (`make router-final-report`) |
+| fork loop reserve (base) | at least 150 ps of setup slack | +145.4 ps | `router-second-pass` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
-| router utilization | about 44% in the base, at most 48% with the final drop | 46.05% | `router-first-pass` (`make checks-utilization`) |
-| router cells | planned 22,000 | 28,711 synthesized, 33,462 placed | `router-first-pass` |
+| router utilization | about 44% in the base, at most 48% with the final drop | 46.45% | `router-second-pass` (`make checks-utilization`) |
+| router cells | planned 22,000 | 29,193 synthesized, 34,031 placed | `router-second-pass` |
 | row logic cells | planned 13,000 | 17,869 synthesized | `noc_row-place-resynth` |
 | channels between routers | at most 8 um | 7.452 um | `noc_row-first-pass` (`make checks-channels`) |
 | SLVT share | at most 35% of cells | router 1.8%, row 0% | `router-first-pass`, `noc_row-first-pass` (`make checks-slvt`) |
-| port registers against the mean clock arrival | within 10 ps | router up to 25.5 ps | `router-first-pass` (`make checks-skew`) |
+| port registers against the mean clock arrival | within 10 ps | router up to 23.4 ps (SS) | `router-second-pass` (`make checks-skew`) |
 | adjacent router `clk` pins | within 40 ps at every corner | 33.2 ps (SS), 27.4 ps (FF) | `noc_row-first-pass` (`make checks-skew`) |
-| router registers against the row's mean arrival | within 10 ps | +102 to +171 ps (SS), the trunk balanced to the clock-tree views | `noc_row-first-pass` (`make checks-skew`) |
-| static IR drop | 0.75% router, 2.25% block grid | router 1.62% (VDD); row 8.18% (VSS), 6.19% (VDD) | `router-first-pass`, `noc_row-first-pass` |
+| router registers against the row's mean arrival | within 10 ps | +102 to +171 ps (SS), the trunk balanced to the clock-tree views; -2.5 / -1.9 / -3.3 ps (SS / FF / TT) after the second pass's tree, placement parasitics | `noc_row-first-pass` (`make checks-skew`); second pass, tree stage log |
+| static IR drop | 0.75% router, 2.25% block grid | router 0.80% (VDD), VSS within; row 8.18% (VSS), 6.19% (VDD) | `router-second-pass`, `noc_row-first-pass` |
 | scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists (pass) |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `signoff --only coverage` |
 
