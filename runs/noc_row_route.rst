@@ -69,3 +69,45 @@ clock.
 The trunk was balanced to the clock-tree views of the router. With the final views (57 ps more insertion) and
 extracted wires, the routers' registers sit 102 to 171 ps after the row's mean arrival, and the trunk's arrival
 falls by 65 ps from router 0 to router 7. The next pass rebalances the trunk on the final views.
+
+Second pass, to global route
+----------------------------
+
+The second pass is built by ``make signoff THREADS=8`` on the final views of ``router-second-pass``. Its detailed
+route was still running when this record was written, so the figures below stop at global route and come from
+the stage logs in ``build/noc_row/logs``. Three changes went in against the first pass:
+
+* The routers are balanced on their final views. The row's register tree now hangs on the trunk beside router 0,
+  instead of on the ``clk`` pin behind a chain as long as the trunk, and the router and spine balances alternate
+  until neither adds a stage. Fed from the pin, the register tree had needed 378 ps of small buffers at SS, and
+  the routers then sat 32 ps early at SS and 37 ps late at FF, because the chain scaled apart from the trunk.
+* The scan mode bounds paths between ``clk`` and ``pclk`` without a hold check, since a capture cycle pulses one
+  clock, and the row's own chains reach ``scan_out`` through an AND with ``scan_en``.
+* The ECO round also repairs hold, with the test controls free, and takes the wires off every net that it
+  touches before routing them again.
+
+============================================  ==========================  ==========================
+figure                                        ``noc_row-first-pass``      second pass
+============================================  ==========================  ==========================
+router registers against the row's mean       +102 to +171 ps (SS),       -2.5 / -1.9 / -3.3 ps
+                                              routed                      (SS / FF / TT), placement
+adjacent router ``clk`` pins                  33.2 ps (SS), routed        3.9 ps (SS), placement
+row registers' mean clock arrival (SS)        not measured                1022.6 ps
+hold buffers after the tree                   7,186                       3,777
+setup / hold after the tree                   not recorded                +25.2 / +2.1 ps
+global route overflow                         652                         217, all on M2
+setup / hold at global route                  not recorded                +48.7 / -54.5 ps
+detailed route                                2,793 after 1 iteration     11,322 after its first pass
+============================================  ==========================  ==========================
+
+Almost every hold buffer after the tree sits on a block input that feeds a router input (1,024 each on the
+``local``, ``north`` and ``south`` flit inputs). The ports count from the register that ``at_mean_arrival``
+picks, a spine register about 80 ps before the row's mean at FF, while the spine groups are matched to their
+routers by chains of small buffers that are early at FF and late at SS. A router input at FF then misses hold
+by about 30 ps before repair (``local3_in_flit[5]`` to router 3, -31.1 ps).
+
+All 217 global-route overflows lie on one net, from a buffer that placement put in the channel between routers
+0 and 1 at mid height (``place9945``, x = 170 um, y = 89 um) to a gate in the top region. Nothing can run east
+and west over a router below M7, and M7 runs north and south, so that net has no route. Placement blockages over
+the channels above the spine are the next change, with delay chains for the spine groups that scale like the
+trunk.
