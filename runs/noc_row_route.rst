@@ -74,8 +74,8 @@ Second pass, to global route
 ----------------------------
 
 The second pass is built by ``make signoff THREADS=8`` on the final views of ``router-second-pass``. Its detailed
-route was still running when this record was written, so the figures below stop at global route and come from
-the stage logs in ``build/noc_row/logs``. Three changes went in against the first pass:
+route left 11,322 violations after its first pass (40 minutes at 8 threads), and the run was stopped in its
+first repair iteration, so the figures below stop there and come from the stage logs in ``build/noc_row/logs``. Three changes went in against the first pass:
 
 * The routers are balanced on their final views. The row's register tree now hangs on the trunk beside router 0,
   instead of on the ``clk`` pin behind a chain as long as the trunk, and the router and spine balances alternate
@@ -111,3 +111,9 @@ All 217 global-route overflows lie on one net, from a buffer that placement put 
 and west over a router below M7, and M7 runs north and south, so that net has no route. Placement blockages over
 the channels above the spine are the next change, with delay chains for the spine groups that scale like the
 trunk.
+
+A placement blockage over each channel, from the spine to the north band, was tried on a copy of the second pass
+through placement. Detailed placement then failed (DPL-0036) on two cells that timing repair and global placement
+left inside a channel, ``place9945`` and a counter flop of router 4, each about 60 um from the nearest free row
+and beyond the legalizer's reach. The blockage needs a placement that keeps cells out of the channels from the
+start, or a wider legalization, before it can go in.
