@@ -62,6 +62,30 @@ proc repair_all_nets {} {
 
 repair_all_nets
 
+# Move the cells that repair put in a channel down to the spine
+# No block layer below M7 runs east and west over a router, and M7 runs north and south, so a cell in a channel
+# between the spine and the north band can be reached only through them. Each such cell keeps its x and moves to
+# the spine's top row, and legalization then finds it a site nearby.
+proc clear_channels {} {
+  global block dbu router_boxes
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    foreach west [lrange $router_boxes 0 end-1] east [lrange $router_boxes 1 end] {
+      if {$x > [lindex $west 2] && $x < [lindex $east 0] && $y > [lindex $west 1] && $y < [lindex $west 3]} {
+        $inst setLocation [$box xMin] [expr {round(([lindex $west 1] - 0.27) * $dbu)}]
+        incr moved
+        break
+      }
+    }
+  }
+  puts "place: moved $moved cells from the channels to the spine"
+}
+clear_channels
+
 # Spread the tie cells next to their loads
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]] 0]
@@ -80,6 +104,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+clear_channels
 detailed_placement
 optimize_mirroring
 check_placement -verbose
