@@ -73,7 +73,10 @@ if {!$eco_rounds} {
   repair_timing -setup -setup_margin 5
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   test_controls free
-  repair_timing -hold -hold_margin 2 -max_buffer_percent 10
+  # Repair stops with an error once it reaches its buffer limit; what is left is reported below.
+  if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 20} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
   test_controls held
   set_dont_use $dont_use
   detailed_placement
