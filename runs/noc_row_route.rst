@@ -117,3 +117,30 @@ through placement. Detailed placement then failed (DPL-0036) on two cells that t
 left inside a channel, ``place9945`` and a counter flop of router 4, each about 60 um from the nearest free row
 and beyond the legalizer's reach. The blockage needs a placement that keeps cells out of the channels from the
 start, or a wider legalization, before it can go in.
+
+Second pass, bounded route in a copy
+------------------------------------
+
+To see how the detailed route converges, the second pass's global-route database was routed again in a copy of
+the checkout, with ``ROUTE_ITERATIONS=3`` at 14 threads, and its ECO stage run after it. These figures come from
+that copy's logs, not from ``make``.
+
+==========================  ==================
+detailed route              violations
+==========================  ==================
+first pass                  11,322
+repair iteration 1          1,869
+repair iteration 2          1,193
+repair iteration 3          34
+==========================  ==================
+
+On the extracted wires the routed row met setup by 40.4 ps and missed hold by 60.7 ps (test controls free), with
+two slew misses. 3,125 endpoints missed hold, nearly all of them router inputs again: the extracted clock wires
+moved the routers and the spine groups against the register that the port budgets count from. The ECO round's
+hold repair stopped the stage with RSZ-0060 once it had added 3,675 buffers, its limit of 10% of the instances,
+38 ps short at ``gen_router[0].u_router/south_in_valid``. The ECO stage now allows 20% and reports reaching the
+limit instead of stopping.
+
+The convergence shows that the full detailed route of ``make noc_row`` should end within a few more iterations.
+Hold at the router inputs is the main open problem of the row: the port budgets count from a register about 80
+ps off the row's mean at FF, and placement estimates of the clock wires do not hold after routing.

@@ -21,3 +21,4 @@ router-first-pass,final,11.8,0.0,0.6,0,0,6719.9,33462,116.3,46.05
 noc_row-first-pass,final,-154.8,,-160.8,652,2793,,30873,,
 router-second-pass,final,132.7,0.0,3.3,0,0,6883.9,34031,145.4,46.45
 noc_row-second-pass-gr,global_route,48.7,,-54.5,217,,,,
+noc_row-second-pass-route-copy,route,40.4,,-60.7,217,34,,,
