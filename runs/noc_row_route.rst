@@ -139,7 +139,9 @@ two slew misses. 3,125 endpoints missed hold, nearly all of them router inputs a
 moved the routers and the spine groups against the register that the port budgets count from. The ECO round's
 hold repair stopped the stage with RSZ-0060 once it had added 3,675 buffers, its limit of 10% of the instances,
 38 ps short at ``gen_router[0].u_router/south_in_valid``. The ECO stage now allows 20% and reports reaching the
-limit instead of stopping.
+limit instead of stopping. Run again in the copy with that change, it added 4,167 hold buffers, and its reroute of
+the touched nets was still running when this record was written, so the copy has no final database, GDS or
+``signoff`` result.
 
 The convergence shows that the full detailed route of ``make noc_row`` should end within a few more iterations.
 Hold at the router inputs is the main open problem of the row: the port budgets count from a register about 80
