@@ -30,6 +30,15 @@ proc extract_all {spef} {
 }
 extract_all $build/route.spef
 
+# Read the constraints again on the extracted wires, so that at_mean_arrival picks the port reference register
+# from the routed clock tree (see global_route.tcl), then the wires again, since a load that the SDC sets after
+# them is timed wrongly until they are read again
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $build/route.spef
+}
+
 # Mend the misses left after routing
 # A round removes the fillers, repairs slew and setup in the functional mode and hold with the test controls
 # free, legalizes, reroutes the changed nets and fills again. It runs only when one of these misses, so a clean
