@@ -11,10 +11,12 @@ set routing_adjustment 0.25
 source flow/common/layers.tcl
 
 # Route on the global route's guides
-# The repair iterations end at ROUTE_ITERATIONS (default 64, the router's own; 0 is the first pass alone), so that
-# a congested row can reach a database and a GDS in bounded time. What is left stands in the DRC report and the
-# routing check.
-set route_iterations 64
+# The repair iterations end at ROUTE_ITERATIONS (default 8; 0 is the first pass alone), so that the row reaches a
+# database and a GDS in bounded time. On the third pass the violations fell from 11,904 after the first pass to
+# 1,834, 1,306, 59, 22 and 16 by the fifth iteration and stayed at 16 through the seventh, every one a spacing
+# to a supply via stack, at about five minutes an iteration at 7 threads; the router's default of 64 would have
+# run for hours more on them. What is left stands in the DRC report and the routing check.
+set route_iterations 8
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ROUTE_ITERATIONS)
 }
