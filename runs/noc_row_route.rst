@@ -146,3 +146,63 @@ the touched nets was still running when this record was written, so the copy has
 The convergence shows that the full detailed route of ``make noc_row`` should end within a few more iterations.
 Hold at the router inputs is the main open problem of the row: the port budgets count from a register about 80
 ps off the row's mean at FF, and placement estimates of the clock wires do not hold after routing.
+
+Third pass, ``make signoff`` from a clean clone
+-----------------------------------------------
+
+The third pass is ``noc_row-third-pass``: ``make signoff THREADS=8 SIGNOFF_JOBS=10`` in a clone whose ``build``
+folder started empty. The clone was made at d6949f4, and the command was started again twice there after the
+detailed route was bounded (c7ea01b); each start reused every stage whose inputs had not changed (the router to
+GDS and the row to global route, built at d6949f4) and rebuilt the rest. The figures come from that clone's
+stage logs and reports.
+
+Two changes went in against the second pass:
+
+* Global route and the ECO round read the SDC again once the clock wires have parasitics. ``at_mean_arrival``
+  picks the port reference register when the SDC is read, and read before any parasitics it measured cell
+  delays alone. On the second pass's tree that choice fell on a spine register
+  (``u_register_file.gen_router[0].gen_counter[0].u_counter.event_in``) 45 ps before the row's mean at FF (56 at SS),
+  against 3.7 ps for the register chosen on placement parasitics; the 3,125 hold misses after routing and the
+  4,167 buffers of the copy's ECO round came from that early reference. The tree stage already read the SDC
+  again after its estimate, so its 3,770 hold buffers are real: each block input into a router needs about 17
+  to 35 ps at FF, because the row's registers and the router pins sit on different branches of the trunk, with
+  5% of early and late derate on each. The router's own flow reads its SDC the same way, but there the choice
+  lands within 2.5 ps of the mean (read on ``build/router/final.odb`` with and without its SPEF).
+* The detailed route ends after eight repair iterations (below).
+
+============================================  ==========================  ==========================
+figure                                        second pass                 third pass
+============================================  ==========================  ==========================
+routers to the row's mean, SS / FF / TT       -2.5 / -1.9 / -3.3 ps       -1.2 / -1.4 / -2.6 ps
+adjacent router ``clk`` pins (SS)             3.9 ps                      2.3 ps
+hold buffers after the tree                   3,777                       3,770
+setup / hold after the tree                   +25.2 / +2.1 ps             +30.8 / +2.1 ps
+global route overflow                         217                         0
+setup / hold at global route                  +48.7 / -54.5 ps            +8.8 / -9.4 ps
+detailed route                                11,322 after its first      3 after eight repair
+                                              pass (stopped)              iterations
+============================================  ==========================  ==========================
+
+The detailed route fell from 11,855 violations after its first pass (66 minutes at 8 threads, with other runs
+sharing the machine) to 1,960, 1,276, 48, 13, 12, 12, 3 and 3. A run of the same stage in the working build, at 7
+threads and with the default of 64 iterations, fell to 16 by the fifth iteration and stayed there through the
+seventh, at about five minutes an iteration, and was stopped; its 16 were all spacings between a signal and a
+supply via stack. The M2 to M7 stacks stand at every M7 strap on every rail, and their M3 and M4 pads crowd the
+dense register file at the west end (scan enable nets of its flops at x = 2.5, 13.4, 24.2 and 35.1 um, the strap
+positions). The three left in the third pass are two M5 spacings between a north edge port and a VDD stack
+(``north1_in_credit_valid`` at x = 267.0 um, ``north4_out_credit_valid`` at x = 688.2 um, y = 132.3 um) and one
+M3 spacing to a VSS stack at x = 1017.7 um. Next: thin the stacks under the register file, and keep the M5 pads
+clear of the north port pins.
+
+On the extracted wires the routed row met setup by 7.9 ps and missed hold by 35.8 ps with the test controls free,
+on 42 endpoints (against 3,125 on the second pass's copy), with 3 slew misses. The ECO round added 4 buffers for
+slew and 42 hold buffers, and hold repair ended at +2.2 ps.
+
+The round then took the wires off the 173 nets that it touched and routed again, and its detailed route stopped
+the stage with DRT-1231 (``u_register_file.count[821]$_DFF_P_/SE`` has no access point, a pin on a scan enable
+net that the round did not touch) after 21 minutes, with 798,591 violations at 80% of its first pass. The stage
+wrote no final database, so ``make signoff`` failed at its ``noc_row-build`` step after 8,624 s, and the row has
+no GDS and no ``signoff`` run on this pass. In the same command the router's run (``router-signoff``, on the
+router rebuilt in the clone) ended SIGNOFF OPEN with 26 checks passing and ``ir`` open, setup +134.4 ps (SS)
+and hold +0.6 ps (FF). Next: take the wires off the nets whose pins lose access too, as the round already does
+for the nets it touches, and route again; the stage has to find those nets from the router's first errors.

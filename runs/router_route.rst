@@ -103,3 +103,12 @@ listed in ``signoff/pending``. The next grid step is M5 core straps at 2.7 um.
 The fork loop's worst path now runs from ``u_input_east.switch_request[0]`` to
 ``u_input_north.gen_vc[1].u_vc.head_tail``. Its launch flop is clocked 40.1 ps after its capture flop (252.9 against
 212.8 ps), so the tree's skew costs the loop more than its logic does. It misses the 150 ps reserve by 4.6 ps.
+
+Third pass, rebuilt in a clean clone
+------------------------------------
+
+``router-third-pass`` is the router rebuilt by ``make signoff THREADS=8`` in a clone whose ``build`` folder
+started empty (d6949f4; the router's files are the same as for the second pass). Its ``signoff`` run in that
+command ended SIGNOFF OPEN with 26 checks passing and ``ir`` open, setup +134.4 ps (SS) and hold +0.6 ps (FF),
+and its ``record`` check found the figures within 2% of ``runs/signoff.csv``. The build took 3,682 s and the
+run 2,423 s with 4 jobs; the IR figure and the other checks' figures were not copied out of that run.

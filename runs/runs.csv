@@ -22,3 +22,5 @@ noc_row-first-pass,final,-154.8,,-160.8,652,2793,,30873,,
 router-second-pass,final,132.7,0.0,3.3,0,0,6883.9,34031,145.4,46.45
 noc_row-second-pass-gr,global_route,48.7,,-54.5,217,,,,
 noc_row-second-pass-route-copy,route,40.4,,-60.7,217,34,,,
+router-third-pass,final,134.4,,0.6,0,0,,,,
+noc_row-third-pass,route,7.9,,-35.8,0,3,,,,

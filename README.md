@@ -11,12 +11,13 @@ logic holds the APB3 register interface on its own clock, the configuration broa
 ![Routed row](runs/noc_row_final.png)
 
 The design is **not signed off**. The router's second pass (`router-second-pass`, `runs/router_route.rst`) ends
-SIGNOFF OPEN: 26 checks pass, and the static IR drop (0.80% against 0.75%) is its one open item. The row was
-first routed on views of the router's clock-tree database, with its detailed route stopped after the first repair
-iteration, and judged by parts (`noc_row-first-pass`, `runs/noc_row_route.rst`). Its second pass, built by
-`make signoff` on the router's final views with the row's register tree hung on the clock trunk, had not finished
-its detailed route when this revision was written, so the row has no whole `signoff` run yet. Every miss that is
-known stands in `signoff/pending`, and the project's own targets below say where they stand.
+SIGNOFF OPEN: 26 checks pass, and the static IR drop (0.80% against 0.75%) is its one open item; rebuilt by
+`make signoff` in a clean clone (`router-third-pass`) it ends the same way. The row was first routed on views of
+the router's clock-tree database, with its detailed route stopped after the first repair iteration, and judged by
+parts (`noc_row-first-pass`, `runs/noc_row_route.rst`). Its third pass, built by `make signoff` in a clean clone,
+routed with 3 violations, and its ECO stage stopped in its reroute (DRT-1231), so the row has no GDS of that pass
+and no whole `signoff` run yet. Every miss that is known stands in `signoff/pending`, and the project's own
+targets below say where they stand.
 
 ## RTL freeze
 
@@ -39,7 +40,7 @@ open, and the final drop bounds its multicast case.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +132.7 ps (SS), hold +3.3 ps (FF), both modes | `router-second-pass` (signoff) |
-| | | row setup -154.8 ps (SS), hold -160.8 ps (FF), routed without its ECO round | `noc_row-first-pass` |
+| | | row setup -154.8 ps (SS), hold -160.8 ps (FF), routed without its ECO round; third pass routed and extracted ahead of its ECO round: setup +7.9 ps, hold -35.8 ps with the test controls free | `noc_row-first-pass`; `noc_row-third-pass` (ECO stage log) |
 | router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | setup +503 ps or more (SS); hold -8.3 ps on router 4 west to router 3 east (FF), +7.1 ps or more elsewhere | `noc_row-first-pass` (`make checks-flat-timing`) |
 | fork loop reserve (base) | at least 150 ps of setup slack | +145.4 ps | `router-second-pass` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
@@ -50,8 +51,8 @@ open, and the final drop bounds its multicast case.
 | channels between routers | at most 8 um | 7.452 um | `noc_row-first-pass` (`make checks-channels`) |
 | SLVT share | at most 35% of cells | router 1.8%, row 0% | `router-first-pass`, `noc_row-first-pass` (`make checks-slvt`) |
 | port registers against the mean clock arrival | within 10 ps | router up to 23.4 ps (SS) | `router-second-pass` (`make checks-skew`) |
-| adjacent router `clk` pins | within 40 ps at every corner | 33.2 ps (SS), 27.4 ps (FF) | `noc_row-first-pass` (`make checks-skew`) |
-| router registers against the row's mean arrival | within 10 ps | +102 to +171 ps (SS), the trunk balanced to the clock-tree views; -2.5 / -1.9 / -3.3 ps (SS / FF / TT) after the second pass's tree, placement parasitics | `noc_row-first-pass` (`make checks-skew`); second pass, tree stage log |
+| adjacent router `clk` pins | within 40 ps at every corner | 33.2 ps (SS), 27.4 ps (FF); 2.3 ps (SS) after the third pass's tree, placement parasitics | `noc_row-first-pass` (`make checks-skew`); third pass, tree stage report |
+| router registers against the row's mean arrival | within 10 ps | +102 to +171 ps (SS), the trunk balanced to the clock-tree views; -2.5 / -1.9 / -3.3 ps (SS / FF / TT) after the second pass's tree and -1.2 / -1.4 / -2.6 ps after the third's, placement parasitics | `noc_row-first-pass` (`make checks-skew`); second and third pass, tree stage reports |
 | static IR drop | 0.75% router, 2.25% block grid | router 0.80% (VDD), VSS within; row 8.18% (VSS), 6.19% (VDD) | `router-second-pass`, `noc_row-first-pass` |
 | scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists (pass) |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `signoff --only coverage` |
