@@ -99,12 +99,26 @@ $(NOC_ROW_STAMPS)/route: $(NOC_ROW)/global_route.odb flow/noc_row/route.tcl flow
 $(NOC_ROW)/route.odb: $(NOC_ROW_STAMPS)/route
 	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/route.log flow/noc_row/route.tcl
 
-$(NOC_ROW_STAMPS)/eco: $(NOC_ROW)/route.odb flow/noc_row/eco.tcl flow/common/layers.tcl $(NOC_ROW_TCL) \
+# The ECO stage: extract, repair, then reroute in up to ECO_ROUTE_ATTEMPTS sessions (see eco_route.tcl), then report
+ECO_ROUTE_ATTEMPTS ?= 3
+NOC_ROW_ECO_TCL := flow/noc_row/eco_extract.tcl flow/noc_row/eco.tcl flow/noc_row/eco_session.tcl \
+  flow/noc_row/eco_route.tcl flow/noc_row/eco_final.tcl flow/noc_row/clock_report.tcl
+$(NOC_ROW_STAMPS)/eco: $(NOC_ROW)/route.odb $(NOC_ROW_ECO_TCL) flow/common/layers.tcl $(NOC_ROW_TCL) \
     constraints/noc_row_func.sdc FORCE
-	$(call update_stamp,THREADS=$(THREADS))
+	$(call update_stamp,THREADS=$(THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
 
 $(NOC_ROW)/final.odb: $(NOC_ROW_STAMPS)/eco
+	rm -f $(NOC_ROW)/eco_access.txt $(NOC_ROW_LOGS)/eco_route_*.log
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco_extract.log flow/noc_row/eco_extract.tcl
 	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco.log flow/noc_row/eco.tcl
+	attempt=1; \
+	until ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+	    $(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco_route_$$attempt.log flow/noc_row/eco_route.tcl; do \
+	  status=$$?; \
+	  if [ $$status -ne 2 ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then exit 1; fi; \
+	  attempt=$$((attempt + 1)); \
+	done
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco_final.log flow/noc_row/eco_final.tcl
 
 $(NOC_ROW)/final.def $(NOC_ROW)/final.v: $(NOC_ROW)/final.odb
 
