@@ -94,9 +94,13 @@ if {$attempt >= $attempts && $attempts > 1} {
     [llength $access] nets of cells whose pins lost access; $kept nets keep their wires"
 }
 
-if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} \
-    message]} {
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+# The router's error carries only its code, so its log is captured to find the pin that it names
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations \
+  -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
     error "eco_route: detailed route failed: $message"
   }
   # Find the cell and list all its nets for the next attempt
