@@ -1,11 +1,15 @@
 # Row block ECO: reroute the nets that the repair changed
 # The database from eco.tcl keeps the wires of every other net. The detailed router routes every net that has
-# guides, and a net with both wires and guides gets a second set of wires on top of its first, which broke the
-# third pass (about 800,000 violations at 80% of the first iteration), so the guides of the kept nets are
-# cleared and the router sees only the changed nets. A pin that loses every access point (DRT-1231) stops the
-# router; the net is then written to eco_access.txt and the session exits with code 2, and the next attempt
-# takes the wires off every net of that cell too. The last attempt (ECO_ROUTE_ATTEMPT = ECO_ROUTE_ATTEMPTS)
-# takes every signal wire off and routes the whole block from its guides.
+# guides, and reads the wires it finds as a net's initial routing, so the guides of the kept nets are cleared
+# and the router sees only the changed nets. A pin that loses every access point (DRT-1231) stops the router;
+# the net is then written to eco_access.txt and the session exits with code 2, and the next attempt takes the
+# wires off every net of that cell too. The last attempt (ECO_ROUTE_ATTEMPT = ECO_ROUTE_ATTEMPTS) takes every
+# signal wire off and routes the whole block from its guides.
+# With ECO_ROUTE_ATTEMPTS = 1, the default of noc_row.mk, the first attempt is that whole route. On the third
+# pass the partial reroute did not pay: after DRT-1231 on u_register_file.count[821]$_DFF_P_/SE in the first
+# attempt, the second (91 changed nets and the 5 of that cell) took 22, 21, 10 and 9 minutes for its first four
+# iterations at 8 threads and held at 804, 477, 468 and 463 violations, all but three of them metal spacings on
+# M1 and M2 beside kept wires, while the whole route from the guides fell to 1,905 after its second iteration.
 source flow/noc_row/config.tcl
 source flow/common/session.tcl
 read_libraries {slow}
@@ -21,7 +25,7 @@ set attempt 1
 if {[info exists ::env(ECO_ROUTE_ATTEMPT)]} {
   set attempt $::env(ECO_ROUTE_ATTEMPT)
 }
-set attempts 3
+set attempts 1
 if {[info exists ::env(ECO_ROUTE_ATTEMPTS)]} {
   set attempts $::env(ECO_ROUTE_ATTEMPTS)
 }
@@ -59,7 +63,7 @@ foreach net [$block getNets] {
     lappend signal_nets $net
   }
 }
-if {$attempt >= $attempts && $attempts > 1} {
+if {$attempt >= $attempts} {
   # Last attempt: route the whole block again from its guides
   foreach net $signal_nets {
     set wire [$net getWire]

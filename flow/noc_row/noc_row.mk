@@ -100,7 +100,8 @@ $(NOC_ROW)/route.odb: $(NOC_ROW_STAMPS)/route
 	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/route.log flow/noc_row/route.tcl
 
 # The ECO stage: extract, repair, then reroute in up to ECO_ROUTE_ATTEMPTS sessions (see eco_route.tcl), then report
-ECO_ROUTE_ATTEMPTS ?= 3
+# The last attempt routes the whole block from its guides; the default of one goes there at once.
+ECO_ROUTE_ATTEMPTS ?= 1
 NOC_ROW_ECO_TCL := flow/noc_row/eco_extract.tcl flow/noc_row/eco.tcl flow/noc_row/eco_session.tcl \
   flow/noc_row/eco_route.tcl flow/noc_row/eco_final.tcl flow/noc_row/clock_report.tcl
 $(NOC_ROW_STAMPS)/eco: $(NOC_ROW)/route.odb $(NOC_ROW_ECO_TCL) flow/common/layers.tcl $(NOC_ROW_TCL) \
