@@ -206,3 +206,53 @@ no GDS and no ``signoff`` run on this pass. In the same command the router's run
 router rebuilt in the clone) ended SIGNOFF OPEN with 26 checks passing and ``ir`` open, setup +134.4 ps (SS)
 and hold +0.6 ps (FF). Next: take the wires off the nets whose pins lose access too, as the round already does
 for the nets it touches, and route again; the stage has to find those nets from the router's first errors.
+
+Third pass, the ECO stage rebuilt
+---------------------------------
+
+The reroute's ~800,000 violations came from extraction, not from the repair. ``extract_parasitics`` rewrites the
+database's wires as it orders them, and the old stage extracted, repaired and rerouted in one session. The
+detailed router's own check (``drt::check_drc``) found 397 violations on the third pass's ``route.odb`` as read
+from disk (none of them shorts), and more than 72,000 (shorts among them) on the same database after
+``extract_parasitics`` in the session. The old stage also wrote its final database after extracting it, as did
+the first pass's, which is the likely source of the 172 shorts that signoff's ``lvs`` traced in the first pass's
+GDS (a reading of the old script, not a rerun).
+
+The stage now runs in sessions of its own (a734b60, c5daa84, f101dd7):
+
+* ``eco_extract.tcl`` extracts ``route.odb`` and writes its SPEF, and writes no database.
+* ``eco.tcl`` reads ``route.odb`` and the SPEF, repairs slew, setup and hold as before, and legalizes only the new
+  and resized cells, with every other cell locked; it writes ``eco_repaired.odb`` and the list of nets whose
+  pins were added, resized or moved, whose wires it takes off.
+* ``eco_route.tcl`` routes. Its last attempt takes every signal wire off and routes the whole block from its
+  guides; earlier attempts (``ECO_ROUTE_ATTEMPTS`` above 1) route only the changed nets, with the guides of the
+  kept nets cleared, and a pin that loses its access (DRT-1231) sends its cell's nets to the next attempt.
+* ``eco_final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v``, and then extracts and reports.
+
+On the third pass's route the round found the same misses as before (setup +7.9 ps, hold -35.8 ps on 42
+endpoints, 3 slew misses) and added the same 4 slew buffers and 42 hold buffers (hold +2.2 ps in the repair's
+own estimate). With the other cells locked, legalization moved 46 cells (27,502 before) and left 91 nets to
+reroute (173 before).
+
+The reroute was run at c5daa84, whose default was three attempts, and then by hand:
+
+* Attempt 1 (by ``make``) routed the 91 nets; its first iteration stood at 596 violations at 80% (against
+  798,591 before), and then stopped on DRT-1231 for the same pin as before,
+  ``u_register_file.count[821]$_DFF_P_/SE``. No new cell stands beside that flop, so the loss of access is not
+  from a neighbour; it was not traced further. The router's error carries only its code, so the stage failed
+  instead of trying again (fixed in c5daa84, which reads the pin from the router's log).
+* Attempt 2 (by hand, with the script of c5daa84 and that cell's 5 nets written to ``eco_access.txt`` as the
+  fixed script writes them) took 22, 21, 10 and 9 minutes for its first four iterations at 8 threads and held at
+  804, 477, 468 and 463 violations, 460 of them metal spacings on M1 and M2 beside kept wires. It was stopped.
+* Attempt 3 (by hand, the same script, at 7 threads in a scratch folder on a copy of ``eco_repaired.odb``,
+  started beside attempt 2) took every signal wire off and routed the block from its guides. Its violations
+  fell to 11,823, 1,905, 1,334, 44, 16, 15, 15, 15 and 6 over the first pass and eight repair iterations, in
+  1 h 57 min: four M3 spacings to VSS via stacks (x = 2.4, 13.4, 13.4 and 1017.7 um) and the two M5 spacings at
+  the north ports ``north1_in_credit_valid`` and ``north4_out_credit_valid`` that the route stage also left.
+  The session then stopped with STA-0341 (incomplete command at end of file) before it wrote its database: its
+  script was read through a link to the working tree, which f101dd7 edited while the route ran, and OpenROAD
+  reads a script as it runs it. The result was lost.
+
+Since the partial reroute took as long as the whole route and did not converge, the whole route is now the
+default (f101dd7, ``ECO_ROUTE_ATTEMPTS = 1``). The whole route was started again in the clean clone, on its own
+copy of the scripts at c5daa84, at 14 threads.

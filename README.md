@@ -16,7 +16,9 @@ SIGNOFF OPEN: 26 checks pass, and the static IR drop (0.80% against 0.75%) is it
 the router's clock-tree database, with its detailed route stopped after the first repair iteration, and judged by
 parts (`noc_row-first-pass`, `runs/noc_row_route.rst`). Its third pass, built by `make signoff` in a clean clone,
 routed with 3 violations, and its ECO stage stopped in its reroute (DRT-1231), so the row has no GDS of that pass
-and no whole `signoff` run yet. Every miss that is known stands in `signoff/pending`, and the project's own
+and no whole `signoff` run yet. The cause was found: extraction rewrites the database's wires, and the stage
+extracted, repaired and rerouted in one session. The ECO stage now runs in sessions of its own and routes the whole
+block again from its guides (`runs/noc_row_route.rst`). Every miss that is known stands in `signoff/pending`, and the project's own
 targets below say where they stand.
 
 ## RTL freeze
