@@ -255,4 +255,7 @@ The reroute was run at c5daa84, whose default was three attempts, and then by ha
 
 Since the partial reroute took as long as the whole route and did not converge, the whole route is now the
 default (f101dd7, ``ECO_ROUTE_ATTEMPTS = 1``). The whole route was started again in the clean clone, on its own
-copy of the scripts at c5daa84, at 14 threads.
+copy of the scripts at c5daa84 (attempt 3 of 3, by hand), at 14 threads. It took 1 h 08 min and ended as the lost
+run had, violation for violation (11,823 after the first pass, 6 after eight repair iterations, the same six
+spacings): the detailed router's result does not depend on its thread count here. It wrote
+``eco_routed.odb``, and ``eco_final.tcl`` was run by hand after it.
