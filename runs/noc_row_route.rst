@@ -259,3 +259,28 @@ copy of the scripts at c5daa84 (attempt 3 of 3, by hand), at 14 threads. It took
 run had, violation for violation (11,823 after the first pass, 6 after eight repair iterations, the same six
 spacings): the detailed router's result does not depend on its thread count here. It wrote
 ``eco_routed.odb``, and ``eco_final.tcl`` was run by hand after it.
+
+After the whole route, ``eco_final.tcl`` (by hand, 14 threads) wrote the final database and reported, on its
+extracted wires: setup +8.1 ps and hold -1.6 ps at SS, setup +188.6 ps and hold +1.2 ps at FF, setup +123.6 ps
+and hold +3.9 ps at TT, the same with the test controls free. The rest of ``make signoff`` then ran in the
+clone by a copy of ``scripts/signoff.sh`` that took the router's run from the clone's earlier start (at a734b60,
+on the same router: SIGNOFF OPEN, 26 checks pass, ``ir`` open, 1,650 s): the row's GDS, the row's whole
+``signoff`` run, the simulations and the project's checks. The row's ``signoff`` run, as far as this record goes
+(its ``drc``, ``lvs`` and later checks were still running when it was written):
+
+===============  =====================================================================================
+check            result
+===============  =====================================================================================
+passed           rebuilt, size, structure, design, equiv, bench, placement, parasitics, corners,
+                 coverage, grid, macros, power, gatesim, rtl
+crossings        FAIL: the scan mode's ``other`` entry names ``scan_lockup_7``, which no crossing
+                 matches any more (since the scan_out gating, the pclk chain's lockup latch reaches
+                 ``scan_out[7]`` within pclk); not listed in the pending list
+electrical       open: 4 pins over the 320 ps slew limit at SS, worst 331.2 ps
+slack            open: func hold -1.6 ps (SS) and -1.5 ps (FF); scan hold -131.7 ps from ``scan_en``,
+                 ``scan_out[7]`` -127.3 ps, ``presetn`` removal -28.5 ps (SS)
+routing          open: the 6 spacings of the route
+ir               open: VSS 6.01%, VDD 6.19% (limit 2.25%)
+===============  =====================================================================================
+
+``reset-sim``, ``scan-shift`` (863 s) and ``sim-selftest`` passed; ``allocation-stall`` failed as listed.

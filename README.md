@@ -18,7 +18,10 @@ parts (`noc_row-first-pass`, `runs/noc_row_route.rst`). Its third pass, built by
 routed with 3 violations, and its ECO stage stopped in its reroute (DRT-1231), so the row has no GDS of that pass
 and no whole `signoff` run yet. The cause was found: extraction rewrites the database's wires, and the stage
 extracted, repaired and rerouted in one session. The ECO stage now runs in sessions of its own and routes the whole
-block again from its guides (`runs/noc_row_route.rst`). Every miss that is known stands in `signoff/pending`, and the project's own
+block again from its guides. Completed by hand in the same clone (the ECO route and its final stage, then the rest of
+`make signoff`), the third pass reached GDS, and the row's whole `signoff` run was under way when this was written:
+func setup +8.1 ps, hold -1.6 ps (SS) and -1.5 ps (FF), with scan-mode hold, slew, routing (6 spacings), IR drop and a
+stale crossing entry open (`runs/noc_row_route.rst`). Every miss that is known stands in `signoff/pending`, and the project's own
 targets below say where they stand.
 
 ## RTL freeze
