@@ -273,9 +273,10 @@ check            result
 ===============  =====================================================================================
 passed           rebuilt, size, structure, design, equiv, bench, placement, parasitics, corners,
                  coverage, grid, macros, power, gatesim, rtl
-crossings        FAIL: the scan mode's ``other`` entry names ``scan_lockup_7``, which no crossing
+crossings        FAIL: the scan mode's ``other`` entry named ``scan_lockup_7``, which no crossing
                  matches any more (since the scan_out gating, the pclk chain's lockup latch reaches
-                 ``scan_out[7]`` within pclk); not listed in the pending list
+                 ``scan_out[7]`` within pclk); with the name taken out of the entry,
+                 ``signoff --only crossings`` on the same build passed 11 of 11
 electrical       open: 4 pins over the 320 ps slew limit at SS, worst 331.2 ps
 slack            open: func hold -1.6 ps (SS) and -1.5 ps (FF); scan hold -131.7 ps from ``scan_en``,
                  ``scan_out[7]`` -127.3 ps, ``presetn`` removal -28.5 ps (SS)

@@ -105,6 +105,6 @@ reason = "the row number is tied at the chip level and never changes while the r
 # Scan mode
 [[crossing]]
 scheme = "other"
-from = ["request", "acknowledge", "apb_core_ready", "request_write", "request_address", "request_write_data", "read_data", "rst_n", "presetn", "row_id", "scan_lockup_7"]
+from = ["request", "acknowledge", "apb_core_ready", "request_write", "request_address", "request_write_data", "read_data", "rst_n", "presetn", "row_id"]
 modes = ["scan"]
-reason = "in scan mode the tester shifts clk and pclk together and pulses one of them in each capture cycle, test_mode bypasses the reset synchronizers, the pclk chain leaves on the tester's clock, and paths between the two clocks are bounded by the scan mode's constraints"
+reason = "in scan mode the tester shifts clk and pclk together and pulses one of them in each capture cycle, test_mode bypasses the reset synchronizers, and paths between the two clocks are bounded by the scan mode's constraints"
