@@ -281,6 +281,9 @@ electrical       open: 4 pins over the 320 ps slew limit at SS, worst 331.2 ps
 slack            open: func hold -1.6 ps (SS) and -1.5 ps (FF); scan hold -131.7 ps from ``scan_en``,
                  ``scan_out[7]`` -127.3 ps, ``presetn`` removal -28.5 ps (SS)
 routing          open: the 6 spacings of the route
+lvs              no short or open: the GDS's metal and vias traced to the cells' pins as the netlist
+                 has them (the first pass's GDS had 172 shorts); it failed only on the pending row
+                 that listed those shorts, now taken out
 ir               open: VSS 6.01%, VDD 6.19% (limit 2.25%)
 ===============  =====================================================================================
 
