@@ -45,20 +45,20 @@ open, and the final drop bounds its multicast case.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +132.7 ps (SS), hold +3.3 ps (FF), both modes | `router-second-pass` (signoff) |
-| | | row setup -154.8 ps (SS), hold -160.8 ps (FF), routed without its ECO round; third pass routed and extracted ahead of its ECO round: setup +7.9 ps, hold -35.8 ps with the test controls free | `noc_row-first-pass`; `noc_row-third-pass` (ECO stage log) |
+| | | row func setup +8.1 ps (SS), hold -1.6 ps (SS) and -1.5 ps (FF); scan-mode hold -131.7 ps (SS) from `scan_en` (first pass: setup -154.8 ps, hold -160.8 ps) | `noc_row-third-pass` (signoff) |
 | router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | setup +503 ps or more (SS); hold -8.3 ps on router 4 west to router 3 east (FF), +7.1 ps or more elsewhere | `noc_row-first-pass` (`make checks-flat-timing`) |
 | fork loop reserve (base) | at least 150 ps of setup slack | +145.4 ps | `router-second-pass` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
-| router utilization | about 44% in the base, at most 48% with the final drop | 46.45% | `router-second-pass` (`make checks-utilization`) |
+| router utilization | about 44% in the base, at most 48% with the final drop | 46.44% | `router-third-pass` (`make checks-utilization`) |
 | router cells | planned 22,000 | 29,193 synthesized, 34,031 placed | `router-second-pass` |
 | row logic cells | planned 13,000 | 17,869 synthesized | `noc_row-place-resynth` |
-| channels between routers | at most 8 um | 7.452 um | `noc_row-first-pass` (`make checks-channels`) |
-| SLVT share | at most 35% of cells | router 1.8%, row 0% | `router-first-pass`, `noc_row-first-pass` (`make checks-slvt`) |
-| port registers against the mean clock arrival | within 10 ps | router up to 23.4 ps (SS) | `router-second-pass` (`make checks-skew`) |
-| adjacent router `clk` pins | within 40 ps at every corner | 33.2 ps (SS), 27.4 ps (FF); 2.3 ps (SS) after the third pass's tree, placement parasitics | `noc_row-first-pass` (`make checks-skew`); third pass, tree stage report |
-| router registers against the row's mean arrival | within 10 ps | +102 to +171 ps (SS), the trunk balanced to the clock-tree views; -2.5 / -1.9 / -3.3 ps (SS / FF / TT) after the second pass's tree and -1.2 / -1.4 / -2.6 ps after the third's, placement parasitics | `noc_row-first-pass` (`make checks-skew`); second and third pass, tree stage reports |
-| static IR drop | 0.75% router, 2.25% block grid | router 0.80% (VDD), VSS within; row 8.18% (VSS), 6.19% (VDD) | `router-second-pass`, `noc_row-first-pass` |
+| channels between routers | at most 8 um | 7.452 um | `noc_row-third-pass` (`make checks-channels`) |
+| SLVT share | at most 35% of cells | router 2.75%, row 0% | `router-third-pass`, `noc_row-third-pass` (`make checks-slvt`) |
+| port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | `router-third-pass` (`make checks-skew`) |
+| adjacent router `clk` pins | within 40 ps at every corner | 11.7 ps (SS), 8.9 ps (FF), 10.2 ps (TT) | `noc_row-third-pass` (`make checks-skew`) |
+| router registers against the row's mean arrival | within 10 ps | router means +5.9 to +29.8 ps (SS), -8.4 to +10.5 ps (FF), -3.7 to +17.8 ps (TT), routed and extracted (-1.2 / -1.4 / -2.6 ps at the tree on placement parasitics) | `noc_row-third-pass` (`make checks-skew`) |
+| static IR drop | 0.75% router, 2.25% block grid | router 0.80% (VDD), VSS within; row 6.01% (VSS), 6.19% (VDD) | `router-third-pass`, `noc_row-third-pass` |
 | scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists (pass) |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `signoff --only coverage` |
 
