@@ -24,3 +24,4 @@ noc_row-second-pass-gr,global_route,48.7,,-54.5,217,,,,
 noc_row-second-pass-route-copy,route,40.4,,-60.7,217,34,,,
 router-third-pass,final,134.4,,0.6,0,0,,,,
 noc_row-third-pass,route,7.9,,-35.8,0,3,,,,
+noc_row-third-pass-eco,final,8.1,,-1.6,0,6,,27502,,
