@@ -46,7 +46,7 @@ open, and the final drop bounds its multicast case.
 | --- | --- | --- | --- |
 | core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +132.7 ps (SS), hold +3.3 ps (FF), both modes | `router-second-pass` (signoff) |
 | | | row func setup +8.1 ps (SS), hold -1.6 ps (SS) and -1.5 ps (FF); scan-mode hold -131.7 ps (SS) from `scan_en` (first pass: setup -154.8 ps, hold -160.8 ps) | `noc_row-third-pass` (signoff) |
-| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | setup +503 ps or more (SS); hold -8.3 ps on router 4 west to router 3 east (FF), +7.1 ps or more elsewhere | `noc_row-first-pass` (`make checks-flat-timing`) |
+| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | met: setup +517.9 ps or more (SS); hold +53.2 ps (SS) and +8.5 ps (FF) or more | `noc_row-third-pass` (`make checks-flat-timing`) |
 | fork loop reserve (base) | at least 150 ps of setup slack | +145.4 ps | `router-second-pass` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
