@@ -265,8 +265,9 @@ extracted wires: setup +8.1 ps and hold -1.6 ps at SS, setup +188.6 ps and hold 
 and hold +3.9 ps at TT, the same with the test controls free. The rest of ``make signoff`` then ran in the
 clone by a copy of ``scripts/signoff.sh`` that took the router's run from the clone's earlier start (at a734b60,
 on the same router: SIGNOFF OPEN, 26 checks pass, ``ir`` open, 1,650 s): the row's GDS, the row's whole
-``signoff`` run, the simulations and the project's checks. The row's ``signoff`` run, as far as this record goes
-(its ``drc``, ``lvs`` and later checks were still running when it was written):
+``signoff`` run, the simulations and the project's checks. The row's whole ``signoff`` run took 4,837 s (its
+``drc`` ran on 308 of 1,540 windows) and ended SIGNOFF FAIL: 21 checks passed; ``crossings``, ``drc`` and
+``lvs`` failed, and ``routing``, ``ir``, ``slack``, ``electrical``, ``levels`` and ``record`` were open:
 
 ===============  =====================================================================================
 check            result
@@ -285,6 +286,17 @@ lvs              no short or open: the GDS's metal and vias traced to the cells'
                  has them (the first pass's GDS had 172 shorts); it failed only on the pending row
                  that listed those shorts, now taken out
 ir               open: VSS 6.01%, VDD 6.19% (limit 2.25%)
+drc              FAIL: 25,499 V6 spacings (V6.S.1-2-3) at the M7 strap at x = 35.1 um, in the core
+                 grid's M2 to M7 stacks; 278,720 markers in 18 rules that stock blocks break too are
+                 not judged by signoff
+levels           open: the router's run is OPEN (IR drop)
+record           open: the row's run is not recorded in runs/signoff.csv
+passed later     clocks, exceptions, constrained, sdc, goals
 ===============  =====================================================================================
 
-``reset-sim``, ``scan-shift`` (863 s) and ``sim-selftest`` passed; ``allocation-stall`` failed as listed.
+``reset-sim``, ``scan-shift`` (863 s) and ``sim-selftest`` passed; ``allocation-stall`` failed as listed. The
+project's checks ran by hand in the clone while ``drc`` ran (``make THREADS=8 checks-NAME``): utilization
+(router 46.44%), slvt (router 2.75%, row 0%) and channels (7.452 um) pass; skew fails (adjacent router ``clk``
+pins within 11.7 ps, but the routers' mean registers +5.9 to +29.8 ps from the row's mean at SS); flat timing
+fails (all 14 link groups met at SS and FF, but the whole row misses setup by 15.2 ps and hold by 43.3 ps at SS,
+and the inbound router port budgets are not covered). ``checks-selftest`` was not run in this pass.

@@ -19,9 +19,10 @@ routed with 3 violations, and its ECO stage stopped in its reroute (DRT-1231), s
 and no whole `signoff` run yet. The cause was found: extraction rewrites the database's wires, and the stage
 extracted, repaired and rerouted in one session. The ECO stage now runs in sessions of its own and routes the whole
 block again from its guides. Completed by hand in the same clone (the ECO route and its final stage, then the rest of
-`make signoff`), the third pass reached GDS, and the row's whole `signoff` run was under way when this was written:
-func setup +8.1 ps, hold -1.6 ps (SS) and -1.5 ps (FF), with scan-mode hold, slew, routing (6 spacings), IR drop and a
-stale crossing entry open (`runs/noc_row_route.rst`). Every miss that is known stands in `signoff/pending`, and the project's own
+`make signoff`), the third pass reached GDS and its first whole `signoff` run: SIGNOFF FAIL with 21 checks passing,
+func setup +8.1 ps and hold -1.6 ps (SS) and -1.5 ps (FF). It failed on V6 spacing in the grid's via stacks (drc),
+on a stale crossing entry (since corrected) and on a stale pending row (lvs traced clean); scan-mode hold, slew,
+routing (6 spacings) and IR drop are open (`runs/noc_row_route.rst`). Every miss that is known stands in `signoff/pending`, and the project's own
 targets below say where they stand.
 
 ## RTL freeze
