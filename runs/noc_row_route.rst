@@ -299,4 +299,4 @@ project's checks ran by hand in the clone while ``drc`` ran (``make THREADS=8 ch
 (router 46.44%), slvt (router 2.75%, row 0%) and channels (7.452 um) pass; skew fails (adjacent router ``clk``
 pins within 11.7 ps, but the routers' mean registers +5.9 to +29.8 ps from the row's mean at SS); flat timing
 fails (all 14 link groups met at SS and FF, but the whole row misses setup by 15.2 ps and hold by 43.3 ps at SS,
-and the inbound router port budgets are not covered). ``checks-selftest`` was not run in this pass.
+and the inbound router port budgets are not covered). The copy of ``scripts/signoff.sh`` then ran the same checks again with the same results, and ``checks-selftest``, which passed (640 s); it counted 9 steps passed, 3 open, ``noc_row-build`` stale (listed in the clone's older pending list) and ``noc_row-signoff`` failed (its verdict).
