@@ -18,7 +18,7 @@ set_dont_use $dont_use
 
 # Read the constraints again once the clock wires have parasitics
 # at_mean_arrival picks the port reference register when the SDC is read. Read before any parasitics, it measured
-# cell delays alone and picked a spine register 46 ps before the row's mean at FF (by placement parasitics), which
+# cell delays alone and picked a spine register 45.0 ps before the row's mean at FF (by placement parasitics), which
 # made every block input into a router a hold miss. The first read above sets the loads that the estimate uses.
 estimate_parasitics -placement
 read_constraints $func_sdc

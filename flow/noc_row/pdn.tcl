@@ -31,7 +31,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
   -offset 2.4 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The kit's deck wants V6 cuts 45 nm apart. Without a cut pitch, pdngen packed the V6 cuts of the M2-to-M7 stacks
+# 34 nm apart, and the third pass's deck run found 25,499 V6 spacings on them. A pitch of 78 nm leaves 46 nm between cuts, and it thins
+# the V2 to V5 cuts of each stack from up to 15 to 7 on the M2 rail, where the single V5 cut was already the
+# narrowest point of the stack.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # The kit's deck wants M8-to-M9 cuts further apart than the via rule places them.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
