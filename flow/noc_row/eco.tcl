@@ -7,10 +7,19 @@ source flow/noc_row/eco_session.tcl
 
 read_parasitics $build/route.spef
 
+# Time scan_en for hold as the scan SDC does
+# The functional SDC holds scan_en low and gives it no budget, but the scan SDC times it from the mean register
+# arrival of clk and of pclk with a minimum delay of 0, to the SE pins and through the scan_out gates. The same
+# minimum delays are set here; they count only while the test controls are free, so the hold figures and the hold
+# repair below cover both modes (the third pass, repaired in the functional SDC alone, missed scan-mode hold from
+# scan_en by 131.7 ps). This session writes no constraints, and the final stage reads the SDC files again.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay [get_ports scan_en]
+
 # Mend the misses left after routing
 # A round removes the fillers, repairs slew and setup in the functional mode and hold with the test controls
-# free, and legalizes the new and resized cells. It runs only when one of these misses, so a clean routed block
-# passes through as it is.
+# free (with scan_en timed as in the scan SDC), and legalizes the new and resized cells. It runs only when one of
+# these misses, so a clean routed block passes through as it is.
 set setup_slack [sta::worst_slack -max]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
@@ -39,7 +48,9 @@ if {!$eco_rounds} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
+  # The whole reroute that follows changes every wire, and the third pass's left 4 pins up to 11.2 ps over the
+  # 320 ps slew limit, so slew is repaired here with a margin.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   test_controls free
