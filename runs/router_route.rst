@@ -112,3 +112,21 @@ started empty (d6949f4; the router's files are the same as for the second pass).
 command ended SIGNOFF OPEN with 26 checks passing and ``ir`` open, setup +134.4 ps (SS) and hold +0.6 ps (FF),
 and its ``record`` check found the figures within 2% of ``runs/signoff.csv``. The build took 3,682 s and the
 run 2,423 s with 4 jobs; the IR figure and the other checks' figures were not copied out of that run.
+
+Fourth pass, rebuilt in a clean clone at 14 threads
+----------------------------------------------------
+
+``router-fourth-pass`` is the router rebuilt by ``make signoff THREADS=14 SIGNOFF_JOBS=8`` in a clone of 1037aaa
+whose ``build`` folder started empty (the router's files are the same as for the second and third passes). The
+build took 3,150 s. At 14 threads the placement and tree differ from the 8-thread runs, and the routed router
+missed hold by 10.5 ps on 17 endpoints, so for the first time its ECO round had work: it added 9 hold buffers
+(hold +3.2 ps in the repair's own estimate, with its 3 ps margin), rerouted the 39 nets that it touched (110
+violations after the first pass, 0 after three repair iterations) and reported setup +136.2 ps and hold -1.8 ps
+on its extracted wires.
+
+Its ``signoff`` run in that command (1,527 s) ended SIGNOFF FAIL with 25 checks passing: ``slack`` failed on one
+hold miss at FF in both modes, -1.8 ps from ``u_input_south.link_flit[52]`` to the south input's low SRAM
+``wdata_in[52]`` (1 of 9,898 endpoints in func), and ``ir`` stayed open at 0.80% on VDD. ``drc``, ``lvs`` and
+``routing`` passed on the rerouted database, and the ``record`` check found the figures within 2% of
+``runs/signoff.csv`` (setup +139.3 ps at SS, 87.07 mW, 296,580 um of wire). The hold miss is listed in
+``signoff/pending``. Next: time the router again after its ECO reroute, and repeat the round while hold misses.
