@@ -55,7 +55,9 @@ if {!$eco_rounds} {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   test_controls free
   # Repair stops with an error once it reaches its buffer limit; what is left is reported below.
-  if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 20} message]} {
+  # The whole reroute took about 3.5 ps of hold back on the third pass (a 2 ps margin ended at -1.6 ps), so the
+  # margin is 6 ps.
+  if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent 20} message]} {
     puts "eco: hold repair stopped: $message"
   }
   test_controls held

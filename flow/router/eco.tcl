@@ -48,7 +48,9 @@ if {[misses]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+  # The reroute of the touched nets took 5.0 ps of hold back on the fourth pass (a 3 ps margin ended at -1.8 ps at
+  # FF), so the margin is 8 ps; setup keeps over 130 ps at SS.
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 10
   detailed_placement
 
   # Take the wires off every net whose pins were added, resized or moved
