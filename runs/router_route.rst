@@ -130,3 +130,19 @@ hold miss at FF in both modes, -1.8 ps from ``u_input_south.link_flit[52]`` to t
 ``routing`` passed on the rerouted database, and the ``record`` check found the figures within 2% of
 ``runs/signoff.csv`` (setup +139.3 ps at SS, 87.07 mW, 296,580 um of wire). The hold miss is listed in
 ``signoff/pending``. Next: time the router again after its ECO reroute, and repeat the round while hold misses.
+
+Fifth pass, rebuilt in a clean clone with an 8 ps ECO hold margin
+-----------------------------------------------------------------
+
+``router-fifth-pass`` is the router rebuilt by ``make signoff THREADS=14 SIGNOFF_JOBS=8`` in a clone of 3cc098c
+whose ``build`` folder started empty, on a new machine. Against the fourth pass only the ECO round's hold margin
+changed, from 3 to 8 ps, since that pass's reroute took 5.0 ps back. The build took 1,913 s. The routed router
+missed hold by 10.8 ps (115 endpoints); the round added 72 hold buffers, rerouted the 271 nets that it touched
+(431 violations after the first pass, then 9, 10, 1, 1 and 0) and reported setup +131.5 ps and hold +4.6 ps on its
+extracted wires.
+
+Its ``signoff`` run in that command (944 s) met timing in both modes at every corner: setup +133.6 ps (func, SS),
+hold +4.6 ps (func, FF: ``u_input_south.link_flit[46]`` to the south input's low SRAM ``wdata_in[46]``) and
++14.8 ps at SS. ``drc``, ``lvs``, ``routing``, ``gatesim``, ``mutants`` and ``record`` passed. It ended SIGNOFF
+FAIL with 26 checks passing, because ``slack`` found nothing under the pending row of the fourth pass's hold miss
+(since removed), and ``ir`` stayed open: 0.80% on VDD (5.6 mV at ``sram_clock_buffer_3``, 48.1, 114.2 um).

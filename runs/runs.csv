@@ -25,3 +25,4 @@ noc_row-second-pass-route-copy,route,40.4,,-60.7,217,34,,,
 router-third-pass,final,134.4,,0.6,0,0,,,,
 noc_row-third-pass,route,7.9,,-35.8,0,3,,,,
 noc_row-third-pass-eco,final,8.1,,-1.6,0,6,,27502,,
+router-fifth-pass,final,133.6,,4.6,0,0,,,,
