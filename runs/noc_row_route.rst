@@ -300,3 +300,54 @@ project's checks ran by hand in the clone while ``drc`` ran (``make THREADS=8 ch
 pins within 11.7 ps, but the routers' mean registers +5.9 to +29.8 ps from the row's mean at SS); flat timing
 fails (all 14 link groups met at SS and FF, but the whole row misses setup by 15.2 ps and hold by 43.3 ps at SS,
 and the inbound router port budgets are not covered). The copy of ``scripts/signoff.sh`` then ran the same checks again with the same results, and ``checks-selftest``, which passed (640 s); it counted 9 steps passed, 3 open, ``noc_row-build`` stale (listed in the clone's older pending list) and ``noc_row-signoff`` failed (its verdict).
+
+Fourth pass, stopped
+--------------------
+
+``noc_row-fourth-pass`` was ``make signoff THREADS=14 SIGNOFF_JOBS=8`` in a clean clone of 1037aaa (the V6 cut pitch
+on the core grid's stacks, and the ECO round timing ``scan_en`` with its scan budget). It reached the ECO stage's
+whole reroute (2,195 violations after its second repair iteration) when the machine it ran on was replaced, which
+ended the run and took its build folder. Its route stage had left 25 violations after eight repair iterations
+(spacings and shorts on M2, M3 and M5 at the via stacks and north ports), and its ECO round added 18 slew and 30 hold
+buffers. None of its results is used below.
+
+Fifth pass, ``make signoff`` from a clean clone
+-----------------------------------------------
+
+``noc_row-fifth-pass`` is ``make signoff THREADS=14 SIGNOFF_JOBS=8`` in a clone of 3cc098c whose ``build`` folder
+started empty, on a new machine, with ``router-fifth-pass`` (``runs/router_route.rst``). Against the fourth pass only
+the ECO rounds' hold margins changed (router 8 ps, row 6 ps). The row built from synthesis to GDS in 8,403 s, with no
+stage run by hand. The figures come from the clone's stage logs and its ``signoff`` run.
+
+============================================  ==========================  ==========================
+figure                                        third pass                  fifth pass
+============================================  ==========================  ==========================
+routers to the row's mean after the tree,     -1.2 / -1.4 / -2.6 ps       -3.4 / -2.7 / -4.3 ps
+SS / FF / TT (placement parasitics)
+adjacent router ``clk`` pins after the tree   2.3 ps                      2.2 ps
+(SS, placement parasitics)
+hold buffers after the tree                   3,770                       3,807
+setup / hold after the tree                   +30.8 / +2.1 ps             +28.5 / +2.1 ps
+global route overflow                         0                           0
+setup / hold at global route                  +8.8 / -9.4 ps              +5.1 / -0.9 ps
+detailed route, eight repair iterations       3                           3 (12,208 after the first
+                                                                          pass; 48 minutes)
+ECO round on the routed wires                 setup +7.9, hold -35.8 ps   setup -20.5, hold -132.6 ps,
+                                              (test controls free)        4 slew misses (``scan_en``
+                                                                          timed with its scan budget)
+ECO buffers                                   4 slew, 42 hold             18 slew, 117 hold, 8 resized
+ECO whole route, eight repair iterations      6                           4 (12,031 after the first
+                                                                          pass; 47 minutes)
+final, extracted (func, SS)                   setup +8.1, hold -1.6 ps    setup +11.9, hold +5.0 ps
+============================================  ==========================  ==========================
+
+The ECO round's setup misses (-20.5 ps, 4 endpoints) were the router inputs ``south_in_valid`` of routers 4 and 6;
+8 cells sized up mended them (+9.5 ps in its estimate). Its hold repair started from -132.6 ps at the register
+file's SE pins, which the round now times with the scan SDC's ``scan_en`` budget, and ended at +6.0 ps.
+
+On the routed and extracted clock the router ``clk`` pins arrive at 883.1, 880.4, 875.9, 872.4, 867.2, 875.9,
+836.0 and 835.4 ps at SS, where the tree stage had them within 2.8 ps (816.9 to 819.7 ps) on its estimate: routers 0
+to 5 come 50 to 65 ps later than estimated and routers 6 and 7 only 17 ps later, so the pins of routers 5 and 6 stand
+40.0 ps apart at SS (30.9 ps at FF, 34.5 ps at TT), at the 40 ps limit. The routers' mean registers sit 21.3 ps
+before the row's mean at SS (19.5 at FF, 21.6 at TT). Next: balance the trunk on extracted parasitics in the ECO
+stage.
