@@ -42,7 +42,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join each router's M6 supply straps to the M7 straps that cross it
 # The via rule packs V6 cuts 34 nm apart, and the kit's deck wants 45 nm, so the cut pitch is given.
-define_pdn_grid -name router -voltage_domains CORE -macro -cells router -orient R0 -halo {1.08 0.54 1.08 0.54}
+# The halo keeps the core grid's stacks off the routers. At 0.54 um above and below, it also reached the rails that
+# run 0.54 um outside each router's edge (y = 5.94 and 130.95 um), which then had stacks only in the channels, about
+# 131 um apart, and the fifth pass's signoff read 5.11% of VSS drop along the upper one. At 0.27 um they get a stack
+# at every M7 strap of their net, as every other rail does.
+define_pdn_grid -name router -voltage_domains CORE -macro -cells router -orient R0 -halo {1.08 0.27 1.08 0.27}
 add_pdn_connect -grid router -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

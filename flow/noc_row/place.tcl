@@ -62,6 +62,39 @@ proc repair_all_nets {} {
 
 repair_all_nets
 
+# Take the scan_out gates' enable from the scan_en port buffer
+# repair_design spreads scan_en to the flops' SE pins as chains of buffers along the register file, and a gate
+# beside the last flop of its chain took scan_en after ten of them on the fifth pass (850 ps at SS), where the scan
+# SDC gives the path from scan_en to scan_out 10 ns less 4 ns in and 4 ns out, the input counted from clk's mean
+# arrival. Each gate moves to the port buffer's own net, and the later repairs buffer that net as they find it.
+# insert_buffer appends a number to the names it is given, so the port buffer is found from the port.
+set scan_en_root NULL
+foreach term [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {[string match scan_en_port_buffer* [[$term getInst] getName]]} {
+    foreach output [[$term getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        set scan_en_root [$output getNet]
+      }
+    }
+  }
+}
+if {$scan_en_root eq "NULL"} {
+  error "place: the scan_en port buffer's output net is missing"
+}
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[string match scan_out_gate_* [$inst getName]]} {
+    set enable [$inst findITerm B]
+    $enable disconnect
+    $enable connect $scan_en_root
+    incr moved_gates
+  }
+}
+if {!$moved_gates} {
+  error "place: no scan_out gate found"
+}
+puts "place: $moved_gates scan_out gates take scan_en from [$scan_en_root getName]"
+
 # Move the cells that repair put in a channel down to the spine
 # No block layer below M7 runs east and west over a router, and M7 runs north and south, so a cell in a channel
 # between the spine and the north band can be reached only through them. Each such cell keeps its x and moves to
