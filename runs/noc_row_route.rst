@@ -351,3 +351,37 @@ to 5 come 50 to 65 ps later than estimated and routers 6 and 7 only 17 ps later,
 40.0 ps apart at SS (30.9 ps at FF, 34.5 ps at TT), at the 40 ps limit. The routers' mean registers sit 21.3 ps
 before the row's mean at SS (19.5 at FF, 21.6 at TT). Next: balance the trunk on extracted parasitics in the ECO
 stage.
+
+The row's whole ``signoff`` run in that command took 3,473 s (its ``drc`` ran on 308 of 1,540 windows) and ended
+SIGNOFF FAIL with 24 checks passing. Both failures were pending rows that nothing failed under any more (``drc``:
+the V6 spacings are gone since the core grid's stacks have a cut pitch; ``electrical``: no slew miss is left since
+the ECO round repairs slew with a margin); both rows have been removed. Open:
+
+===============  =====================================================================================
+check            result
+===============  =====================================================================================
+passed           lock, rebuilt, size, structure, crossings, design, equiv, parasitics, placement,
+                 corners, bench, coverage, grid, macros, rtl, power, gatesim, lvs, clocks,
+                 exceptions, constrained, sdc, mutants, goals
+slack            open: func met at every corner (setup +7.2 ps at SS, hold +7.2 ps at SS and +1.9 ps
+                 at FF), and scan-mode hold met; ``scan_en`` to ``scan_out[7]`` -473.8 ps at SS
+                 (path delay budget), ``presetn`` removal -30.8 ps (SS), -25.1 ps (TT), -22.2 ps (FF)
+routing          open: 3 spacings (one M3 at a VSS stack under the register file, the two M5 spacings
+                 at the north ports ``north1_in_credit_valid`` and ``north4_out_credit_valid``)
+ir               open: VSS 5.11% along the rail 0.54 um above the routers, which had stacks only in
+                 the channels; VDD 1.71% (limit 2.25%)
+levels           open: the router's run is OPEN (IR drop)
+record           open: the row's run was not yet recorded in runs/signoff.csv
+===============  =====================================================================================
+
+The path from ``scan_en`` to ``scan_out[7]`` passes the ECO round's two HB4 hold buffers at the port (161 ps), a
+BUFx2 that the round added with 31 loads (102 ps) and then ten BUFx24 slew buffers in series (850 ps) before
+``scan_out_gate_7``, which sits beside the last flop of its chain. The third pass missed the same budget by 127.3
+ps; timing ``scan_en`` in the round added the hold buffers in front of the chain. The placement stage now moves the
+scan_out gates onto the port buffer's net (39796f2); on a copy of this pass's grid database the arrival at
+``scan_out[7]`` after placement fell from 4,905 to 4,291 ps (placement parasitics, ideal clocks).
+
+The VSS rail at y = 130.95 um runs 0.54 um above the routers, at the edge of the router grid's halo, and pdngen
+left it the stacks of the top region and the channels only (12 places, against 101 on the VDD rail above it). Every
+VSS point over the limit lies on that rail. The halo is now 0.27 um (39796f2); the grid stage run again on this
+pass's floorplan gave that rail and the one below the routers (y = 5.94 um) a stack at every M7 strap of their net.

@@ -146,3 +146,10 @@ hold +4.6 ps (func, FF: ``u_input_south.link_flit[46]`` to the south input's low
 +14.8 ps at SS. ``drc``, ``lvs``, ``routing``, ``gatesim``, ``mutants`` and ``record`` passed. It ended SIGNOFF
 FAIL with 26 checks passing, because ``slack`` found nothing under the pending row of the fourth pass's hold miss
 (since removed), and ``ir`` stayed open: 0.80% on VDD (5.6 mV at ``sram_clock_buffer_3``, 48.1, 114.2 um).
+
+The pending row was then removed (ee6440e), the clone was brought to that commit (no build input changed), and
+``signoff run signoff/router.toml -j 2`` was run again in the clone before the row's run read it: SIGNOFF OPEN,
+27 checks passing, ``ir`` open at 0.80%. The routed router's final report (``flow/router/final_report.tcl`` on the
+final database) reads setup +131.5 ps at SS, hold +19.0 ps at SS and +4.6 ps at FF, and the fork loop +146.5 ps
+(``u_input_east.switch_request[0]`` to ``u_input_north.gen_vc[1].u_vc.head_tail``, launch clocked 40.1 ps after
+capture).
