@@ -10,20 +10,19 @@ logic holds the APB3 register interface on its own clock, the configuration broa
 
 ![Routed row](runs/noc_row_final.png)
 
-The design is **not signed off**. The router's second pass (`router-second-pass`, `runs/router_route.rst`) ends
-SIGNOFF OPEN: 26 checks pass, and the static IR drop (0.80% against 0.75%) is its one open item; rebuilt by
-`make signoff` in a clean clone (`router-third-pass`) it ends the same way. The row was first routed on views of
-the router's clock-tree database, with its detailed route stopped after the first repair iteration, and judged by
-parts (`noc_row-first-pass`, `runs/noc_row_route.rst`). Its third pass, built by `make signoff` in a clean clone,
-routed with 3 violations, and its ECO stage stopped in its reroute (DRT-1231), so the row has no GDS of that pass
-and no whole `signoff` run yet. The cause was found: extraction rewrites the database's wires, and the stage
-extracted, repaired and rerouted in one session. The ECO stage now runs in sessions of its own and routes the whole
-block again from its guides. Completed by hand in the same clone (the ECO route and its final stage, then the rest of
-`make signoff`), the third pass reached GDS and its first whole `signoff` run: SIGNOFF FAIL with 21 checks passing,
-func setup +8.1 ps and hold -1.6 ps (SS) and -1.5 ps (FF). It failed on V6 spacing in the grid's via stacks (drc),
-on a stale crossing entry (since corrected) and on a stale pending row (lvs traced clean); scan-mode hold, slew,
-routing (6 spacings) and IR drop are open (`runs/noc_row_route.rst`). Every miss that is known stands in `signoff/pending`, and the project's own
-targets below say where they stand.
+The design is **not signed off**. The last whole build is the fifth pass: `make signoff THREADS=14 SIGNOFF_JOBS=8`
+in a clean clone of 3cc098c, which built both levels to GDS with no stage run by hand (router 1,913 s, row 8,403 s)
+and ran `signoff` at both levels, the simulations and the project's own checks. The router (`router-fifth-pass`,
+`runs/router_route.rst`) meets setup and hold in both modes at every corner (setup +133.6 ps at SS, hold +4.6 ps
+at FF); its run in the command failed only on a pending row that nothing failed under any more, and run again in
+the clone once that row was removed it ended SIGNOFF OPEN, 27 checks passing, with the static IR drop (0.80%
+against 0.75%) open. The row (`noc_row-fifth-pass`, `runs/noc_row_route.rst`) meets func setup and hold at every
+corner (setup +7.2 ps at SS, hold +1.9 ps at FF), passes `drc` and `lvs`, and ended SIGNOFF FAIL with 24 checks
+passing: its two failures were pending rows that nothing failed under any more (since removed), and routing (3
+spacings), IR drop (VSS 5.11%), scan-mode slack (`scan_en` to `scan_out[7]`, `presetn` removal), levels and the
+record are open. Two fixes for the row went in after that build and have been run only up to the stage they change
+(the grid's stacks beside the routers, and the scan_out gates' enable); see `runs/noc_row_route.rst`. Every miss
+that is known stands in `signoff/pending`, and the project's own targets below say where they stand.
 
 ## RTL freeze
 
@@ -31,7 +30,7 @@ The RTL of this revision is frozen, with these outlines:
 
 | level | width | height | core |
 | --- | --- | --- | --- |
-| `router` | 123.876 um | 123.930 um | 121.716 x 121.770 um (14,821 um2), 46.05% utilization |
+| `router` | 123.876 um | 123.930 um | 121.716 x 121.770 um (14,821 um2), 46.05% utilization at the freeze (`router-first-pass`), 46.48% on `router-fifth-pass` |
 | `noc_row` | 1091.664 um | 132.570 um | 1091.664 x 132.030 um (144,132 um2); routers on a 131.328 um pitch from x = 44.064 um, at y = 6.48 um |
 
 From here an RTL change needs a reason from a report, a review finding or a failing test. One change has been made
@@ -45,23 +44,23 @@ open, and the final drop bounds its multicast case.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +132.7 ps (SS), hold +3.3 ps (FF), both modes | `router-second-pass` (signoff) |
-| | | row func setup +8.1 ps (SS), hold -1.6 ps (SS) and -1.5 ps (FF); scan-mode hold -131.7 ps (SS) from `scan_en` (first pass: setup -154.8 ps, hold -160.8 ps) | `noc_row-third-pass` (signoff) |
-| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | met: setup +517.9 ps or more (SS); hold +53.2 ps (SS) and +8.5 ps (FF) or more | `noc_row-third-pass` (`make checks-flat-timing`) |
-| fork loop reserve (base) | at least 150 ps of setup slack | +145.4 ps | `router-second-pass` (`make router-final-report`) |
+| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +133.6 ps (SS), hold +4.6 ps (FF), both modes | `router-fifth-pass` (signoff) |
+| | | row func setup +7.2 ps (SS), hold +7.2 ps (SS) and +1.9 ps (FF), scan-mode hold met; scan mode misses `scan_en` to `scan_out[7]` by 473.8 ps (SS) and `presetn` removal by 30.8 ps (SS) (third pass: func hold -1.6 ps, scan hold -131.7 ps) | `noc_row-fifth-pass` (signoff) |
+| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | 13 of 14 met: setup +516.4 ps or more (SS); hold +39.1 ps (SS) and +7.6 ps (FF) or more; router 6 west to router 5 east misses hold by 3.9 ps at FF | `noc_row-fifth-pass` (`make checks-flat-timing`) |
+| fork loop reserve (base) | at least 150 ps of setup slack | +146.5 ps | `router-fifth-pass` (`flow/router/final_report.tcl`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
-| router utilization | about 44% in the base, at most 48% with the final drop | 46.44% | `router-third-pass` (`make checks-utilization`) |
-| router cells | planned 22,000 | 29,193 synthesized, 34,031 placed | `router-second-pass` |
+| router utilization | about 44% in the base, at most 48% with the final drop | 46.48% | `router-fifth-pass` (`make checks-utilization`) |
+| router cells | planned 22,000 | 29,193 synthesized, 34,108 in the final database | `router-fifth-pass` |
 | row logic cells | planned 13,000 | 17,869 synthesized | `noc_row-place-resynth` |
-| channels between routers | at most 8 um | 7.452 um | `noc_row-third-pass` (`make checks-channels`) |
-| SLVT share | at most 35% of cells | router 2.75%, row 0% | `router-third-pass`, `noc_row-third-pass` (`make checks-slvt`) |
-| port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | `router-third-pass` (`make checks-skew`) |
-| adjacent router `clk` pins | within 40 ps at every corner | 11.7 ps (SS), 8.9 ps (FF), 10.2 ps (TT) | `noc_row-third-pass` (`make checks-skew`) |
-| router registers against the row's mean arrival | within 10 ps | router means +5.9 to +29.8 ps (SS), -8.4 to +10.5 ps (FF), -3.7 to +17.8 ps (TT), routed and extracted (-1.2 / -1.4 / -2.6 ps at the tree on placement parasitics) | `noc_row-third-pass` (`make checks-skew`) |
-| static IR drop | 0.75% router, 2.25% block grid | router 0.80% (VDD), VSS within; row 6.01% (VSS), 6.19% (VDD) | `router-third-pass`, `noc_row-third-pass` |
-| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists (pass) |
-| coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `signoff --only coverage` |
+| channels between routers | at most 8 um | 7.452 um | `noc_row-fifth-pass` (`make checks-channels`) |
+| SLVT share | at most 35% of cells | router 2.74%, row 0% | `router-fifth-pass`, `noc_row-fifth-pass` (`make checks-slvt`) |
+| port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | `router-fifth-pass` (`make checks-skew`) |
+| adjacent router `clk` pins | within 40 ps at every corner | 40.0 ps (SS), 30.9 ps (FF), 34.5 ps (TT), routers 5 and 6 | `noc_row-fifth-pass` (`make checks-skew`) |
+| router registers against the row's mean arrival | within 10 ps | router means -20.7 to +27.0 ps (SS), -32.1 to +8.3 ps (FF), -28.4 to +15.1 ps (TT), routed and extracted (-3.4 / -2.7 / -4.3 ps at the tree on placement parasitics) | `noc_row-fifth-pass` (`make checks-skew`) |
+| static IR drop | 0.75% router, 2.25% block grid | router 0.80% (VDD), VSS within; row 5.11% (VSS), 1.71% (VDD) | `router-fifth-pass`, `noc_row-fifth-pass` |
+| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists of the fifth pass (pass) |
+| coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `noc_row-fifth-pass`, `router-fifth-pass` (signoff `coverage`) |
 
 The SRAM timing comes from the kit's abstract `fakeregfile_64x64` model, so every figure that involves it is an
 estimate. `signoff` adds the specification's 1.5 mW per SRAM to the kit model's own internal power (about 5.6 mW
