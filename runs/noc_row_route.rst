@@ -385,3 +385,10 @@ The VSS rail at y = 130.95 um runs 0.54 um above the routers, at the edge of the
 left it the stacks of the top region and the channels only (12 places, against 101 on the VDD rail above it). Every
 VSS point over the limit lies on that rail. The halo is now 0.27 um (39796f2); the grid stage run again on this
 pass's floorplan gave that rail and the one below the routers (y = 5.94 um) a stack at every M7 strap of their net.
+
+The command then ran the simulations and the project's checks in the clone: ``reset-sim``, ``scan-shift`` (both
+final netlists, every chain), ``sim-selftest``, ``checks-utilization`` (router 46.48%), ``checks-slvt`` (router
+2.74%, row 0%), ``checks-channels`` (7.452 um) and ``checks-selftest`` (466 s) passed; ``checks-skew`` and
+``checks-flat-timing`` (848 s) failed as listed in ``signoff/pending``, and ``allocation-stall`` failed as listed.
+``make signoff`` ended after 4 h 24 min with 9 steps passed, 3 open and 2 failed: ``router-signoff`` and
+``noc_row-signoff``, whose runs failed only on pending rows that nothing failed under any more.
