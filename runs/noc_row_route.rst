@@ -392,3 +392,8 @@ final netlists, every chain), ``sim-selftest``, ``checks-utilization`` (router 4
 ``checks-flat-timing`` (848 s) failed as listed in ``signoff/pending``, and ``allocation-stall`` failed as listed.
 ``make signoff`` ended after 4 h 24 min with 9 steps passed, 3 open and 2 failed: ``router-signoff`` and
 ``noc_row-signoff``, whose runs failed only on pending rows that nothing failed under any more.
+
+The row's figures were then recorded in ``runs/signoff.csv`` by ``signoff run signoff/noc_row.toml --only
+bench,size,placement,routing,power,slack,exceptions --record`` on the same build (its first row record): 16 figures,
+among them setup slack -473.8 ps and hold slack -30.8 ps (the two scan-mode items above), 706.6 mW, 245,048 um of
+wire and 17,842 synthesized cells of row logic.

@@ -1,4 +1,20 @@
 name,figure,value
+noc_row,bench_class0_throughput_pct,100
+noc_row,bench_class1_throughput_pct,100
+noc_row,bench_hop_latency_cycles,5
+noc_row,bench_port_throughput_pct,100
+noc_row,cell_area_um2,3672.95
+noc_row,core_area_um2,144132
+noc_row,die_area_um2,144722
+noc_row,excepted_endpoints,8028
+noc_row,exceptions,17
+noc_row,hold_slack_ns,-0.030754
+noc_row,max_delays_ns,16
+noc_row,period_ns,1
+noc_row,power_mw,706.575
+noc_row,setup_slack_ns,-0.473791
+noc_row,synth_cells,17842
+noc_row,wire_length_um,245048
 router,bench_class0_throughput_pct,100
 router,bench_class1_throughput_pct,100
 router,bench_hop_latency_cycles,5
