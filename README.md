@@ -19,8 +19,8 @@ the clone once that row was removed it ended SIGNOFF OPEN, 27 checks passing, wi
 against 0.75%) open. The row (`noc_row-fifth-pass`, `runs/noc_row_route.rst`) meets func setup and hold at every
 corner (setup +7.2 ps at SS, hold +1.9 ps at FF), passes `drc` and `lvs`, and ended SIGNOFF FAIL with 24 checks
 passing: its two failures were pending rows that nothing failed under any more (since removed), and routing (3
-spacings), IR drop (VSS 5.11%), scan-mode slack (`scan_en` to `scan_out[7]`, `presetn` removal), levels and the
-record are open. Two fixes for the row went in after that build and have been run only up to the stage they change
+spacings), IR drop (VSS 5.11%), scan-mode slack (`scan_en` to `scan_out[7]`, `presetn` removal) and levels are
+open; its figures were recorded in `runs/signoff.csv` afterwards. Two fixes for the row went in after that build and have been run only up to the stage they change
 (the grid's stacks beside the routers, and the scan_out gates' enable); see `runs/noc_row_route.rst`. Every miss
 that is known stands in `signoff/pending`, and the project's own targets below say where they stand.
 
