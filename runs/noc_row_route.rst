@@ -397,3 +397,10 @@ The row's figures were then recorded in ``runs/signoff.csv`` by ``signoff run si
 bench,size,placement,routing,power,slack,exceptions --record`` on the same build (its first row record): 16 figures,
 among them setup slack -473.8 ps and hold slack -30.8 ps (the two scan-mode items above), 706.6 mW, 245,048 um of
 wire and 17,842 synthesized cells of row logic.
+
+Both changes of 39796f2 were then run together on a copy of this pass (``noc_row-fifth-pass-grid-scanout``: the
+grid, placement, tree and global route stages of 39796f2 on the fifth pass's floorplan and router views, at 8
+threads where the pass used 14). Global route ended with no overflow and 296,555 um, setup +25.3 ps and hold -18.3 ps
+(the pass: 0, 296,688 um, +5.1 and -0.9 ps; the thread count alone changes the placement, so the two are not a
+like-for-like comparison). On global-route parasitics its router ``clk`` pins stood within 6.6 ps at SS. It was not
+routed in detail.

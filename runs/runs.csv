@@ -28,3 +28,4 @@ noc_row-third-pass-eco,final,8.1,,-1.6,0,6,,27502,,
 router-fifth-pass,final,133.6,,4.6,0,0,,,,
 noc_row-fifth-pass,route,-20.5,,-132.6,0,3,,,,
 noc_row-fifth-pass-eco,final,11.9,,5.0,0,4,,,,
+noc_row-fifth-pass-grid-scanout,global_route,25.3,,-18.3,0,,,,,
