@@ -98,3 +98,8 @@ min = 99.0
 [[goal]]
 figure = "bench_hop_latency_cycles"
 max = 6
+
+# Frozen outline: 1091.664 x 132.570 um
+[[goal]]
+figure = "die_area_um2"
+max = 144722.0

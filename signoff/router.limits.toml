@@ -10,9 +10,6 @@ ir_drop_pct = 0.75
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeregfile_64x64 = 1.5
-
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -24,3 +21,8 @@ name = "*"
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Frozen outline: 123.876 x 123.930 um
+[[goal]]
+figure = "die_area_um2"
+max = 15352.0

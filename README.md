@@ -63,8 +63,9 @@ open, and the final drop bounds its multicast case.
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `noc_row-fifth-pass`, `router-fifth-pass` (signoff `coverage`) |
 
 The SRAM timing comes from the kit's abstract `fakeregfile_64x64` model, so every figure that involves it is an
-estimate. `signoff` adds the specification's 1.5 mW per SRAM to the kit model's own internal power (about 5.6 mW
-each), where the requirements count 1.5 mW per SRAM in all, so its power and IR figures overstate the SRAMs.
+estimate. The SRAM power that `signoff` counts is the kit model's own internal power, about 5.6 mW for each SRAM at
+1 GHz from its clock pins, where the specification counts 1.5 mW, so every power and IR figure overstates the
+SRAMs. Runs up to the fifth pass also added the 1.5 mW on top.
 
 ## Checks of the project's own
 
