@@ -188,21 +188,23 @@ runs/router_final.png: $(ROUTER)/reports/final/summary.txt
 
 router-final-report: runs/router_final.png
 
-# Checks that CI holds the placed router to
-$(ROUTER_STAMPS)/checks: $(ROUTER)/place.odb flow/router/checks.tcl $(COMMON_TCL) $(ROUTER_SDC) FORCE
+# Checks that CI holds the globally placed router to
+# They read the database after scan stitching, because before it the scan flops' SI pins are open and count as
+# unconstrained endpoints.
+$(ROUTER_STAMPS)/checks: $(ROUTER)/scan.odb flow/router/checks.tcl $(COMMON_TCL) $(ROUTER_SDC) FORCE
 	$(call update_stamp,)
 
 $(ROUTER)/checks.pass: $(ROUTER_STAMPS)/checks
-	CHECK_DATABASE=$(ROUTER)/place.odb CHECK_CONSTRAINTS=constraints/router_func.sdc \
+	CHECK_DATABASE=$(ROUTER)/scan.odb CHECK_CONSTRAINTS=constraints/router_func.sdc \
 	  $(OPENROAD_RUN) -log $(ROUTER_LOGS)/checks-func.log flow/router/checks.tcl
-	CHECK_DATABASE=$(ROUTER)/place.odb CHECK_CONSTRAINTS=constraints/router_scan.sdc \
+	CHECK_DATABASE=$(ROUTER)/scan.odb CHECK_CONSTRAINTS=constraints/router_scan.sdc \
 	  $(OPENROAD_RUN) -log $(ROUTER_LOGS)/checks-scan.log flow/router/checks.tcl
 	@touch $@
 
 router-checks: $(ROUTER)/checks.pass
 
-router-early: $(ROUTER)/global_place.odb
-	$(SIGNOFF) run signoff/router.toml -j $(THREADS) --early $(ROUTER)/global_place.odb --out $(ROUTER)/early
+router-early: $(ROUTER)/scan.odb
+	$(SIGNOFF) run signoff/router.toml -j $(THREADS) --early $(ROUTER)/scan.odb --out $(ROUTER)/early
 
 ci-flow: router-checks router-early
 

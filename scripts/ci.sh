@@ -3,8 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS="${THREADS:-6}"
-SIGNOFF_JOBS="${SIGNOFF_JOBS:-8}"
+THREADS="${THREADS:-4}"
+SIGNOFF_JOBS="${SIGNOFF_JOBS:-4}"
 CI_OUT=build/ci
 rm -rf "$CI_OUT"
 mkdir -p "$CI_OUT/status"
@@ -43,25 +43,40 @@ check_cases() {
 
 # Run the function checks of both levels in the background, beside the flow
 function_checks() {
-  step noc_row-function signoff run signoff/noc_row.toml -j "$SIGNOFF_JOBS" --only lock,design,bench,mutants \
+  step noc_row-function signoff run signoff/noc_row.toml -j "$SIGNOFF_JOBS" --only lock,design,bench,coverage,mutants \
     --out "$CI_OUT/noc_row-function"
-  step router-function signoff run signoff/router.toml -j "$SIGNOFF_JOBS" --only lock,design,bench,mutants \
+  step router-function signoff run signoff/router.toml -j "$SIGNOFF_JOBS" --only lock,design,bench,coverage,mutants \
     --out "$CI_OUT/router-function"
 }
+
+# Check the stitched router and run its early sign-off, beside its detailed placement
+router_checks() {
+  step router-checks make THREADS="$THREADS" -o build/router/scan.odb router-checks
+  step router-early signoff run signoff/router.toml -j "$THREADS" --early build/router/scan.odb \
+    --out "$CI_OUT/router-early"
+}
+
+function_checks &
+function_pid=$!
 
 step cases check_cases
 step reset-sim make reset-sim
 step sim-selftest make THREADS="$THREADS" sim-selftest
-function_checks &
-function_pid=$!
 
-# Take the router through placement with its checks, then the row through placement and its scan chains
-step router-flow make THREADS="$THREADS" router-place router-checks
-step router-early signoff run signoff/router.toml -j "$THREADS" --early build/router/place.odb --out "$CI_OUT/router-early"
+# Take the router through global placement and scan stitching
+step router-flow make THREADS="$THREADS" router-scan
+router_checks &
+checks_pid=$!
+
+# Place the router and the row for the floorplan and scan check
+# The check needs the router legalized clear of its SRAM keep-outs, and the row placed with its chains stitched.
+step router-place make THREADS="$THREADS" -o build/router/scan.odb router-place
 step noc_row-flow make THREADS="$THREADS" -o build/router/place.odb noc_row-place
 step noc_row-early signoff run signoff/noc_row.toml -j "$THREADS" --early build/noc_row/synth/noc_row.v \
   --out "$CI_OUT/noc_row-early"
-step floorplan env BLOCK_DB=build/noc_row/place.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+step floorplan env BLOCK_DB=build/noc_row/place.odb ROUTER_DB=build/router/place.odb \
+  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+wait "$checks_pid"
 wait "$function_pid"
 
 # Count the steps

@@ -15,11 +15,12 @@ if [ "$missing" -ne 0 ]; then
   exit 1
 fi
 
-# Install the Debian packages that the project's own scripts use
+# Install the Debian packages that the project's own scripts and make model use
 packages=()
 python3 -c "import docutils" 2>/dev/null || packages+=(python3-docutils)
 command -v make >/dev/null 2>&1 || packages+=(make)
 command -v sha256sum >/dev/null 2>&1 || packages+=(coreutils)
+command -v rumur >/dev/null 2>&1 || packages+=(rumur)
 if [ "${#packages[@]}" -gt 0 ]; then
   echo "install: apt-get install ${packages[*]}"
   apt-get update -q

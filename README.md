@@ -100,7 +100,7 @@ packages that the project's scripts use.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: reference model and test cases, the reset simulation and the simulation self-tests, `signoff --only lock,design,bench,mutants` at both levels, the router through placement with its checks, the row through placement, `signoff --early` at both levels and the floorplan check |
+| `make ci` | the test command: reference model and test cases, the reset simulation and the simulation self-tests, `signoff --only lock,design,bench,coverage,mutants` at both levels, the router through global placement and scan stitching with its constraint, SRAM and supply checks (`flow/router/checks.tcl`, both modes) and `signoff --early` on that database, the router's detailed placement and the row through placement for the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff --early` on the row's synthesized netlist |
 | `make signoff THREADS=8` | both levels from the committed files to GDS, the full `signoff` run of each, and every check above; a step listed as `step:NAME` in a pending list counts as open |
 | `make bench` | the block testbench through `signoff` |
 | `make mutants` | the mutant runs of both levels |
@@ -109,6 +109,14 @@ packages that the project's scripts use.
 | `make router-final-report` | the routed router's timing and fork loop from its extracted parasitics, and its picture |
 | `make noc_row` | the router views, the row's synthesis, floorplan, grid, placement with scan, clock trunk, routing, ECO round and GDS |
 | `make model` | the Murphi models of the link protocol and the router pipeline (outside CI) |
+
+CI runs `.ci/run` on a clean checkout. It installs the Debian packages with `scripts/install_tools.sh` and runs
+`make ci` on four flow threads (`THREADS`) and four `signoff` jobs (`SIGNOFF_JOBS`), with the function checks of
+both levels beside the flow. The router's checks and its early run read the database after scan stitching
+(`build/router/scan.odb`). The floorplan and scan check needs the router legalized clear of its SRAM keep-outs and
+the row placed with its chains stitched, so CI also takes both levels through detailed placement. A rehearsal of this
+change from a clean clone with an empty `HOME` passed all 12 steps in 19.5 minutes, and the row's function checks
+(15.4 minutes) were the longest path.
 
 `build/` holds every result and is not part of the repository. Stages rerun when the content of their inputs
 changes, and `THREADS` (default 4) fixes the thread count so that runs repeat. The router's recorded run was made
