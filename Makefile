@@ -228,7 +228,16 @@ mutants:
 	$(SIGNOFF) run signoff/router.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/mutants/router
 
 model:
-	bash scripts/run_models.sh murphi/pipeline.m murphi/link.m
+	bash scripts/run_models.sh murphi/pipeline.m murphi/link.m murphi/reservation.m
+
+# The reservation model with north taken before east and west must hang
+.PHONY: model-selftest
+model-selftest:
+	mkdir -p $(BUILD)/model
+	sed -f tests/cases/murphi/reservation_north_first.sed murphi/reservation.m > $(BUILD)/model/reservation_north_first.m
+	grep -q '^  ORDER_NORTH: 0;$$' $(BUILD)/model/reservation_north_first.m || \
+	  { echo "model-selftest: the sed script no longer changes the order"; exit 1; }
+	bash scripts/run_models.sh --expect-error deadlock $(BUILD)/model/reservation_north_first.m
 
 ci:
 	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/ci.sh

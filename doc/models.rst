@@ -209,7 +209,7 @@ Rumur's deadlock detection is left at its default (stuttering). With the invaria
 Results
 ~~~~~~~
 
-You run both models with ``make model``, which calls ``scripts/run_models.sh`` on 2 threads with a 300 s limit per model and fails on a missing tool, a generation or compile error, a time-out or any reported error.
+You run the three models with ``make model``, which calls ``scripts/run_models.sh`` on 2 threads with a 300 s limit per model and fails on a missing tool, a generation or compile error, a time-out or any reported error.
 
 ========================  ===========================================================
 item                      result
@@ -277,3 +277,194 @@ Writing the model settled these points, which the specification should state.
 * The rule is judged on the credit counter, not on the VC's free flag. A VC is free once the previous tail has left the sender, while that packet can still occupy the entries downstream.
 * An edge agent may start a packet with a single credit. Only routers need whole-packet room, because an agent holds no other resource while it waits, and the model finds no deadlock with such agents.
 * Packet order between one source and one destination is kept only while the packets travel on one VC of every link. A copy with two VCs per class and a check of that order failed in 8 rules: the west agent sent two packets for tile (0, r) on VC 0 and VC 1, and router 0 forwarded the second first. The VC rotation at every router spreads consecutive packets over VCs in the same way. A scoreboard must therefore match packets by their identity, except for packets of one input VC to one output, which keep their order at each hop.
+
+Reservations of the final drop
+------------------------------
+
+``murphi/reservation.m`` models the reservation rule of the final drop (specification, Final RTL drop, Reservation rule) on two routers in a row, router A west of router B, at the size of the crossed case in the specification (Deadlock freedom, Reservations of the final drop). Like the pipeline model, one rule, ``Tick``, advances both routers by one clock cycle, and the north sinks act inside it. Two further rules stand between cycles: a waiting multicast head passes the threshold, and the allocation order takes its value when a head starts to wait.
+
+Contents and sizes
+~~~~~~~~~~~~~~~~~~
+
+=========================  ==========================================  ==========================================
+item                       model                                       router
+=========================  ==========================================  ==========================================
+routers                    2, A west of B                              8 in a row
+message classes            1                                           2
+inputs, outputs            3, 3                                        5, 5
+VCs per output link        1                                           2 per class
+entries per input VC       2                                           16
+flits per packet           2                                           1 to 5
+room to allocate a VC      2 credits                                   5 credits (scaled with the packet length)
+threshold                  any cycle in which a multicast head waits   ``cfg[23:16]``, 1 to 255
+=========================  ==========================================  ==========================================
+
+Each router has three inputs and three outputs, named by their place in the pair.
+
+=============  ========  ========  =========================================================================
+port           A         B         traffic
+=============  ========  ========  =========================================================================
+local input    local     local     one multicast for north and the inner output
+outer input    west      east      none, or one packet for the inner output that goes on to the other
+                                   router's north or local output, or one multicast for north and the inner
+                                   output
+inner input    east      west      at the start one packet for north, then what the other router sends
+inner output   east      west      the other router's inner input
+north output   north     north     a sink that holds back its credits and returns one per cycle at any time
+local output   local     local     a sink that takes every flit at once
+=============  ========  ========  =========================================================================
+
+A round starts in the crossed case: both inner inputs hold a packet for north, so both inner outputs are closed, both north sinks hold their two credits back, and both local multicasts wait. The outer traffic of the two routers gives 16 start states. When the row is empty, the same round is loaded again, so that an empty row is not taken for a deadlock.
+
+The model holds these rules.
+
+* VC allocation as in the pipeline model. A waiting head requests only when each branch has a free VC with at least two credits, the top-ranked requester in the allocation order wins each output, and a head is allocated on all its branches or on none.
+* Allocation order. It ranks the three inputs by port number (``local``, ``west``, ``east``) and rotates when its top-ranked input is allocated or has no waiting head, so it stops on a top-ranked head that cannot request. In a cycle without a waiting head it rotates anyway, so its value when a head starts to wait depends only on the cycle count, and the model lets it start at any of the three.
+* Starving. A waiting multicast head may pass the threshold before any cycle. This covers every threshold and every wait.
+* Reservation. A router holds at most one, for the oldest starving head, with ``local`` first among heads that became starving together. It takes its head's next branch in the order east, west, north, south, ``local`` (the positions ``ORDER_EAST`` to ``ORDER_LOCAL``) in the first cycle in which that output has a free VC with room, ahead of other requests. It allocates its head on all branches in the cycle in which it takes the last one, and then ends.
+* Refusal. A head other than the reservation's with a branch on a held output, or on the output being taken in that cycle, does not request. It counts as a head that cannot request, so the allocation order stops while it is top-ranked.
+* Switch and fork. Every eligible flit moves, because each output has one VC and so one owner, and packets that hold VCs drain whether or not their router holds a reservation. Credits are spent as the flit moves. A flit that leaves an inner input returns its credit to the other router, counted from the next cycle.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - rule
+   * - credits conserved
+     - credits + stored flits = 2 on each inner link, credits + flits in the sink = 2 on each north output, and every local output keeps its 2 credits
+   * - owner only while busy
+     - an output VC has an owner exactly while it is not free
+   * - allocated packet owns its VCs
+     - every branch VC of an allocated packet is owned by it
+   * - every owner is allocated
+     - every owned VC is a branch of its allocated owner
+   * - head first
+     - the front entry of a waiting input VC is a head
+   * - room for the rest of the packet
+     - every branch VC holds credits for every flit of the packet that has not left
+   * - at most one reservation per class in a router
+     - at most one input VC of a router holds the reservation
+   * - reservation belongs to a starving multicast head
+     - the reservation's head waits, is starving and has more than one branch
+   * - held output belongs to the reservation
+     - every held output is a branch of the reservation's head
+   * - reservation holds a prefix of its branches in the order
+     - every branch of the head earlier in the order than a held output is held too
+   * - held output is allocated to nobody and keeps its room
+     - a held output has no owner and a free VC with room
+   * - VC allocated on a held output (assertion)
+     - no head but the reservation's is allocated a VC on a held output
+   * - VC allocated without room, flit moved without a credit, flit on a VC that its packet does not own, buffer overflow (assertions)
+     - as named
+   * - requesting head and no head allocated (assertion)
+     - in every cycle in which a head requests, some head is allocated
+   * - deadlock (Rumur, stuttering)
+     - every state has a successor that differs from it
+   * - every reservation ends (liveness)
+     - from every reachable state, a state without a reservation in either router can be reached
+   * - seven cover properties
+     - each must be reached, or the run fails (see Results)
+
+Rumur's deadlock detection works in this model, unlike in the pipeline model, because a hung row stops changing. The wait counters are replaced by the starving rule, the allocation order stands still while its top-ranked input has a waiting head and is left undefined while no head waits, and a new round starts only in an empty row.
+
+Results
+~~~~~~~
+
+========================  ===========================================================
+item                      result
+========================  ===========================================================
+Rumur                     v2025.02.02-1
+generated C               743 kB, generated in 0.15 s, compiled in 4 s
+states                    325,353
+rules fired               1,154,754
+run time                  78 s and 82 s in two runs of ``make model`` on 2 threads, about half of it for the liveness property
+outcome                   No error found.
+========================  ===========================================================
+
+The whole of ``make model`` (three models) took 150 s and 159 s in those two runs. Every cover property was reached.
+
+=========================================================  ===========
+cover                                                      hits
+=========================================================  ===========
+reservation holds an output                                55,644
+reservations in both routers                               43,110
+starving head waits for the reservation                    49,422
+top-ranked head refused                                    17,712
+head allocated below a refused top-ranked head             1,200
+allocated packet moves on a router with a held output      31,035
+reservation completes                                      23,770
+=========================================================  ===========
+
+No counterexample was found on the specified rule, so the model adds no testbench case.
+
+Self-test
+~~~~~~~~~
+
+``make model-selftest`` applies ``tests/cases/murphi/reservation_north_first.sed`` to a copy of the model, which moves north ahead of east and west in the order, and runs it with ``scripts/run_models.sh --expect-error deadlock``. The target fails if the copy passes, reports another error or runs out of time. The checker finds the hang that the specification describes after about 26,000 states in 2 s, and the whole target takes 7 s. The state count differs from run to run, because the two threads stop at different points. Both routers start in the crossed case with the allocation order at ``local``, and both local heads become starving. In the first two cycles both north sinks return their credits. In the third cycle both reservations take north, ahead of the heads on the inner inputs that need it. A then waits for east, which stays closed because B's west input holds a head that B refuses north, and B waits for west in the same way. No state follows that differs from this one.
+
+Broken variants
+~~~~~~~~~~~~~~~
+
+Every check of the reservation was seen to fail on a copy of the model with one rule broken. The copies are kept out of the repository and were run without the liveness property, except the last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - broken rule
+     - check that failed
+     - rules in the trace
+   * - north taken before east and west (``make model-selftest``)
+     - deadlock
+     - 7
+   * - heads are not refused on held outputs
+     - VC allocated on a held output; with that assertion and the room assertion removed, held output is allocated to nobody and keeps its room
+     - 10, 10
+   * - the output being taken is not refused in that cycle
+     - held output is allocated to nobody and keeps its room
+     - 9
+   * - the reservation takes whichever branch is open first
+     - reservation holds a prefix of its branches in the order
+     - 6
+   * - each cycle the reservation goes to the first starving head in port order
+     - at most one reservation per class in a router
+     - 6
+   * - a tail leaving an inner input returns no credit
+     - credits conserved
+     - 7
+   * - held outputs are kept when the reservation ends
+     - held output belongs to the reservation
+     - 10
+   * - north first, and a reservation lets go of its outputs in every cycle in which its next one is closed
+     - every reservation ends (the row keeps changing, so no deadlock is reported)
+     - 12
+
+Not seen to fail: a copy whose allocation order rotates in every cycle found no error in 1,027,519 states (124 s), so freedom from deadlock at this size does not rest on the order stopping. The stop decides only how long heads wait, which the model does not check. A copy in which the reservation's head also requests as before reached the same 325,353 states, because such a request always needs either a closed output or the one its reservation takes in that cycle.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* One VC per output link. The switch allocator then never sees two flits for one output, so the switch order is not modelled, and no packet drains on another VC of a held output. The drop's test plan gives that case to ``+test=reservation_rank``.
+* One class, so the two reservations of a router (one per class) do not meet.
+* The ``north`` and ``south`` inputs and the ``south`` output. In the allocation order the idle ``north`` and ``south`` inputs would only delay its rotation by a cycle each.
+* The edge routers, where the west or east output is the exit and comes last in the order.
+* One packet per input in a round. A copy whose outer inputs send a second packet once the first has left found no error in 847,140 states (104 s, without the liveness property), too slow for ``make model``.
+* The owed credits. A freed entry's credit counts at the other router from the next cycle, where the router returns it one cycle later. A copy that kept the owed counts of the pipeline model and also started with empty north sinks found no error in 490,055 states, in runs of 133 s with the liveness property above and 237 s with a second one (from every state, an empty row can be reached).
+* The wait counter itself. A multicast head may become starving in any cycle in which it waits, including its first, which covers every threshold but not the count's stop at 255 or the threshold of 0 that turns reservations off.
+* The link registers, the SRAM read and crossbar cycle and the output register, as in the pipeline model, and the flit data beyond the tail flag.
+
+Decisions
+~~~~~~~~~
+
+Writing the model settled these points, which the specification leaves open.
+
+* The reservation takes its last branch and allocates its head in the same cycle, so it never holds all its branches at a clock edge.
+* The output that a reservation takes in a cycle is refused to other heads in that cycle. That is what "ahead of other requests" is read to mean.
+* The reservation's head is allocated only through the reservation. A request of its own would never succeed, since its next branch is either closed or taken by the reservation in that cycle.
+* A head takes the reservation in the first cycle in which it is starving and no other head holds it, and it may take an output in that cycle. Starving heads that wait for the reservation request as before.
+* The reservation's own head, while top-ranked, stops the allocation order like any waiting head that is not allocated.
+* In this pair the order puts north last for every multicast, so a reservation holds only the east or west output across a clock edge. The heads that it refuses are the other heads for that output, at the local or the outer input.

@@ -4,6 +4,11 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=build/model
+EXPECT_ERROR=""
+if [ "${1:-}" = "--expect-error" ]; then
+  EXPECT_ERROR="$2"
+  shift 2
+fi
 LIMIT_SECONDS="${LIMIT_SECONDS:-300}"
 MODEL_THREADS="${MODEL_THREADS:-2}"
 mkdir -p "$OUT"
@@ -40,6 +45,21 @@ for model in "$@"; do
   status=0
   timeout "$LIMIT_SECONDS" "$OUT/$name" >"$OUT/$name.log" 2>&1 || status=$?
   tail -n 6 "$OUT/$name.log"
+
+  # A broken model passes only when the checker reports the error that it was broken for
+  if [ -n "$EXPECT_ERROR" ]; then
+    reported="$(awk '/error trace for the error:/ { getline; getline; sub(/^[ \t]+/, ""); print; exit }' "$OUT/$name.log")"
+    if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && [ "$reported" = "$EXPECT_ERROR" ]; then
+      echo "model: $name failed as expected: $reported ($(grep -c '^Rule ' "$OUT/$name.log") rules in the trace)"
+      passed=$((passed + 1))
+    else
+      [ "$status" -eq 124 ] && echo "model: $name: timed out after $LIMIT_SECONDS s"
+      echo "model: $name was expected to fail with '$EXPECT_ERROR' but reported '${reported:-no error}' (exit $status); see $OUT/$name.log"
+      failed=$((failed + 1))
+    fi
+    continue
+  fi
+
   if [ "$status" -eq 0 ] && grep -q "No error found" "$OUT/$name.log"; then
     echo "model: $name passed"
     passed=$((passed + 1))

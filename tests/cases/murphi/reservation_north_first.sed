@@ -1,0 +1,1 @@
+s/^  ORDER_NORTH: 3;$/  ORDER_NORTH: 0;/
