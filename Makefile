@@ -215,6 +215,7 @@ ci-flow: router-checks router-early
 -include scripts/checks.mk
 -include tb/sim.mk
 -include tb/fairness.mk
+-include eco/eco.mk
 
 # Reference model, testbench and continuous integration
 .PHONY: bench mutants ci model

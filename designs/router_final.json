@@ -1,0 +1,99 @@
+{
+  "top": "router",
+  "files": [
+    "build/final/src/rtl/lib/clock_gate.sv",
+    "build/final/src/rtl/lib/buffer_sram.sv",
+    "build/final/src/rtl/router/branch_bits.sv",
+    "build/final/src/rtl/router/config_register.sv",
+    "build/final/src/rtl/router/crossbar.sv",
+    "build/final/src/rtl/router/event_registers.sv",
+    "build/final/src/rtl/router/input_port.sv",
+    "build/final/src/rtl/router/input_vc.sv",
+    "build/final/src/rtl/router/output_port.sv",
+    "build/final/src/rtl/router/priority_order.sv",
+    "build/final/src/rtl/router/priority_pick.sv",
+    "build/final/src/rtl/router/reservation.sv",
+    "build/final/src/rtl/router/route_compute.sv",
+    "build/final/src/rtl/router/switch_allocator.sv",
+    "build/final/src/rtl/router/vc_allocator.sv",
+    "build/final/src/rtl/router/router.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "noc_row_tb",
+    "files": [
+      "build/final/src/rtl/lib/synchronizer.sv",
+      "build/final/src/rtl/lib/reset_synchronizer.sv",
+      "build/final/src/rtl/top/apb_slave.sv",
+      "build/final/src/rtl/top/config_spine.sv",
+      "build/final/src/rtl/top/event_counter.sv",
+      "build/final/src/rtl/top/event_spine.sv",
+      "build/final/src/rtl/top/register_bridge.sv",
+      "build/final/src/rtl/top/register_file.sv",
+      "build/final/src/rtl/top/reset_spine.sv",
+      "build/final/src/rtl/top/noc_row.sv",
+      "build/final/src/tb/noc_row_tb_pkg.sv",
+      "build/final/src/tb/noc_row_tb_if.sv",
+      "build/final/src/tb/noc_row_bench_pkg.sv",
+      "build/final/src/tb/noc_row_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=collision",
+      "+test=end_agents",
+      "+test=one_class",
+      "+test=credits",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=config",
+      "+test=counters",
+      "+test=reservation_crossed",
+      "+test=starvation",
+      "+test=starvation +threshold=1",
+      "+test=starvation +threshold=255",
+      "+test=starvation +threshold=0",
+      "+test=reservation_rank"
+    ],
+    "instance": "dut.gen_router[3].u_router"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/noc_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/router_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
