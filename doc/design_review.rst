@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of the row was checked against the requirements alone before design work began. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the two levels and the corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the architecture was fixed before the specification was written. Findings R10 and R11 came later, from simulation of the router. R10 changes the architecture, R11 is open, and both are listed with the others. Findings R12 to R15 came from a second reading of the architecture against the requirements, after RTL freeze. Each was then given a directed test, or a rule where the part is not built yet.
+The architecture of the row was checked against the requirements alone before design work began. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the two levels and the corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the architecture was fixed before the specification was written. Findings R10 and R11 came later, from simulation of the router. R10 changes the architecture, R11 is open, and both are listed with the others. Findings R12 to R15 came from a second reading of the architecture against the requirements, after RTL freeze. Each was then given a directed test, or a rule where the part is not built yet. Findings R16 to R24, a third group, came from a review of the final drop's rules and are listed in their own table below.
 
 A covering run that does not exist yet names the stage that adds it.
 
@@ -91,3 +91,65 @@ A covering run that does not exist yet names the stage that adds it.
      - ``+test=apb_reset``, last phase: ``rst_n`` falls at five phases of a ``pclk`` period before each edge of reads in wait states. Every error returns zero and every OKAY returns the register's value. A zero-delay simulation cannot show a race between two paths, so the structure above is what rules it out.
 
 The check also covered these and found them to hold: pin counts per edge against the layer pitches, the channels, the spine and the north band, the room from 44% to 48% utilization for the final drop, the SRAM read and crossbar stage, the five-cycle hop latency, and the credit round trip against 10 to 16 credits per VC. The fork loop's 150 ps reserve could not be settled by estimate and is judged at the first placement.
+
+Final RTL drop
+--------------
+
+Findings R16 to R24 came from a review of the final drop's rules before its RTL was written, by a reader who had only the requirements and the specification. Each came with a failing case worked cycle by cycle. The drop's RTL then settled the open points, and the specification states the rules as that RTL implements them. The cases named under "covered by" are added with the drop's testbench and do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R16
+     - The rule did not say what a write to ``cfg[23:16]`` does with traffic running. Lowered from 200 to 16 under two waiting multicasts at router 3, a count that has to equal the threshold never does, and both heads wait as in the base design. Written to 0 and back 20 cycles later under a reservation that holds east, a reservation that kept its state would complete on east after the eastbound stream had been allocated east's VCs, on a VC that is owned or short of room, which breaks rule B.
+     - high
+     - A head is starving in every cycle in which the threshold is not 0 and its count is at least the threshold, and the count runs while the threshold is 0. Starving VCs queue by the start of their present spell, with ties in port and VC order. A write of 0 ends a reservation and releases its outputs, raising the threshold ends none, and every reservation starts at the first output of the order (specification, Final RTL drop, Reservation rule, and Deadlock freedom, Reservations of the final drop).
+     - ``+test=reservation_config``: the threshold lowered below two waiting counts (the ``local`` head goes first), raised above the holder's count (the reservation completes), and set to 0 and back under a held reservation (every packet arrives whole, and each sender holds its full allowance when idle)
+   * - R17
+     - Software clears the north enable with class 0 traffic running. At router 3 a local multicast (east and north) takes east and then waits for north, whose VCs are owned by packets that cannot leave. East is refused to every other class 0 head while north stays disabled, so the row's eastbound class 0 stream stops, although it needs no north output, and later starving class 0 heads at router 3 wait behind the reservation.
+     - medium
+     - A software rule. The threshold is set to 0 in or before the write that clears an output enable, and written again once the enable is set (specification, Final RTL drop, and Interface, Configuration). The same effect while a class is held up downstream has no remedy in the rule, and the specification states it.
+     - ``+test=reservation_config``: north disabled under a waiting reservation, with the threshold written to 0 first (the eastbound stream keeps moving) and without it (the stream resumes and the multicast leaves within the bound once north is enabled)
+   * - R18
+     - The rule said that the allocation order stops on a refused top-ranked head until the reservation ends. With ``west`` top-ranked, a refused class 0 head in west VC0 and a class 1 head in west VC2 that can request, the base rule rotates when the class 1 head is allocated, and after the reservation ends it keeps ``west`` on top while the refused head still cannot request. Because the order is shared, a class 1 head at a low-ranked input also waited on a class 0 reservation, against the claim that the classes never wait on each other's reservations.
+     - medium
+     - The order follows its base rule, which the drop's RTL does not change. The claim now says that a starving head never waits for the other class's reservation, and that heads of the other class can wait longer while a refused head stops the shared order.
+     - ``+test=reservation_rank`` (the refused ``west`` head top-ranked in the allocation order); ``+test=reservation_classes``
+   * - R19
+     - Takes and completions were not placed against the allocator's limits per cycle. At router 3 a class 0 reservation that holds east takes north in the cycle in which a class 1 head at the top-ranked ``south`` input requests north alone. North could allocate both, or either could slip a cycle. The VC allocator's statement that a top-ranked input is allocated in the first cycle in which one of its heads can request also failed where a take refused that head.
+     - medium
+     - A take sees the state at the start of the cycle, takes at most one output and allocates nothing, and each output allocates one VC of each class per cycle as in the base design. A head with a branch that its class's reservation holds or waits for cannot request. The reservation's head is allocated by an ordinary request in the cycle of the last take, or is offered first at its input in the next cycle (class 0 first), and the reservation ends one cycle after the allocation (specification, VC allocator, and Final RTL drop, Reservation rule).
+     - ``+test=reservation_classes`` (a class 1 head allocated on north in the cycle of a class 0 take there); ``+test=reservation_rank``
+   * - R20
+     - The rule departed from the requirement in four places without saying so. It has one reservation for each class instead of the oldest VC alone, takes outputs in a fixed order instead of as they free, refuses only heads of its own class instead of all other requests, and counts only heads with more than one branch. The literal rule hangs. Taking outputs as they free hangs in R12's case, and a refusal of both classes hangs at router 3 when a class 0 reservation holds east and waits for ``local``, while tile 3 accepts class 0 only once its class 1 replies, which need east, can enter.
+     - medium
+     - The specification states the four narrowings and the reason for each (Final RTL drop).
+     - ``+test=reservation_crossed`` (fixed order); ``+test=reservation_classes`` (own class only)
+   * - R21
+     - The switch section said that the final drop can refuse an output to the top-ranked input of the switch order. The drop leaves switch grants alone, and an allocator built from that sentence would stop allocated packets on held outputs. ``reservation_rank`` asked for top rank in both orders, although the switch order moves every cycle and affects nothing that the case checks.
+     - low
+     - The sentence now gives a disabled output as the reason for the rule's general form and says that the drop does not change switch grants. The case asks for top rank in the allocation order only.
+     - ``+test=reservation_rank`` (the allocated packet keeps moving on the held east output)
+   * - R22
+     - Every case of the drop's test plan was class 0 at routers 3 and 4, with a fixed threshold, fixed enables and no reset. A refusal of both classes, the generic order at routers 0 and 7 (exit not last), writes to ``cfg`` under a reservation, a disabled output and a reset during a reservation would all have passed it.
+     - medium
+     - The drop's test plan gains a case for each, added with the drop's testbench.
+     - ``+test=reservation_classes``; ``+test=reservation_exit`` (routers 0 and 7); ``+test=reservation_config``; ``+test=reservation_reset`` (``rst_n`` during a reservation, and ``presetn`` alone during a threshold write)
+   * - R23
+     - Some pass conditions were internal states that the block's pins do not show ("with east and west taken by the reservation", "waits as in the base design"). The claim that ``+threshold=255`` catches a count that wraps does not follow, because a reservation starts from a single starving cycle. With one multicast, a count that wraps after 255 still passes. The 255 run also passes only while the crossing streams outlast the head's wait.
+     - low
+     - The pass conditions are stated at the block pins with the drop's testbench. The multicast's exit is bounded from below by the threshold, the pin trace at threshold 0 equals the base design's, and the 255 run adds a second starving multicast at router 3, which a wrapping count would make miss its turn.
+     - ``+test=starvation`` at thresholds 0, 1, 16 and 255
+   * - R24
+     - The deadlock section claimed a bound wherever the outputs that a head reserves keep opening. At router 3 an older local multicast holds east and waits for north, whose class 0 traffic is held up in the row above. An east-input multicast that became starving later sees west and ``local`` keep opening, but it never gets the reservation and, between crossing streams, is never allocated.
+     - low
+     - The claim now needs the outputs of every older reservation of the class at the router to keep opening too (specification, Deadlock freedom, Reservations of the final drop).
+     - ``+test=reservation_config``: a later starving multicast at router 3 waits while an older reservation waits for disabled north, and leaves within the bound once north is enabled
+
+The review also worked these cases and found them to hold: the fixed order in the crossed case and over routers 2, 3 and 4, each step of the induction, both classes with an agent's one-way dependency between them, held and awaited outputs whose VCs are owned by packets that wait on the reserving router, the reset rules, ties among heads that become starving together at a fixed threshold, and the traffic of ``reservation_crossed``, ``starvation`` and ``reservation_rank``. A script that is not part of the project checked every row of the refusal table for all eight routers, every arrival link and every pair of held and awaited outputs, which also shows why the exit must come last at routers 0 and 7.

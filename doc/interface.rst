@@ -171,11 +171,14 @@ bits     name             reset  function
 =======  ===============  =====  ===============================================================
 4:0      ``out_enable``   all 1  output ``p`` may send only while bit ``p`` is set
 15:5     reserved                 unread
-23:16    reserved                 unread in the base design; held for the anti-starvation threshold
+23:16    ``threshold``    0      unread in the base design. In the final revision, the wait in
+                                 cycles after which a multicast head starves, 0 for off
 31:24    reserved                 unread
 =======  ===============  =====  ===============================================================
 
 An output whose enable is cleared sends nothing, also in the middle of a packet, and counts a stall in every cycle that a flit waits for it. It resumes where it stopped when the bit is set again, and no flit is lost. A multicast flit that needs a disabled output waits, and its other branches wait with it.
+
+In the final revision, set ``threshold`` to 0 in the write that clears an output enable, or in an earlier one, and write it again once the enable is set. Otherwise a reservation that waits for the disabled output refuses the outputs it holds to every other head of its class for as long as the output stays disabled. The same happens, with no write to prevent it, while the class of an output that a reservation waits for is held up downstream. A write of 0 ends any reservation, and raising the threshold ends none. The reservation rules are given in the specification (Final RTL drop, Reservation rule).
 
 Block ports
 -----------

@@ -108,11 +108,11 @@ A packet whose destination bits select no branch is removed one flit per cycle w
 VC allocator
 ------------
 
-A head waits for allocation when it is at the front of its VC and holds no downstream VCs. It can request only in a cycle in which each branch of its mask has a free VC of its class with at least five credits. Each input offers one such head per cycle, round robin over its VCs. Each output grants one requesting head per cycle, the one whose input ranks highest in the allocation order below. A head is allocated only if all its branches grant it, and then takes one VC on every branch at once. Otherwise nothing is allocated for it in that cycle, and the outputs that granted it allocate nothing either.
+A head waits for allocation when it is at the front of its VC and holds no downstream VCs. It can request only in a cycle in which each branch of its mask has a free VC of its class with at least five credits. Each input offers one such head per cycle, round robin over its VCs. Each output grants one requesting head of each class per cycle, the one whose input ranks highest in the allocation order below. A head is allocated only if all its branches grant it, and then takes one VC on every branch at once. Otherwise nothing is allocated for it in that cycle, and the outputs that granted it allocate nothing in its class either.
 
 On each output, the VCs of a class are handed out in rotation, starting after the VC handed out last. Consecutive packets to one output thus use different VCs. A downstream VC belongs to its packet from allocation until the packet's tail leaves on it. A VC freed in a cycle counts as busy for requests in that cycle.
 
-The allocation order ranks the five inputs and is shared by every output of the VC allocator, so that the outputs cannot split the branches of two multicast heads between them (see the switch order below). After reset it is by port number, with ``local`` first. It rotates by one place, moving the top-ranked input to the bottom, in each cycle in which the top-ranked input is allocated its VCs or has no head waiting for VCs. The highest-ranked input that requests is allocated on all its branches, because no input ranked above it requests anything. An input with a waiting head keeps the top rank until it is allocated, which happens in the first cycle in which one of its heads can request.
+The allocation order ranks the five inputs and is shared by every output of the VC allocator, so that the outputs cannot split the branches of two multicast heads between them (see the switch order below). After reset it is by port number, with ``local`` first. It rotates by one place, moving the top-ranked input to the bottom, in each cycle in which the top-ranked input is allocated its VCs or has no head waiting for VCs. The highest-ranked input that requests is allocated on all its branches, because no input ranked above it requests anything. An input with a waiting head keeps the top rank until it is allocated, which happens in the first cycle in which one of its heads can request. In the final drop, a head that a reservation refuses cannot request (see Final RTL drop).
 
 The allocation order is kept apart from the switch order. In the base design the switch order rotates every cycle, and with packets of five flits its rotation can fall in step with the cycles in which output VCs become free. The same input is then top-ranked whenever a VC frees, and with three inputs streaming to one output, one of them can wait until another input's stream has ended.
 
@@ -129,7 +129,7 @@ The switch order rotates by one place, moving the top-ranked input to the bottom
 
 The second condition of the rotation is there to avoid starvation. If the order rotated only when its top-ranked input moved, an idle top-ranked input would freeze it. An input ranked second would then win each conflict against the input ranked third, and the third would starve.
 
-In the base design the top-ranked input either moves or has no eligible request, and the order in fact moves by one place each cycle. Each input is then top-ranked once in five cycles. A flit stays eligible once it is, because its credits cover its whole packet, so it moves within 5 x ``VC_COUNT`` = 20 cycles while its outputs stay enabled. The rule keeps its general form because the final drop can refuse an output to the top-ranked input.
+In the base design the top-ranked input either moves or has no eligible request, and the order in fact moves by one place each cycle. Each input is then top-ranked once in five cycles. A flit stays eligible once it is, because its credits cover its whole packet, so it moves within 5 x ``VC_COUNT`` = 20 cycles while its outputs stay enabled. The rule keeps its general form because an output disabled by ``cfg`` bits 4:0 leaves the top-ranked input with no eligible flit. The final drop does not change switch grants.
 
 Deadlock freedom
 ----------------
@@ -183,7 +183,7 @@ The row relies on its neighbours for three things.
 Reservations of the final drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The final drop lets the oldest starving multicast head of a router hold some of its branches while it waits for the others (see Final RTL drop for the rule). That breaks rule A, and the argument is extended for it here. The drop is not built yet, so this is the argument that its rule must meet.
+The final drop lets the oldest starving multicast head of a router hold some of its branches while it waits for the others (see Final RTL drop for the rule). That breaks rule A, and the argument is extended for it here.
 
 The order in which a reservation takes its outputs decides whether it can hang. Take router A west of router B and one message class. A local multicast head in A needs north and east, and one in B needs north and west. Suppose that both pass the threshold, find north free and hold it. A then waits for east, but the VCs of B's west input are full, and their front heads need B's north output, which B's reservation refuses. B waits for west, and the VCs of A's east input are full of heads that need A's north output, refused in the same way. Neither reservation completes, and both routers stop.
 
@@ -201,13 +201,15 @@ northbound link   north, ejection                 south or ejection
 southbound link   south, ejection                 ejection
 ================  ==============================  ======================================
 
-A refused head thus waits only for the reservation to end, and the reservation does not wait for it. When the reservation ends, its head takes one VC on each held output, the refusal is lifted, and the refused head waits like any other.
+A refused head thus waits only for the reservation to end, and the reservation does not wait for it. When the reservation completes, its head is allocated one VC on each held output, the refusal is lifted, and the refused head waits like any other.
+
+Rule B still holds, because a held output keeps its VC until the reservation ends. No other head of the class is allocated there, and credits only return to a free VC, so the output stays open, also when the threshold is raised. A write of 0 ends a reservation and releases its outputs, whose VCs other heads can then be allocated. The next reservation, for the same head or another, starts again at the first output of the order, so no reservation completes on an output that it held before such a write. The head's allocation is in any case an ordinary one, which takes only VCs that are free and hold five credits.
 
 The rest is an induction over the order from its end. Suppose that from some cycle on no head is allocated and no reservation takes an output. Allocated packets still drain, because the drop leaves switch grants alone. After a while no packet holds a VC and the credits stop changing. Call an output open if it then has a free VC of the class with at least five credits. A reservation would take its next output if that output were open. A head that is not refused and has all its branches open would request, and the highest-ranked requester would be allocated. So each reservation waits for a closed output, and each waiting head is refused or has a closed branch.
 
 Ejection outputs are open, because the agents consume (class 1 at once, and class 0 once the agents' class 1 packets can enter, which the argument for class 1 settles first). Now assume that all outputs above some rank are open, and take an output of that rank. It is closed only if each VC of the class at its far end holds a queue whose front head waits. That head needs only outputs of higher rank, which are open. A reservation that refuses it waits for an output of higher rank, which is open and would be taken. The head is therefore neither refused nor short of a branch, and the output is open. Read along the order, a south output feeds heads that need only south or ejection, and a reservation that holds south there waits only for ejection. A north output feeds heads that need north or ejection, and a reservation that holds north there waits only for south or ejection. West and east outputs feed heads that need the same direction, north, south or ejection, and the reservations that refuse them wait for later outputs in the same way. By induction down the ranks all outputs are open, against the assumption. No set of heads and reservations can wait on each other forever. This holds for each class alone, because a reservation refuses only heads of its head's class.
 
-The argument excludes a hang, not a long wait, and it gives no bound on a reservation while other traffic keeps moving. A multicast head at the far end of the awaited output, if it is not refused, still waits for its turn at its router's reservation for its class, and an older head can hold that reservation while it waits for an output earlier in the order. A unicast head there has no reservation and can lose each VC that frees to successive reservations. Each class has a reservation of its own, so a class that is held up downstream holds back no reservation of the other. The drop bounds a multicast head's wait where the outputs it reserves keep opening, as in the single-router case of design review finding R11.
+The argument excludes a hang, not a long wait, and it gives no bound on a reservation while other traffic keeps moving. A multicast head at the far end of the awaited output, if it is not refused, still waits for its turn at its router's reservation for its class, and an older head can hold that reservation while it waits for an output earlier in the order. A unicast head there has no reservation and can lose each VC that frees to successive reservations. Each class has a reservation of its own, so a class that is held up downstream holds back no reservation of the other. The drop bounds a multicast head's wait where the outputs of its own reservation, and of every older reservation of its class at its router, keep opening, as in the single-router case of design review finding R11.
 
 Reset and start-up
 ------------------
@@ -456,22 +458,35 @@ In ``scan`` the tester shifts ``clk`` and ``pclk`` together, and each capture cy
 Final RTL drop
 --------------
 
-The drop adds multicast anti-starvation to the router. Each input VC counts the cycles its multicast head has waited. Past a threshold in ``cfg[23:16]``, the oldest such VC of each class takes its requested outputs one at a time in a fixed order, refuses them to other heads of its class until it holds all of them, and then forks. The drop is about 8% more router logic, inside the one-cycle fork loop, with no new pins at either level.
+The drop adds multicast anti-starvation to the router. Each input VC counts the cycles its multicast head has waited. Past a threshold in ``cfg[23:16]``, the oldest such VC of each class takes its requested outputs one at a time in a fixed order, refuses them to other heads of its class until it holds all of them, and then forks. The drop adds no pin at either level, and its logic sits inside the one-cycle fork loop.
 
-The block and router outlines, all pin positions and the SRAM count stay as at RTL freeze. Placement and routing may be redone. The base leaves room for the drop in two ways, the 150 ps of fork-loop slack and the outline sized at 44% (45.9% with the drop, against 48%). The drop is delivered as an ECO on the frozen base with its own sign-off configuration.
+This rule narrows the drop's requirement, in which the oldest waiting VC alone reserves each requested output as it frees and refuses it to other requests. It does so in four ways.
 
-The drop changes the VC allocator and leaves switch grants alone. It is not built yet, and the rules below are those that its RTL must follow. The deadlock argument for them is given under Deadlock freedom (Reservations of the final drop).
+* There is one reservation for each class rather than one for the router, so that a class held up downstream holds back no reservation of the other class.
+* Outputs are taken in a fixed order rather than as they free. Taking them as they free hangs in the crossed case under Deadlock freedom (Reservations of the final drop).
+* A reservation refuses only heads of its own class. A refusal of both classes can hang on an agent's dependency between classes. At router 3, a class 0 multicast that holds east and waits for ``local`` would refuse east to tile 3's class 1 replies, while the tile may accept class 0 only once its replies can enter the router.
+* Only heads with more than one branch count, because only they need several outputs to have a VC to give in the same cycle.
+
+The block and router outlines, all pin positions and the SRAM count stay as at RTL freeze. Placement and routing may be redone. The base leaves room for the drop in two ways, the 150 ps of fork-loop slack that it must keep and the outline sized at 44% against the limit of 48%. The drop's cell count, utilization and fork-loop slack are measured on the final revision's build and recorded in the run table in ``runs/`` under their run names. The figures for the drop under Floorplan are the plan's estimates, not measurements. The drop is delivered as an ECO on the frozen base with its own sign-off configuration.
+
+The drop's RTL is a patch on the frozen RTL. It adds the module ``reservation``, one instance for each class, the threshold register, and a wait counter in each input VC. It changes only which heads the input ports offer for VC allocation, and leaves the VC allocator's grants and the switch grants alone. The rules below are those that the patch implements, and the deadlock argument for them is given under Deadlock freedom (Reservations of the final drop).
 
 Reservation rule
 ~~~~~~~~~~~~~~~~
 
-A head with more than one branch counts the cycles that it waits for allocation at the front of its VC. The count starts at zero, stops at 255 and clears when the head is allocated. The head is starving from the cycle in which its count reaches the threshold in ``cfg[23:16]``. A threshold of 0 turns the reservation off. The field resets to 0, so the router behaves as the base design until software writes a threshold from 1 to 255.
+A head with more than one branch counts the cycles that it waits for allocation at the front of its VC. The count is 0 in the head's first waiting cycle, rises by one in each later cycle, stops at 255 and clears when the head is allocated. It runs whatever the threshold, also while the threshold is 0. The head is starving in every cycle in which ``cfg[23:16]`` is not 0 and its count is at least ``cfg[23:16]``. At a threshold of 16, for example, a head that is on the input pins in cycle 0 and enters an empty VC has a count of 0 in cycle 2, and it is starving from cycle 18 if it still waits. The field resets to 0, and with 0 the router behaves cycle for cycle as the base design.
 
-A router holds at most one reservation for each class at a time, for the oldest starving VC of that class, so the classes never wait on each other's reservations. Starving VCs of a class take its reservation in the order in which they became starving, and VCs that became starving in the same cycle go in port order (``local`` first) and then by VC number. A starving head without the reservation requests as before.
+A router holds at most one reservation for each class at a time, for the oldest starving VC of that class, so a starving head never waits for a reservation of the other class. The starving VCs of a class take its reservation in the order in which their present starving spells began. VCs whose spells began in the same cycle go in port order (``local`` first) and then by VC number, however long each has waited. This is the case for all the heads that one write lowering the threshold makes starving. A VC whose count is below a raised threshold stops starving, and it joins the order again when its count reaches the new value. A starving head without the reservation requests as before.
 
-A reservation takes its head's branches one at a time in a fixed order of outputs: east, west, north, south, ``local``, and then the end-agent exit. At router 0 the west output leads to the west agent and counts as the exit, and at router 7 the east output does. The reservation takes an output only when it already holds each branch earlier in that order. It takes it in the first cycle in which the output has a free VC of the head's class with at least five credits, ahead of other requests. While the reservation holds an output, no other head of that class is allocated a VC there, and the output stays open because credits only return to it. Once the reservation holds all its branches, its head is allocated one VC on each of them at once, and the reservation ends.
+A reservation takes its head's branches one at a time in a fixed order of outputs: east, west, north, south, ``local``, and then the end-agent exit. At router 0 the west output leads to the west agent and counts as the exit, and at router 7 the east output does. The reservation starts in the cycle after its head is the oldest starving VC of its class while the class has no reservation, and it then waits for the head's first branch in the order. It takes the output it waits for in the first cycle in which that output has a free VC of the head's class with at least five credits, and waits for the next branch from the following cycle. It therefore takes at most one output per cycle. Like a request, a take sees the VCs as they are at the start of the cycle, so a VC freed in a cycle cannot be taken in it. A take allocates nothing, and the output can allocate a VC of the other class in the same cycle. The VC stays free and open, because no other head of the class can be allocated it and credits only return to it.
 
-A reservation refuses nothing else. Heads of the other class are allocated as before, and packets that already hold VCs keep their switch grants and drain, on held outputs too. A refused head counts as a head that cannot request. While its input is top-ranked in the allocation order, that order stops until the reservation ends. The switch order moves past an input that has no eligible flit, as in the base design.
+While a reservation holds an output or waits for it, every other head of its class with a branch there is refused. A refused head does not request on any of its branches, and it counts as a head that cannot request. The reservation's own head is not refused and requests as before, so it can also be allocated in the ordinary way before the reservation holds all its branches. In the cycle of the last take, all its branches have a VC to give and no other head of its class requests them, so it is allocated if its input offers it. Otherwise the input offers it ahead of its other heads in the next cycle, and it is allocated then. This allocation is the input's one allocation for that cycle. If the reservations of both classes hold all their branches at one input, the class 0 head goes first, and the class 1 head is offered first from the cycle after the class 0 reservation has ended. In the cycle between, the input picks by its round robin.
+
+The reservation ends in the cycle after its head is allocated, however that allocation came about. It still refuses its outputs in that cycle and refuses nothing from the next. If the head is allocated in the cycle before its reservation starts, the reservation lasts one cycle, in which it refuses the head's first branch. A write of 0 to the threshold also ends it, in the first cycle in which the router's register holds the 0, and releases its outputs without an allocation. The heads keep their counts. Raising the threshold ends no reservation, even above its head's count, and the reservation goes on until its head is allocated. The next reservation of the class starts again at the first branch of its head in the order, whatever the previous one held.
+
+A reservation refuses nothing else. Heads of the other class are allocated as before, and packets that already hold VCs keep their switch grants and drain, on held outputs too. The allocation order follows its base rule. It does not rotate while the top-ranked input has a waiting head and is allocated nothing, and it rotates in a cycle in which that input is allocated any of its heads. Because the order is shared by both classes, heads of the other class can wait longer while a refused head stops it. The switch order moves past an input that has no eligible flit, as in the base design.
+
+A reservation that waits for an output with no VC to give refuses the outputs it holds to every other head of its class for as long as that lasts, and the later starving heads of its class at that router wait behind it. This happens when the output is disabled in ``cfg[4:0]``, because the packets allocated there cannot leave and keep its VCs. It also happens when the output's class is held up downstream, and it then lasts as long as the hold-up. To avoid it for a disabled output, set the threshold to 0 in the write that clears the output's enable or in an earlier one, and write the threshold again once the enable is set.
 
 Test plan
 ~~~~~~~~~
@@ -498,7 +513,7 @@ These cases will be added to the block testbench with the drop, and their traffi
      - The same case with the reservation off, the reset value.
      - The multicast head waits as in the base design, and ``+test=collision`` passes unchanged.
    * - ``+test=reservation_rank`` (``tests/cases/reservation_rank.txt``)
-     - Router 3, class 0, threshold 16. A local multicast head (east and north) holds east while streams from ``south`` and ``east`` keep north busy. The ``west`` input, timed with the reference model to be top-ranked in both orders when east is taken, sends an allocated packet on east and then offers a head for east, which is refused.
+     - Router 3, class 0, threshold 16. A local multicast head (east and north) holds east while streams from ``south`` and ``east`` keep north busy. The ``west`` input, timed with the reference model to be top-ranked in the allocation order when east is taken, sends an allocated packet on east and then offers a head for east, which is refused.
      - The allocated packet keeps moving on east, the refused head is allocated after the reservation ends, and all tails leave within the bound.
 
 Verification figures
