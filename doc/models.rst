@@ -457,14 +457,15 @@ What it leaves out
 * The wait counter itself. A multicast head may become starving in any cycle in which it waits, including its first, which covers every threshold but not the count's stop at 255 or the threshold of 0 that turns reservations off.
 * The link registers, the SRAM read and crossbar cycle and the output register, as in the pipeline model, and the flit data beyond the tail flag.
 
-Decisions
-~~~~~~~~~
+Timing against the RTL
+~~~~~~~~~~~~~~~~~~~~~~
 
-Writing the model settled these points, which the specification leaves open.
+The model was written before the specification settled the drop's per-cycle behaviour, and it reads these points
+as follows. Where the patch differs, the model is at most one cycle faster, which changes no wait into a hang.
 
-* The reservation takes its last branch and allocates its head in the same cycle, so it never holds all its branches at a clock edge.
+* The reservation takes its last branch and allocates its head in the same cycle, so it never holds all its branches at a clock edge. In the patch the head is allocated by its own request, in that cycle if its input offers it and otherwise in the next, and the reservation ends one cycle after the allocation, refusing its outputs in that cycle too.
 * The output that a reservation takes in a cycle is refused to other heads in that cycle. That is what "ahead of other requests" is read to mean.
-* The reservation's head is allocated only through the reservation. A request of its own would never succeed, since its next branch is either closed or taken by the reservation in that cycle.
-* A head takes the reservation in the first cycle in which it is starving and no other head holds it, and it may take an output in that cycle. Starving heads that wait for the reservation request as before.
+* The reservation's head is allocated only through the reservation. A request of its own would never succeed in the model, since its next branch is either closed or taken by the reservation in that cycle.
+* A head takes the reservation in the first cycle in which it is starving and no other head holds it, and it may take an output in that cycle. In the patch the reservation starts in the next cycle. Starving heads that wait for the reservation request as before.
 * The reservation's own head, while top-ranked, stops the allocation order like any waiting head that is not allocated.
 * In this pair the order puts north last for every multicast, so a reservation holds only the east or west output across a clock edge. The heads that it refuses are the other heads for that output, at the local or the outer input.

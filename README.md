@@ -108,7 +108,7 @@ packages that the project's scripts use.
 | `make router` | the router through scan, clock tree, routing and the ECO round to `build/router/final.gds` |
 | `make router-final-report` | the routed router's timing and fork loop from its extracted parasitics, and its picture |
 | `make noc_row` | the router views, the row's synthesis, floorplan, grid, placement with scan, clock trunk, routing, ECO round and GDS |
-| `make model` | the Murphi models of the link protocol and the router pipeline (outside CI) |
+| `make model` | the Murphi models of the link protocol, the router pipeline and the final drop's reservations (outside CI); `make model-selftest` expects the reservation model with north taken first to hang |
 
 CI runs `.ci/run` on a clean checkout. It installs the Debian packages with `scripts/install_tools.sh` and runs
 `make ci` on four flow threads (`THREADS`) and four `signoff` jobs (`SIGNOFF_JOBS`), with the function checks of
