@@ -114,15 +114,15 @@ $(ROUTER)/reports/timing.txt: $(ROUTER_STAMPS)/report
 	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/report.log flow/router/report.tcl
 
 # Clock tree, routing and the ECO round
-$(ROUTER_STAMPS)/cts: $(ROUTER)/place.odb flow/router/cts.tcl flow/router/clock_balance.tcl \
-    flow/router/test_controls.tcl $(COMMON_TCL) constraints/router_func.sdc FORCE
+$(ROUTER_STAMPS)/cts: $(ROUTER)/place.odb flow/router/cts.tcl flow/router/test_controls.tcl $(COMMON_TCL) \
+    constraints/router_func.sdc FORCE
 	$(call update_stamp,)
 
 $(ROUTER)/cts.odb: $(ROUTER_STAMPS)/cts
 	$(OPENROAD_RUN) -log $(ROUTER_LOGS)/cts.log flow/router/cts.tcl
 
-$(ROUTER_STAMPS)/global_route: $(ROUTER)/cts.odb flow/router/global_route.tcl flow/router/clock_balance.tcl \
-    flow/router/test_controls.tcl $(COMMON_TCL) constraints/router_func.sdc FORCE
+$(ROUTER_STAMPS)/global_route: $(ROUTER)/cts.odb flow/router/global_route.tcl flow/router/test_controls.tcl \
+    $(COMMON_TCL) constraints/router_func.sdc FORCE
 	$(call update_stamp,)
 
 $(ROUTER)/global_route.odb: $(ROUTER_STAMPS)/global_route

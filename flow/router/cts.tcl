@@ -108,16 +108,6 @@ read_constraints constraints/router_func.sdc
 source flow/router/test_controls.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 1 -scenes slow
-
-# Balance the tree
-# Level buffers that drive long or crowded branches are upsized, then every leaf is trimmed to the latest leaf's
-# arrival with a stage of its own.
-source flow/router/clock_balance.tcl
-set upsized [clock_upsize_loaded 25 BUFx16f_ASAP7_75t_$primary_vt]
-set stages [clock_balance_leaves 2.5 5 10]
-puts "cts: upsized $upsized loaded clock buffers, put $stages balance stages in front of leaves"
-estimate_parasitics -placement
-report_clock_skew -digits 1 -scenes slow
 report_clock_skew -digits 1 -scenes fast
 
 # Repair setup, then hold at both corners

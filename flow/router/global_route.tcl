@@ -25,13 +25,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-
-# Trim the clock leaves on global-route parasitics
-# Leaves balanced on placement parasitics spread again once routed (32 ps over the registers at SS, and two
-# registers on the worst fork-loop path 47 ps apart), so their stages and drivers are sized again here, where the
-# resized cells can still be legalized and rerouted freely.
-source flow/router/clock_balance.tcl
-puts "global_route: resized [clock_trim_leaves 2.5 5 8] clock cells"
 repair_design
 repair_timing -setup -setup_margin 150 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
