@@ -15,7 +15,14 @@ Building
 ``eco/rtl.patch`` is generated, so do not edit it by hand. ``make final-source`` copies ``rtl/``, ``tb/``,
 ``models/`` and ``designs/`` to ``build/final/src/`` and applies ``eco/rtl.patch``, and ``eco/tb.patch`` when it
 exists, with ``patch -p1`` and no fuzz. ``make final-synth`` synthesizes the patched router with the base flow and
-settings into ``build/final/router/synth/`` and prints its cell count and area beside the base's. The final
+settings into ``build/final/router/synth/`` and prints its cell count and area beside the base's.
+
+The final revision is laid out by the base Makefile and flow scripts, unchanged, in a workspace
+``build/final/ws/`` whose ``rtl/``, ``tb/``, ``models/`` and ``designs/`` are the patched copies and whose
+``build/`` is ``build/final``. ``make final-router`` builds the router to GDS with its views, and ``make
+final-noc_row`` the row on them. The floorplan script places the pins, the SRAMs and the grid by the same rules as
+in the base, so the outline, the pins and the SRAM placement stay as at RTL freeze, and the ``[frozen]`` table of
+each final configuration checks them against the base database. The final
 revision is signed off with ``signoff/router_final.toml`` and ``signoff/noc_row_final.toml``, which read the patched
 sources through ``designs/router_final.json`` and ``designs/noc_row_final.json``.
 

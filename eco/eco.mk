@@ -6,11 +6,10 @@ FINAL_LOGS := $(FINAL)/logs
 FINAL_SRC := $(FINAL)/src
 FINAL_WORK := $(FINAL)/work
 FINAL_ROUTER := $(FINAL)/router
-FINAL_NETLIST := $(FINAL_ROUTER)/synth/router.v
 FINAL_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 FINAL_INPUTS := $(sort $(shell find rtl tb models designs -type f))
 
-.PHONY: final-source final-synth final-work final-patch
+.PHONY: final-source final-synth final-router final-noc_row final-work final-patch
 
 # Copy the frozen sources and apply the patches, which must apply exactly
 $(FINAL_STAMPS)/source: $(FINAL_INPUTS) $(FINAL_PATCHES) FORCE
@@ -29,19 +28,33 @@ $(FINAL)/source.sha256: $(FINAL_STAMPS)/source
 
 final-source: $(FINAL)/source.sha256
 
-# Synthesize the patched router with the base flow and settings
-$(FINAL_STAMPS)/synth: $(FINAL)/source.sha256 flow/router/synth.tcl flow/common/platform.tcl FORCE
-	$(call update_stamp,SYNTH_ARGS=$(SYNTH_ARGS) VT_FLAVORS=$(VT_FLAVORS))
+# Lay out a workspace for the final revision
+# Its rtl/, tb/, models/ and designs/ are the patched copies and everything else links to the checkout, so the
+# base Makefile and flow scripts build the final revision unchanged, and its build/ is build/final.
+FINAL_WS := $(FINAL)/ws
+FINAL_LINKED := Makefile flow constraints scripts signoff tests model murphi eco
+FINAL_PATCHED := rtl tb models designs
 
-$(FINAL_NETLIST): $(FINAL_STAMPS)/synth
-	@mkdir -p $(FINAL_LOGS)
-	RTL_FILES="$$(find $(FINAL_SRC)/rtl/lib $(FINAL_SRC)/rtl/router -name '*.sv' | LC_ALL=C sort | tr '\n' ' ')" \
-	  SYNTH_DIR=$(FINAL_ROUTER)/synth $(YOSYS) -q -l $(FINAL_LOGS)/synth.log -c flow/router/synth.tcl
+$(FINAL_WS)/ready: $(FINAL)/source.sha256
+	rm -rf $(FINAL_WS)
+	mkdir -p $(FINAL_WS)
+	for item in $(FINAL_LINKED); do ln -s $(CURDIR)/$$item $(FINAL_WS)/$$item; done
+	for item in $(FINAL_PATCHED); do ln -s ../src/$$item $(FINAL_WS)/$$item; done
+	ln -s .. $(FINAL_WS)/build
+	touch $@
 
-# Print both netlists' cell counts
-final-synth: $(FINAL_NETLIST) $(ROUTER_NETLIST)
+# Synthesize the patched router with the base flow and settings, and print both netlists' cell counts
+final-synth: $(FINAL_WS)/ready $(ROUTER_NETLIST)
+	$(MAKE) -C $(FINAL_WS) synth
 	@echo "final-synth: base  $$(python3 flow/router/cell_count.py $(ROUTER)/synth/stat.txt)"
 	@echo "final-synth: final $$(python3 flow/router/cell_count.py $(FINAL_ROUTER)/synth/stat.txt)"
+
+# Build the final revision's router to GDS and its views, then the row
+final-router: $(FINAL_WS)/ready
+	$(MAKE) -C $(FINAL_WS) THREADS=$(THREADS) router noc_row-views
+
+final-noc_row: final-router
+	$(MAKE) -C $(FINAL_WS) THREADS=$(THREADS) noc_row
 
 # Make an editable copy of the patched RTL, once; final-patch writes eco/rtl.patch back from it
 final-work:
