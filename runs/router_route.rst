@@ -153,3 +153,50 @@ The pending row was then removed (ee6440e), the clone was brought to that commit
 final database) reads setup +131.5 ps at SS, hold +19.0 ps at SS and +4.6 ps at FF, and the fork loop +146.5 ps
 (``u_input_east.switch_request[0]`` to ``u_input_north.gen_vc[1].u_vc.head_tail``, launch clocked 40.1 ps after
 capture).
+
+Clock-tree balancing, tried and not kept
+----------------------------------------
+
+The routed tree of the fifth pass spreads the register clock arrivals over 57 to 62 ps at SS. Read on the tree
+stage's database (placement parasitics, SS, each register taken midway between early and late), the spread is
+52 ps (235.5 to 287.4 ps) and has two parts. The ungated registers span 39 ps by region: leaves near the clk pin
+arrive at 248 ps and those in the north-west corner at 277 ps, because the H-tree's level-5 buffers drive 9 to 19
+leaf clusters (16.6 to 40.2 fF) and the heavy ones also slow their leaves' input slew (48.0 and 54.0 ps against
+36.5 and 34.2 ps on the two paths compared). The ten gated port trees sit 17 ps before the ungated mean (235.5 to
+261.0 ps against 262.1 ps), which is what puts the port registers 25.6 ps from the mean.
+
+The attempt (a55d8de, run ``router-tree-balance``) upsized the 33 level buffers that drive more than 25 fF and
+gave each of the 504 leaf drivers a buffer stage of its own, so that trimming one leaf no longer changes its
+neighbours' load, then sized each stage and leaf driver over ten passes toward the latest leaf's arrival.
+Cells of one input capacitance were used for the leaf drivers, and both cell lists were ordered by the delay they
+were measured to add at a leaf (ASAP7's larger buffers are slower at a leaf's light load).
+
+==========================================  ==============================  ==============================
+figure (SS unless named)                    base tree (this machine)        balanced tree
+==========================================  ==============================  ==============================
+register arrivals at the tree, placement    235.5 to 287.4 ps               270.3 to 294.3 ps
+hold buffers added by the tree stage        2,033                           1,674
+register arrivals, routed and extracted     57 to 62 ps apart (fifth pass)  247.4 to 280.5 ps (33.1 ps)
+hold buffers added by the ECO round         73                              470
+setup, func (``final_report.tcl``)          +131.3 ps                       +107.1 ps
+hold, func at FF                            +5.3 ps                         +5.3 ps
+fork loop                                   +146.5 ps (fifth pass)          +133.8 ps
+==========================================  ==============================  ==============================
+
+The spread halved, but the balance made on placement parasitics did not hold after routing (the gated port
+trees ended 9 to 19 ps after the ungated mean), the stages added about 20 ps of insertion, and the fork loop got
+worse. Its worst path now runs from ``u_input_east.switch_request[0]``, clocked at 285.8 ps (late), to
+``u_input_north.gen_vc[0].u_vc.head_entry_mask[3]``, clocked at 238.9 ps (early), with only the first 89 ps of the
+tree in common. With 5% derate each side, a path whose two registers share so little of a 280 ps tree loses about
+20 ps to derate alone, so a balanced tree does not by itself give the loop its reserve.
+
+Two trims on later parasitics were tried. On global-route parasitics the leaves stood 277 to 305 ps and eight
+passes left 139 of 504 still off by more than 2.5 ps, and the following repair stopped with EST-0104 (the
+parasitics of the resized cells' nets were not estimated again). On the extracted wires of the routed database
+the trim converged (464 of 504 leaves within 2.5 ps of 273.8 ps after eight passes, 1,291 cells resized), but the
+ECO round's partial reroute of the 3,343 nets it touched stopped on DRT-1231 (no access point at
+``u_input_south.gen_vc[1].u_vc.entry_mask[44]/SI``), as the row's did on its third pass.
+
+The base tree was restored for the sixth pass (f9b0e53). A tree for the fork loop has to give the allocators and
+the input VCs' head registers a common branch as far down as it can, so that reconvergence pessimism removes the
+derate, rather than balance leaves that are far apart; a trim after routing needs the whole-route ECO of the row.
