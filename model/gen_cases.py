@@ -20,6 +20,9 @@ class CaseFile:
         self.lines = []
         self.tags = 0
         self.rows = {}
+        self.streams = []
+        self.holds = []
+        self.checks = []
 
     def stream(self, phase, link, start, count, length, vcmask, gap, dest):
         if not m.legal(self.row_id, link, dest):
@@ -28,6 +31,7 @@ class CaseFile:
         self.tags += 1
         row = self.rows.setdefault(phase, m.Row(self.row_id))
         outputs = row.add(link, dest, length, count)
+        self.streams.append((tag, phase, link, start, count, length, vcmask, gap, dest))
         self.lines.append("stream %d %d %s %d %d %d %x %d %016x %04x" %
                           ((tag, phase, m.link_name(link), start, count, length, vcmask, gap) + m.split(dest)))
         for out in sorted(outputs):
@@ -35,8 +39,22 @@ class CaseFile:
             self.lines.append("route %d %s %016x %04x %d" % ((tag, m.link_name(out)) + m.split(mask) + (hops,)))
         return tag
 
+    def hold(self, link, start, end):
+        """Hold the credits of an output's sink from cycle start to end of the case; start -1 holds them from reset."""
+        self.holds.append((link, start, end))
+
+    def latest(self, tag, link, cycle):
+        """The tail of stream tag leaves link by the given cycle of the case."""
+        self.checks.append("latest %d %s %d" % (tag, m.link_name(link), cycle))
+
+    def before(self, first, second, link):
+        """The head of stream first leaves link before the head of stream second."""
+        self.checks.append("before %d %d %s" % (first, second, m.link_name(link)))
+
     def write(self, folder):
         text = [HEADER, "// %s\n" % self.title, "row %d\n" % self.row_id]
+        text += ["hold %s %d %d\n" % (m.link_name(link), start, end) for link, start, end in self.holds]
+        text += [line + "\n" for line in self.checks]
         text += [line + "\n" for line in self.lines]
         for phase in sorted(self.rows):
             flits = self.rows[phase].router_flits
@@ -228,6 +246,93 @@ def allocation_stall(folder):
     case.write(folder)
 
 
+def reservation_crossed(folder):
+    case = CaseFile("reservation_crossed.txt", 3, "Multicast heads in routers 3 and 4 that reserve outputs across each other, "
+                    "while packets held at both north outputs fill the inputs between them")
+    y = 3
+
+    # Hold the north outputs of routers 3 and 4 at zero credits from reset until cycle 150
+    case.hold(8 + 3, -1, 150)
+    case.hold(8 + 4, -1, 150)
+
+    # Fill router 4's west input with packets for its north output, and router 3's east input with packets for its own
+    case.stream(0, 2, 0, 6, 5, 0x3, 0, m.bit(4, 0))
+    case.stream(0, 5, 0, 6, 5, 0x3, 0, m.bit(3, 0))
+
+    # Send a multicast head in router 3 to north and east, and one in router 4 to north and west
+    case.stream(0, 3, 50, 1, 5, 0x1, 0, m.bit(3, 1) | m.bit(4, y))
+    case.stream(0, 4, 50, 1, 5, 0x1, 0, m.bit(4, 1) | m.bit(3, y))
+    case.write(folder)
+
+
+def rank_streams(case, west_start, far_start):
+    y = 3
+
+    # Keep router 3's north output busy from south3 and from its east input, and hold its credits until cycle 50
+    case.hold(8 + 3, 0, 50)
+    case.stream(0, 16 + 3, 2, 7, 5, 0x3, 0, m.bit(3, 1))
+    case.stream(0, 4, 37, 2, 5, 0x3, 0, m.bit(3, 2))
+
+    # Send the multicast head at local3, then a packet that holds one east VC
+    case.stream(0, 3, 40, 1, 5, 0x1, 0, m.bit(3, 0) | m.bit(4, y))
+    case.stream(0, 3, 52, 1, 5, 0x2, 0, m.bit(4, y))
+
+    # Send the allocated packet and the head that is refused, both to east through router 3's west input
+    case.stream(0, 2, west_start, 1, 5, 0x1, 0, m.bit(4, y))
+    case.stream(0, 1, far_start, 1, 5, 0x2, 0, m.bit(4, y))
+
+
+def rank_timing(model):
+    """Router 3's reservation taking east with the west input on top of the allocation order, holding an allocated
+    packet for east and a waiting head for east: the cycle and the packets that reserve, are allocated and are
+    refused, or None."""
+    takes = [event for event in model.log if event[1] == 3 and event[2] == "take" and event[4] == m.EAST]
+    if not takes:
+        return None
+    cycle, _, _, _, _, allocation_top, _, heads, holding, holder = takes[0]
+    reserved = [event[0] for event in model.log if event[1] == 3 and event[2] == "reserve"][0]
+    tops = [trace[1] for trace in model.routers[3].trace if cycle - 2 <= trace[0] <= cycle]
+    refused = [packet for p, _, mask, packet in heads if p == m.WEST and mask >> m.EAST & 1]
+    allocated = [packet for p, _, mask, packet in holding if p == m.WEST and mask >> m.EAST & 1]
+    if allocation_top != m.WEST or not refused or not allocated:
+        return None
+    # Ask for a reservation older than the take, and the west input on top before it, so that a cycle's
+    # difference in when the head starts to starve does not move the take
+    if reserved > cycle - 2 or tops != [m.WEST] * 3:
+        return None
+    return cycle, model.packets[holder], model.packets[allocated[0]], model.packets[refused[0]]
+
+
+def reservation_rank(folder):
+    title = ("A reservation in router 3 takes east while the west input ranks first in the allocation order, holds an "
+             "allocated packet for east and offers a head for east")
+
+    # Time the west input's two packets with the cycle model at threshold 16
+    for west_start in range(44, 53):
+        for far_start in range(west_start - 6, west_start + 1):
+            case = CaseFile("reservation_rank.txt", 3, title)
+            rank_streams(case, west_start, far_start)
+            model = m.case_model(case.row_id, case.streams, case.holds, 0, 16, columns=range(6))
+            model.routers[3].trace = []
+            if not model.run(400):
+                continue
+            timing = rank_timing(model)
+            if timing is None:
+                continue
+            cycle, holder, allocated, refused = timing
+            case.title += "; by the model east is taken in cycle %d" % cycle
+
+            # Check that the allocated packet leaves as the model's switch moves it, and the refused head after the holder's
+            link = allocated.outputs[0]
+            case.latest(allocated.tag, link, allocated.tail_out[link])
+            link = [out for out in refused.outputs if out in holder.outputs][0]
+            case.before(holder.tag, refused.tag, link)
+            case.write(folder)
+            return
+    raise RuntimeError("reservation_rank.txt: no timing of the west input puts it on top of the allocation order when "
+                       "east is taken")
+
+
 def end_agents(folder):
     for row_id in (3, 0, 7, 2, 5):
         name = "end_agents.txt" if row_id == 3 else "end_agents_row%d.txt" % row_id
@@ -395,7 +500,8 @@ def main():
     args = parser.parse_args()
     folder = os.path.normpath(args.out)
     os.makedirs(folder, exist_ok=True)
-    for build in (workload, one_class, latency, collision, allocation_stall, end_agents, credits, config, counters, routes):
+    for build in (workload, one_class, latency, collision, allocation_stall, reservation_crossed, reservation_rank, end_agents,
+                  credits, config, counters, routes):
         build(folder)
     return 0
 

@@ -3,6 +3,7 @@
 import argparse
 import random
 import sys
+from collections import deque
 
 COLUMNS = 8
 ROWS = 8
@@ -255,6 +256,506 @@ class Row:
         return outputs
 
 
+# Cycle model of the row, as the block testbench drives it
+READY_CREDITS = 5
+WAIT_LIMIT = 255
+
+
+def reservation_order(column):
+    """Order in which a reservation takes its branches; the end-agent exit comes last."""
+    if column == 0:
+        return [EAST, NORTH, SOUTH, LOCAL, WEST]
+    if column == COLUMNS - 1:
+        return [WEST, NORTH, SOUTH, LOCAL, EAST]
+    return [EAST, WEST, NORTH, SOUTH, LOCAL]
+
+
+def cyclic_pick(requests, first):
+    """First requesting position from first onwards, in cyclic order, or None."""
+    for step in range(len(requests)):
+        index = (first + step) % len(requests)
+        if requests[index]:
+            return index
+    return None
+
+
+def mask_of(branches):
+    return sum(1 << port for port in branches)
+
+
+class Flit:
+    __slots__ = ("packet", "head", "tail", "dest")
+
+    def __init__(self, packet, head, tail, dest):
+        self.packet = packet
+        self.head = head
+        self.tail = tail
+        self.dest = dest
+
+
+class CycleRouter:
+    """One router cycle by cycle: link register, VC queues, VC allocation, fork, output and credit registers.
+
+    Each step computes the next state of every register from the present one, as the clock edge does. Each input
+    picks its next switch offer a cycle ahead, for both outcomes of the fork, as the base design does. The final
+    drop's reservations act when the threshold, fixed for a run, is above zero.
+    """
+
+    def __init__(self, column, row_id, threshold, order, log):
+        self.x = column
+        self.y = row_id
+        self.threshold = threshold
+        self.order = order
+        self.log = log
+        self.trace = None
+        self.link = [None] * 5
+        self.queue = [[deque() for _ in range(VC_COUNT)] for _ in range(5)]
+        self.allocated = [[False] * VC_COUNT for _ in range(5)]
+        self.packet_mask = [[0] * VC_COUNT for _ in range(5)]
+        self.out_vc = [[[0] * 5 for _ in range(VC_COUNT)] for _ in range(5)]
+        self.owed = [[0] * VC_COUNT for _ in range(5)]
+        self.allocation_first = [0] * 5
+        self.offer = [None] * 5
+        self.request = [0] * 5
+        self.switch_first = [0] * 5
+        self.credit_first = [0] * 5
+        self.in_credit = [None] * 5
+        self.credit_in = [None] * 5
+        self.credits = [[ENTRIES_PER_VC] * VC_COUNT for _ in range(5)]
+        self.free = [[True] * VC_COUNT for _ in range(5)]
+        self.vc_first = [[0, 0] for _ in range(5)]
+        self.stage = [None] * 5
+        self.out = [None] * 5
+        self.switch_top = LOCAL
+        self.allocation_top = LOCAL
+        self.wait = [[0] * VC_COUNT for _ in range(5)]
+        self.starving_since = [[None] * VC_COUNT for _ in range(5)]
+        self.holder = [None, None]
+        self.held = [0, 0]
+        self.ending = [False, False]
+
+    def front_mask(self, p, v):
+        queue = self.queue[p][v]
+        return queue[0][1] if queue else 0
+
+    def step(self, cycle, in_pins, credit_pins):
+        rank_allocation = [(i - self.allocation_top) % 5 for i in range(5)]
+        rank_switch = [(i - self.switch_top) % 5 for i in range(5)]
+        offered = [offer is not None for offer in self.offer]
+        vcs = range(VC_COUNT)
+
+        # Credit state and the next free VC of each output and class
+        hold_ok = [[False] * VC_COUNT for _ in range(5)]
+        spend_ok = [[False] * VC_COUNT for _ in range(5)]
+        choice = [[None, None] for _ in range(5)]
+        for b in range(5):
+            arrived = self.credit_in[b]
+            for d in vcs:
+                count = self.credits[b][d]
+                hold_ok[b][d] = arrived == d or count > 0
+                spend_ok[b][d] = count > 0 if arrived == d else count > 1
+            for c in range(2):
+                ready = [self.free[b][2 * c + k] and self.credits[b][2 * c + k] >= READY_CREDITS for k in range(2)]
+                k = cyclic_pick(ready, self.vc_first[b][c])
+                choice[b][c] = None if k is None else 2 * c + k
+
+        # Heads waiting for VCs, and the wait counts of multicast heads
+        present = [[len(self.queue[p][v]) > 0 for v in vcs] for p in range(5)]
+        waiting = [[present[p][v] and not self.allocated[p][v] for v in vcs] for p in range(5)]
+        multicast = [[waiting[p][v] and bin(self.front_mask(p, v)).count("1") > 1 for v in vcs] for p in range(5)]
+        for p in range(5):
+            for v in vcs:
+                starving = multicast[p][v] and 0 < self.threshold <= self.wait[p][v]
+                if not starving:
+                    self.starving_since[p][v] = None
+                elif self.starving_since[p][v] is None:
+                    self.starving_since[p][v] = cycle
+
+        # Let each class's reservation refuse the branches it holds or waits for, and take the awaited one if it is open
+        refused = [0, 0]
+        take = [None, None]
+        first_offer = [None, None]
+        for c in range(2):
+            if self.holder[c] is None:
+                continue
+            p, v = self.holder[c]
+            mask = self.packet_mask[p][v] if self.allocated[p][v] else self.front_mask(p, v)
+            awaited = [b for b in self.order(self.x) if mask >> b & 1 and not self.held[c] >> b & 1]
+            refused[c] = self.held[c] | (1 << awaited[0] if awaited else 0)
+            if self.ending[c]:
+                continue
+            if awaited and choice[awaited[0]][c] is not None:
+                take[c] = awaited[0]
+            if not awaited and not self.allocated[p][v]:
+                first_offer[c] = (p, v)
+        # Keep the heads and allocated packets of the inputs at each take, for the log
+        taking = [None, None]
+        for c in range(2):
+            if take[c] is not None:
+                holder = self.queue[self.holder[c][0]][self.holder[c][1]][0][0].packet
+                taking[c] = ([(p, v, self.front_mask(p, v), self.queue[p][v][0][0].packet)
+                              for p in range(5) for v in vcs if waiting[p][v]],
+                             [(p, v, self.packet_mask[p][v], self.queue[p][v][0][0].packet)
+                              for p in range(5) for v in vcs if self.allocated[p][v] and present[p][v]],
+                             holder)
+
+        # Offer one head per input, round robin over the VCs whose branches all have a VC to give. A refused head
+        # cannot request, and a reservation that holds all its branches has its head offered first.
+        fits = [[False] * VC_COUNT for _ in range(5)]
+        for p in range(5):
+            for v in vcs:
+                c = v // 2
+                mask = self.front_mask(p, v)
+                if not waiting[p][v] or self.holder[c] not in (None, (p, v)) and mask & refused[c]:
+                    continue
+                fits[p][v] = all(choice[b][c] is not None for b in range(5) if mask >> b & 1)
+        pick = [cyclic_pick(fits[p], self.allocation_first[p]) for p in range(5)]
+        for c in (1, 0):
+            if first_offer[c] is None or not fits[first_offer[c][0]][first_offer[c][1]]:
+                continue
+            # Class 1 waits at an input where class 0's reservation holds all its branches, until it has ended
+            p, v = first_offer[c]
+            if c == 1 and self.holder[0] is not None and self.holder[0][0] == p and (first_offer[0] or self.ending[0]):
+                continue
+            pick[p] = v
+        masks = [0 if pick[p] is None else self.front_mask(p, pick[p]) for p in range(5)]
+        classes = [0 if pick[p] is None else pick[p] // 2 for p in range(5)]
+
+        # Allocate the top-ranked requester of each output and class, on all its branches or none
+        granted = [pick[p] is not None and
+                   not any(pick[q] is not None and classes[q] == classes[p] and masks[q] & masks[p] and
+                           rank_allocation[q] < rank_allocation[p] for q in range(5) if q != p)
+                   for p in range(5)]
+        allocate = [[None, None] for _ in range(5)]
+        for p in range(5):
+            if granted[p]:
+                for b in range(5):
+                    if masks[p] >> b & 1:
+                        allocate[b][classes[p]] = choice[b][classes[p]]
+                self.log.append((cycle, self.x, "allocate", p, pick[p], masks[p], self.queue[p][pick[p]][0][0].packet))
+
+        # Fork the offered flits that no higher-ranked input competes with
+        moved = [self.offer[p] is not None and
+                 not any(self.request[q] & self.request[p] and rank_switch[q] < rank_switch[p] for q in range(5) if q != p)
+                 for p in range(5)]
+        if self.trace is not None:
+            self.trace.append((cycle, self.allocation_top, self.switch_top,
+                               [(p, v) for p in range(5) for v in vcs if waiting[p][v]],
+                               [p for p in range(5) if granted[p]], [p for p in range(5) if moved[p]]))
+
+        # Spend and count credits, free VCs at tails and register the replicas
+        stage = [None] * 5
+        for b in range(5):
+            spent = None
+            for p in range(5):
+                if moved[p] and self.request[p] >> b & 1:
+                    flit = self.queue[p][self.offer[p]][0][0]
+                    spent = self.out_vc[p][self.offer[p]][b]
+                    dest = route(self.x, self.y, flit.dest).get(b, 0) if flit.head else 0
+                    stage[b] = (spent, Flit(flit.packet, flit.head, flit.tail, dest))
+                    if flit.tail:
+                        self.free[b][spent] = True
+            arrived = self.credit_in[b]
+            for d in vcs:
+                self.credits[b][d] += (arrived == d) - (spent == d)
+            for c in range(2):
+                if allocate[b][c] is not None:
+                    self.free[b][allocate[b][c]] = False
+                    self.vc_first[b][c] = (allocate[b][c] + 1) % 2
+        self.out = self.stage
+        self.stage = stage
+        self.credit_in = list(credit_pins)
+
+        # Advance the queues and pick each input's next offer, for a fork and for a hold
+        for p in range(5):
+            link = self.link[p]
+            offer = self.offer[p]
+            moving = self.queue[p][offer][0][0] if moved[p] else None
+            ready_held = [False] * VC_COUNT
+            ready_moved = [False] * VC_COUNT
+            for v in vcs:
+                if not self.allocated[p][v]:
+                    continue
+                write = link is not None and link[0] == v
+                branches = [b for b in range(5) if self.packet_mask[p][v] >> b & 1]
+                ready_held[v] = (present[p][v] or write) and all(hold_ok[b][self.out_vc[p][v][b]] for b in branches)
+                if v == offer:
+                    more = len(self.queue[p][v]) > 1 or write
+                    ready_moved[v] = (not self.queue[p][v][0][0].tail and more and
+                                      all(spend_ok[b][self.out_vc[p][v][b]] for b in branches))
+                else:
+                    ready_moved[v] = ready_held[v]
+            if moved[p]:
+                chosen = cyclic_pick(ready_moved, (offer + 1) % VC_COUNT)
+                self.switch_first[p] = (offer + 1) % VC_COUNT
+            else:
+                self.switch_first[p] = offer if offer is not None else self.switch_first[p]
+                chosen = cyclic_pick(ready_held, self.switch_first[p])
+            if chosen is None and granted[p]:
+                chosen = pick[p]
+            self.offer[p] = chosen
+            self.request[p] = 0
+            if chosen is not None:
+                self.request[p] = self.packet_mask[p][chosen] if self.allocated[p][chosen] else self.front_mask(p, chosen)
+
+            credit = cyclic_pick([o > 0 for o in self.owed[p]], self.credit_first[p])
+            for v in vcs:
+                if not self.allocated[p][v]:
+                    self.packet_mask[p][v] = self.front_mask(p, v)
+                    self.out_vc[p][v] = [choice[b][v // 2] or 0 for b in range(5)]
+                if granted[p] and pick[p] == v:
+                    self.allocated[p][v] = True
+                elif moved[p] and v == offer:
+                    self.allocated[p][v] = not moving.tail
+                self.owed[p][v] += (moved[p] and v == offer) - (credit == v)
+                if granted[p] and pick[p] == v or not multicast[p][v]:
+                    self.wait[p][v] = 0
+                else:
+                    self.wait[p][v] = min(self.wait[p][v] + 1, WAIT_LIMIT)
+            if moved[p]:
+                self.queue[p][offer].popleft()
+            if link is not None:
+                vc, flit = link
+                self.queue[p][vc].append((flit, mask_of(route(self.x, self.y, flit.dest)) if flit.head else 0))
+            self.in_credit[p] = credit
+            if credit is not None:
+                self.credit_first[p] = (credit + 1) % VC_COUNT
+            if granted[p]:
+                self.allocation_first[p] = (pick[p] + 1) % VC_COUNT
+            elif pick[p] is not None:
+                self.allocation_first[p] = pick[p]
+            self.link[p] = in_pins[p]
+
+        # Hold the branch taken, end a reservation the cycle after its head's allocation, and start one in the cycle
+        # after its head is the oldest starving VC of a class that has none
+        for c in range(2):
+            if self.holder[c] is not None:
+                p, v = self.holder[c]
+                if self.ending[c]:
+                    self.log.append((cycle, self.x, "release", c, p, v))
+                    self.holder[c] = None
+                    self.held[c] = 0
+                    continue
+                if take[c] is not None:
+                    self.held[c] |= 1 << take[c]
+                    self.log.append((cycle, self.x, "take", c, take[c], self.allocation_top, self.switch_top) + taking[c])
+                self.ending[c] = granted[p] and pick[p] == v
+                continue
+            starving = [(self.starving_since[p][v], p, v) for p in range(5) for v in vcs
+                        if self.starving_since[p][v] is not None and v // 2 == c]
+            if starving:
+                p, v = min(starving)[1:]
+                self.holder[c] = (p, v)
+                self.held[c] = 0
+                self.ending[c] = granted[p] and pick[p] == v
+                self.log.append((cycle, self.x, "reserve", c, p, v))
+
+        # Rotate the orders past a served or idle top-ranked input
+        if moved[self.switch_top] or not offered[self.switch_top]:
+            self.switch_top = (self.switch_top + 1) % 5
+        if granted[self.allocation_top] or not any(waiting[self.allocation_top]):
+            self.allocation_top = (self.allocation_top + 1) % 5
+
+
+class CyclePacket:
+    def __init__(self, ident, tag, link, vc, length, dest, earliest, outputs):
+        self.id = ident
+        self.tag = tag
+        self.link = link
+        self.vc = vc
+        self.length = length
+        self.dest = dest
+        self.earliest = earliest
+        self.outputs = outputs
+        self.sent = 0
+        self.head_in = None
+        self.tail_in = None
+        self.head_out = {}
+        self.tail_out = {}
+
+
+class RowCycleModel:
+    """The eight routers and the testbench's link agents, cycle by cycle.
+
+    Sources send one packet at a time on each input, a flit per cycle while they hold a credit. Sinks return each
+    credit one cycle after its flit, one per cycle in rotation over the VCs owed, unless they hold them. Cycle 0 is
+    the cycle in which the testbench starts a case, with local on top of both orders of every router.
+    """
+
+    def __init__(self, row_id, threshold=0, order=reservation_order, columns=range(COLUMNS)):
+        self.row_id = row_id
+        self.log = []
+        self.routers = [CycleRouter(k, row_id, threshold, order, self.log) for k in range(COLUMNS)]
+        self.columns = list(columns)
+        self.packets = []
+        self.queue = [deque() for _ in range(LINK_COUNT)]
+        self.active = [None] * LINK_COUNT
+        self.source_credit = [[ENTRIES_PER_VC] * VC_COUNT for _ in range(LINK_COUNT)]
+        self.sink_due = [deque() for _ in range(LINK_COUNT)]
+        self.sink_owed = [[0] * VC_COUNT for _ in range(LINK_COUNT)]
+        self.sink_last = [0] * LINK_COUNT
+        self.held = [False] * LINK_COUNT
+        self.holds = []
+        self.cycle = 0
+
+    def add(self, link, dest, length, vc, earliest, tag=0):
+        outputs = sorted(deliver(self.row_id, link, dest)[0])
+        packet = CyclePacket(len(self.packets), tag, link, vc, length, dest, earliest, outputs)
+        self.packets.append(packet)
+        queue = self.queue[link]
+        queue.append(packet)
+        position = len(queue) - 1
+        while position > 0 and queue[position - 1].earliest > earliest:
+            queue[position], queue[position - 1] = queue[position - 1], queue[position]
+            position -= 1
+        return packet
+
+    def add_stream(self, tag, link, start, count, length, vcmask, gap, dest):
+        vcs = [v for v in range(VC_COUNT) if vcmask >> v & 1]
+        for n in range(count):
+            self.add(link, dest, length, vcs[n % len(vcs)], start + n * (length + gap), tag)
+
+    def hold(self, link, start, end):
+        """Hold the credits of an output's sink from cycle start to end; a start below 0 holds them from reset."""
+        if start < 0:
+            column, port = entry_point(link)
+            self.routers[column].credits[port] = [0] * VC_COUNT
+            self.sink_owed[link] = [ENTRIES_PER_VC] * VC_COUNT
+            self.held[link] = True
+        self.holds.append((link, start, end))
+
+    def done(self):
+        return all(len(packet.tail_out) == len(packet.outputs) for packet in self.packets)
+
+    def step(self):
+        n = self.cycle
+        routers = self.routers
+        for link, start, end in self.holds:
+            if n == start:
+                self.held[link] = True
+            if n == end:
+                self.held[link] = False
+
+        # Receive the flits on the block outputs
+        for link in range(LINK_COUNT):
+            column, port = entry_point(link)
+            if routers[column].out[port] is None:
+                continue
+            vc, flit = routers[column].out[port]
+            packet = self.packets[flit.packet]
+            if flit.head:
+                packet.head_out[link] = n
+            if flit.tail:
+                packet.tail_out[link] = n
+            self.sink_due[link].append((n + 1, vc))
+
+        # Send from the sources, then count the credits that the inputs returned
+        in_pins = [[None] * 5 for _ in range(COLUMNS)]
+        credit_pins = [[None] * 5 for _ in range(COLUMNS)]
+        for link in range(LINK_COUNT):
+            column, port = entry_point(link)
+            queue = self.queue[link]
+            if self.active[link] is None and queue and queue[0].earliest <= n:
+                self.active[link] = queue.popleft()
+            packet = self.active[link]
+            returned = routers[column].in_credit[port]
+            if packet is not None and self.source_credit[link][packet.vc] > 0:
+                self.source_credit[link][packet.vc] -= 1
+                flit = Flit(packet.id, packet.sent == 0, packet.sent == packet.length - 1, packet.dest)
+                in_pins[column][port] = (packet.vc, flit)
+                if flit.head:
+                    packet.head_in = n
+                packet.sent += 1
+                if flit.tail:
+                    packet.tail_in = n
+                    self.active[link] = None
+            if returned is not None:
+                self.source_credit[link][returned] += 1
+
+            # Return one credit from the sink
+            due = self.sink_due[link]
+            while due and due[0][0] <= n:
+                self.sink_owed[link][due.popleft()[1]] += 1
+            if self.held[link]:
+                continue
+            owed = [self.sink_owed[link][(self.sink_last[link] + 1 + k) % VC_COUNT] > 0 for k in range(VC_COUNT)]
+            k = cyclic_pick(owed, 0)
+            if k is not None:
+                vc = (self.sink_last[link] + 1 + k) % VC_COUNT
+                self.sink_last[link] = vc
+                self.sink_owed[link][vc] -= 1
+                credit_pins[column][port] = vc
+
+        # Connect the links between routers, which have no register
+        for k in range(1, COLUMNS):
+            in_pins[k][WEST] = routers[k - 1].out[EAST]
+            credit_pins[k][WEST] = routers[k - 1].in_credit[EAST]
+            in_pins[k - 1][EAST] = routers[k].out[WEST]
+            credit_pins[k - 1][EAST] = routers[k].in_credit[WEST]
+        for k in self.columns:
+            routers[k].step(n, in_pins[k], credit_pins[k])
+        self.cycle += 1
+
+    def run(self, limit):
+        """Run until every packet has left the row, or to cycle limit; return True if all have left."""
+        while self.cycle < limit:
+            self.step()
+            if self.done() and all(packet.sent == packet.length for packet in self.packets):
+                return True
+        return False
+
+
+def read_case(path):
+    """Row, streams and sink holds of a case file."""
+    row_id = 3
+    streams = []
+    holds = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("//"):
+                continue
+            if words[0] == "row":
+                row_id = int(words[1])
+            elif words[0] == "stream":
+                start, count, length = [int(word) for word in words[4:7]]
+                dest = int(words[9], 16) | (int(words[10], 16) << 64)
+                streams.append((int(words[1]), int(words[2]), link_of_name(words[3]), start, count, length,
+                                int(words[7], 16), int(words[8]), dest))
+            elif words[0] == "hold":
+                holds.append((link_of_name(words[1]), int(words[2]), int(words[3])))
+    return row_id, streams, holds
+
+
+def case_model(row_id, streams, holds, phase, threshold=0, order=reservation_order, columns=range(COLUMNS)):
+    """A row model loaded with one phase of a case."""
+    model = RowCycleModel(row_id, threshold, order, columns)
+    for link, start, end in holds:
+        model.hold(link, start, end)
+    for tag, stream_phase, link, start, count, length, vcmask, gap, dest in streams:
+        if stream_phase == phase:
+            model.add_stream(tag, link, start, count, length, vcmask, gap, dest)
+    return model
+
+
+def timeline(path, phase, threshold, limit):
+    """Print every delivery of one phase of a case, as the testbench's +deliveries option does."""
+    row_id, streams, holds = read_case(path)
+    model = case_model(row_id, streams, holds, phase, threshold)
+    finished = model.run(limit)
+    for packet in model.packets:
+        for link in packet.outputs:
+            times = (packet.head_in, packet.tail_in, packet.head_out.get(link), packet.tail_out.get(link))
+            print("delivery %d %d %s %d %d %d %d" % ((packet.id, packet.tag, link_name(link)) +
+                                                      tuple(-1 if time is None else time for time in times)))
+    for event in model.log:
+        if event[2] != "allocate":
+            print("reservation %d router %d %s %s" % (event[0], event[1], event[2], " ".join(str(e) for e in event[3:7])))
+    print("model: %d packets, %s by cycle %d" % (len(model.packets), "all delivered" if finished else "NOT delivered",
+                                                  model.cycle))
+    return 0 if finished else 1
+
+
 # Self-test
 def expect(condition, text, failures):
     if not condition:
@@ -454,7 +955,13 @@ def main():
     parser.add_argument("--check", action="store_true", help="run the self-test")
     parser.add_argument("--route", nargs=4, metavar=("ROW", "LINK", "BITMAP", "AGENTS"),
                         help="print the delivery of one packet (tile bitmap and agent bits 79:64 in hex)")
+    parser.add_argument("--timeline", metavar="CASE", help="run one phase of a case file cycle by cycle")
+    parser.add_argument("--phase", type=int, default=0, help="phase of --timeline")
+    parser.add_argument("--threshold", type=int, default=0, help="anti-starvation threshold of --timeline, 0 for none")
+    parser.add_argument("--limit", type=int, default=20000, help="last cycle of --timeline")
     args = parser.parse_args()
+    if args.timeline:
+        return timeline(args.timeline, args.phase, args.threshold, args.limit)
     if args.check:
         return self_check()
     if args.route:
