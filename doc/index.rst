@@ -9,5 +9,6 @@ document                 contents
 Interface                ports, links, routing, registers and resets, as seen from the pins
 Specification            structure, pipeline, deadlock argument, clocking, floorplan, budgets
 Design review            findings against the architecture, their fixes and covering runs
+Integration              placing the row on the chip: outline, pins, clocks, power, budgets, resets, scan, open items
 Protocol models          the Murphi models of the link protocol and the router pipeline, and their results
 =======================  =====================================================================
