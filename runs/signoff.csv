@@ -26,7 +26,7 @@ router,excepted_endpoints,0
 router,exceptions,3
 router,hold_slack_ns,0.003274
 router,period_ns,1
-router,power_mw,87.0642
+router,power_mw,72.0706
 router,setup_slack_ns,0.132717
 router,synth_cells,29193
 router,timed_endpoints,25744
