@@ -69,22 +69,13 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=collision",
-      "+test=end_agents",
-      "+test=one_class",
-      "+test=credits",
-      "+test=core_reset",
+      "+tests=random,end_agents,one_class",
+      "+tests=random,counters,credits +seed=2",
+      "+tests=collision,reservation_crossed,reservation_rank",
+      "+tests=core_reset,config",
       "+test=apb_reset",
-      "+test=config",
-      "+test=counters",
-      "+test=reservation_crossed",
-      "+test=starvation",
-      "+test=starvation +threshold=1",
-      "+test=starvation +threshold=255",
-      "+test=starvation +threshold=0",
-      "+test=reservation_rank"
+      "+test=starvation +thresholds=16,1,255,0",
+      "+tests=reservation_classes,reservation_exit,reservation_config,reservation_reset"
     ]
   },
   "spec": "doc/specification.rst",

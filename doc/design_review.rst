@@ -73,7 +73,7 @@ A covering run that does not exist yet names the stage that adds it.
      - The final drop's reservation holds some outputs while it waits for others. Router A is west of router B. A local multicast in A needs north and east, one in B north and west, and both reserve north first. A waits for east, but B's west input is full of heads that need B's north output, which B's reservation refuses. B waits for west in the same way, and neither reservation completes.
      - high
      - Not built yet. The rule for the drop is in the specification (Final RTL drop, Reservation rule): a reservation takes its outputs in the fixed order east, west, north, south, ``local``, end-agent exit, refuses only new VC allocations of its own class, and there is one reservation for each class. The deadlock argument is extended for it (Deadlock freedom, Reservations of the final drop).
-     - ``+test=reservation_crossed`` and the other cases of the drop's test plan (specification, Final RTL drop), added with the drop
+     - ``+test=reservation_crossed`` and the other cases of the drop's test plan (specification, Final RTL drop), in the drop's testbench patch, passing on the final revision's RTL
    * - R13
      - An order that rotates only when its top-ranked input advances stops on an input that never carries a flit, such as ``north`` in the chip's northern row. With ``west`` then ranked above ``local``, a class 0 stream from ``west`` wins the east output in every cycle, and a class 1 packet at ``local`` waits for class 0.
      - medium
@@ -95,7 +95,7 @@ The check also covered these and found them to hold: pin counts per edge against
 Final RTL drop
 --------------
 
-Findings R16 to R24 came from a review of the final drop's rules before its RTL was written, by a reader who had only the requirements and the specification. Each came with a failing case worked cycle by cycle. The drop's RTL then settled the open points, and the specification states the rules as that RTL implements them. The cases named under "covered by" are added with the drop's testbench and do not exist yet.
+Findings R16 to R24 came from a review of the final drop's rules before its RTL was written, by a reader who had only the requirements and the specification. Each came with a failing case worked cycle by cycle. The drop's RTL then settled the open points, and the specification states the rules as that RTL implements them. The cases named under "covered by" are in the drop's testbench patch and run on the final revision's RTL (see the run record Testbench and mutants, Final revision).
 
 .. list-table::
    :header-rows: 1
@@ -110,46 +110,46 @@ Findings R16 to R24 came from a review of the final drop's rules before its RTL 
      - The rule did not say what a write to ``cfg[23:16]`` does with traffic running. Lowered from 200 to 16 under two waiting multicasts at router 3, a count that has to equal the threshold never does, and both heads wait as in the base design. Written to 0 and back 20 cycles later under a reservation that holds east, a reservation that kept its state would complete on east after the eastbound stream had been allocated east's VCs, on a VC that is owned or short of room, which breaks rule B.
      - high
      - A head is starving in every cycle in which the threshold is not 0 and its count is at least the threshold, and the count runs while the threshold is 0. Starving VCs queue by the start of their present spell, with ties in port and VC order. A write of 0 ends a reservation and releases its outputs, raising the threshold ends none, and every reservation starts at the first output of the order (specification, Final RTL drop, Reservation rule, and Deadlock freedom, Reservations of the final drop).
-     - ``+test=reservation_config``: the threshold lowered below two waiting counts (the ``local`` head goes first), raised above the holder's count (the reservation completes), and set to 0 and back under a held reservation (every packet arrives whole, and each sender holds its full allowance when idle)
+     - ``+test=reservation_config`` (run ``+tests=reservation_classes,reservation_exit,reservation_config,reservation_reset``): the threshold lowered from 200 to 16 under heads from ``west`` and ``local``, where the ``local`` head leaves first although the ``west`` head waited longer; raised to 255 under the ``local`` head's reservation, where a packet for east sent after the raise still leaves after that head; and set to 0 and back 70 cycles later under a held reservation, where a refused packet leaves before the reservation's head, every packet arrives whole with five credits at its head, and each sender holds its full allowance when idle. It fails on the base RTL, and on copies of the cycle model whose ties go to the longest wait, whose count must equal the threshold, whose raised threshold ends a reservation, or whose write of 0 ends none
    * - R17
      - Software clears the north enable with class 0 traffic running. At router 3 a local multicast (east and north) takes east and then waits for north, whose VCs are owned by packets that cannot leave. East is refused to every other class 0 head while north stays disabled, so the row's eastbound class 0 stream stops, although it needs no north output, and later starving class 0 heads at router 3 wait behind the reservation.
      - medium
      - A software rule. The threshold is set to 0 in or before the write that clears an output enable, and written again once the enable is set (specification, Final RTL drop, and Interface, Configuration). The same effect while a class is held up downstream has no remedy in the rule, and the specification states it.
-     - ``+test=reservation_config``: north disabled under a waiting reservation, with the threshold written to 0 first (the eastbound stream keeps moving) and without it (the stream resumes and the multicast leaves within the bound once north is enabled)
+     - ``+test=reservation_config`` (run ``+tests=reservation_classes,reservation_exit,reservation_config,reservation_reset``): north disabled under class 0 traffic with the threshold set to 0 in the same write, where ``local5_out`` carries at least 90 flits in 100 cycles, and without it, where ``local5_out`` carries none for 130 cycles and the multicast leaves within the bound once north is enabled. A case file whose disabling write keeps the threshold at 16 fails the first
    * - R18
      - The rule said that the allocation order stops on a refused top-ranked head until the reservation ends. With ``west`` top-ranked, a refused class 0 head in west VC0 and a class 1 head in west VC2 that can request, the base rule rotates when the class 1 head is allocated, and after the reservation ends it keeps ``west`` on top while the refused head still cannot request. Because the order is shared, a class 1 head at a low-ranked input also waited on a class 0 reservation, against the claim that the classes never wait on each other's reservations.
      - medium
      - The order follows its base rule, which the drop's RTL does not change. The claim now says that a starving head never waits for the other class's reservation, and that heads of the other class can wait longer while a refused head stops the shared order.
-     - ``+test=reservation_rank`` (the refused ``west`` head top-ranked in the allocation order); ``+test=reservation_classes``
+     - ``+test=reservation_rank`` (run ``+tests=collision,reservation_crossed,reservation_rank``; the refused ``west`` head top-ranked in the allocation order); ``+test=reservation_classes`` (run ``+tests=reservation_classes,reservation_exit,reservation_config,reservation_reset``; a class 1 multicast takes a reservation of its own and leaves within its bound while the class 0 reservation waits for north, which fails on a copy of the cycle model with one reservation for the router)
    * - R19
      - Takes and completions were not placed against the allocator's limits per cycle. At router 3 a class 0 reservation that holds east takes north in the cycle in which a class 1 head at the top-ranked ``south`` input requests north alone. North could allocate both, or either could slip a cycle. The VC allocator's statement that a top-ranked input is allocated in the first cycle in which one of its heads can request also failed where a take refused that head.
      - medium
      - A take sees the state at the start of the cycle, takes at most one output and allocates nothing, and each output allocates one VC of each class per cycle as in the base design. A head with a branch that its class's reservation holds or waits for cannot request. The reservation's head is allocated by an ordinary request in the cycle of the last take, or is offered first at its input in the next cycle (class 0 first), and the reservation ends one cycle after the allocation (specification, VC allocator, and Final RTL drop, Reservation rule).
-     - ``+test=reservation_classes`` (a class 1 head allocated on north in the cycle of a class 0 take there); ``+test=reservation_rank``
+     - ``+test=reservation_classes`` (run ``+tests=reservation_classes,reservation_exit,reservation_config,reservation_reset``): single-flit class 1 packets to north leave ``north3_out`` by the model's cycles, one of them allocated in cycle 317, in which the class 0 reservation takes north. The final RTL matched the model delivery for delivery, and a case file that asks for that packet one cycle earlier fails. ``+test=reservation_rank``
    * - R20
      - The rule departed from the requirement in four places without saying so. It has one reservation for each class instead of the oldest VC alone, takes outputs in a fixed order instead of as they free, refuses only heads of its own class instead of all other requests, and counts only heads with more than one branch. The literal rule hangs. Taking outputs as they free hangs in R12's case, and a refusal of both classes hangs at router 3 when a class 0 reservation holds east and waits for ``local``, while tile 3 accepts class 0 only once its class 1 replies, which need east, can enter.
      - medium
      - The specification states the four narrowings and the reason for each (Final RTL drop).
-     - ``+test=reservation_crossed`` (fixed order); ``+test=reservation_classes`` (own class only)
+     - ``+test=reservation_crossed`` (run ``+tests=collision,reservation_crossed,reservation_rank``; fixed order); ``+test=reservation_classes`` (own class only: the class 1 packets to north keep the model's cycles while the class 0 reservation waits for north, and fail on a copy of the cycle model whose reservations refuse both classes)
    * - R21
      - The switch section said that the final drop can refuse an output to the top-ranked input of the switch order. The drop leaves switch grants alone, and an allocator built from that sentence would stop allocated packets on held outputs. ``reservation_rank`` asked for top rank in both orders, although the switch order moves every cycle and affects nothing that the case checks.
      - low
      - The sentence now gives a disabled output as the reason for the rule's general form and says that the drop does not change switch grants. The case asks for top rank in the allocation order only.
-     - ``+test=reservation_rank`` (the allocated packet keeps moving on the held east output)
+     - ``+test=reservation_rank`` (run ``+tests=collision,reservation_crossed,reservation_rank``; the allocated packet's tail leaves the held east output by the model's cycle)
    * - R22
      - Every case of the drop's test plan was class 0 at routers 3 and 4, with a fixed threshold, fixed enables and no reset. A refusal of both classes, the generic order at routers 0 and 7 (exit not last), writes to ``cfg`` under a reservation, a disabled output and a reset during a reservation would all have passed it.
      - medium
      - The drop's test plan gains a case for each, added with the drop's testbench.
-     - ``+test=reservation_classes``; ``+test=reservation_exit`` (routers 0 and 7); ``+test=reservation_config``; ``+test=reservation_reset`` (``rst_n`` during a reservation, and ``presetn`` alone during a threshold write)
+     - ``+test=reservation_classes``; ``+test=reservation_exit`` (routers 0 and 7, where the agents' packets fail their bound on a copy of the cycle model that takes the exit before north); ``+test=reservation_config``; ``+test=reservation_reset`` (``rst_n`` while a reservation holds east and west, and ``presetn`` alone during a threshold write); all four in the run ``+tests=reservation_classes,reservation_exit,reservation_config,reservation_reset``
    * - R23
      - Some pass conditions were internal states that the block's pins do not show ("with east and west taken by the reservation", "waits as in the base design"). The claim that ``+threshold=255`` catches a count that wraps does not follow, because a reservation starts from a single starving cycle. With one multicast, a count that wraps after 255 still passes. The 255 run also passes only while the crossing streams outlast the head's wait.
      - low
      - The pass conditions are stated at the block pins with the drop's testbench. The multicast's exit is bounded from below by the threshold, the pin trace at threshold 0 equals the base design's, and the 255 run adds a second starving multicast at router 3, which a wrapping count would make miss its turn.
-     - ``+test=starvation`` at thresholds 0, 1, 16 and 255
+     - ``+test=starvation`` at thresholds 16, 1, 255 and 0 in the run ``+test=starvation +thresholds=16,1,255,0``, with the pass conditions at the block pins. A wait count that wraps is not caught. With it the second multicast at 255 loses its turn, but an ordinary request allocates it soon after the first one forks, within the same bound, and the cycle model with a wrapping count passes (specification, Final RTL drop, Test plan)
    * - R24
      - The deadlock section claimed a bound wherever the outputs that a head reserves keep opening. At router 3 an older local multicast holds east and waits for north, whose class 0 traffic is held up in the row above. An east-input multicast that became starving later sees west and ``local`` keep opening, but it never gets the reservation and, between crossing streams, is never allocated.
      - low
      - The claim now needs the outputs of every older reservation of the class at the router to keep opening too (specification, Deadlock freedom, Reservations of the final drop).
-     - ``+test=reservation_config``: a later starving multicast at router 3 waits while an older reservation waits for disabled north, and leaves within the bound once north is enabled
+     - ``+test=reservation_config`` (run ``+tests=reservation_classes,reservation_exit,reservation_config,reservation_reset``): a multicast from router 3's east input starves while an older reservation waits for disabled north, and leaves within the bound for the four outputs of both reservations once north is enabled
 
 The review also worked these cases and found them to hold: the fixed order in the crossed case and over routers 2, 3 and 4, each step of the induction, both classes with an agent's one-way dependency between them, held and awaited outputs whose VCs are owned by packets that wait on the reserving router, the reset rules, ties among heads that become starving together at a fixed threshold, and the traffic of ``reservation_crossed``, ``starvation`` and ``reservation_rank``. A script that is not part of the project checked every row of the refusal table for all eight routers, every arrival link and every pair of held and awaited outputs, which also shows why the exit must come last at routers 0 and 7.

@@ -491,30 +491,44 @@ A reservation that waits for an output with no VC to give refuses the outputs it
 Test plan
 ~~~~~~~~~
 
-These cases will be added to the block testbench with the drop, and their traffic files generated into ``tests/cases/`` with the others. Each case writes the threshold into ``CFG`` before its traffic starts. A packet's bound counts from the cycle in which its tail enters the block. It is the bound of ``+test=collision`` (the hop latency for each router passed, plus 20 cycles), plus the threshold, plus 20 cycles for each output that the reservation takes. Twenty cycles cover one packet on the output and the credit loop of about eight cycles.
+The block testbench runs these cases on the final revision, with their traffic generated into ``tests/cases/`` by the reference model like the others. Each case writes the threshold into ``CFG`` before its traffic starts, and a case whose checks depend on the model's timing starts after a core reset, in the first cycle in which both orders of every router rank ``local`` first, as the model's cycle 0 does. Every check is made at the block pins. In every case the testbench also requires each packet to arrive whole, each head to leave on a VC with at least five credits, and each sender to hold its whole allowance once the row is idle.
+
+A packet's bound counts from the cycle in which its tail enters the block. It is the bound of ``+test=collision`` (the hop latency for each router passed, plus 20 cycles), plus the threshold, plus 20 cycles for each output that the reservation takes. Twenty cycles cover one packet on the output and the credit loop of about eight cycles. Where the reservation must first wait for a sink that holds its credits, the bound counts from the sink's release instead, and where it must wait for a ``CFG`` write, from the write's start plus 83 cycles, and the threshold is then left out. The 83 cycles are up to 10 to the next ``pclk`` falling edge, six ``pclk`` cycles for the transfer, 12 to reach the last router and one to take effect. A head that waits behind another reservation of its class adds 20 cycles for each output that the other takes. For the last four cases below, the generator runs the case in the model and requires every check to pass, and where a ``CFG`` write decides the timing, it does so once with the write taking effect at router 0 10 cycles after its start and once 75 cycles after it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 22 44 34
 
    * - testbench case
      - traffic
      - passes when
    * - ``+test=reservation_crossed`` (``tests/cases/reservation_crossed.txt``)
      - Routers 3 and 4 of one row, class 0, threshold 16. The north sinks of both routers hold back their credits while six packets for router 4's north output fill the VCs of its west input, six packets for router 3's north output fill the VCs of its east input, and a local multicast head in router 3 (north and east) and one in router 4 (north and west) pass the threshold. The sinks then return credits at full rate.
-     - All tails leave within 200 cycles of the release. Each north output then carries 35 flits. The bound is loose, because the hang that the case looks for does not end.
-   * - ``+test=starvation`` (``tests/cases/allocation_stall.txt``)
-     - The multicast head at ``local3`` between crossing west-east streams, which in the base design waits until the streams end (design review finding R11). Threshold 16.
-     - All tails leave within the bound, with east and west taken by the reservation.
-   * - ``+test=starvation +threshold=1`` and ``+threshold=255``
-     - The same case at both ends of the threshold's range.
-     - All tails leave within the bound, which also catches a count that wraps. At 255 the head is not allocated before it has waited 255 cycles.
-   * - ``+test=starvation +threshold=0``
+     - All tails leave within 200 cycles of the release, and each north output carries the model's 35 flits. The bound is loose, because the hang that the case looks for does not end.
+   * - ``+test=starvation`` at threshold 16 (``tests/cases/allocation_stall.txt``)
+     - The multicast head at ``local3`` between crossing west-east streams, which in the base design waits until the streams end (design review finding R11).
+     - The multicast's tails leave within the bound for two outputs, and its head leaves no earlier than the threshold after its latency through idle routers.
+   * - ``+test=starvation`` at thresholds 1 and 255
+     - The same case at both ends of the threshold's range. At 255 a second multicast follows on the other class 0 VC of ``local3``.
+     - As at 16, for both multicasts at 255. The bench does not catch a wait count that wraps instead of stopping at 255. A reservation starts from a single starving cycle and lasts until its head is allocated, so only a head that starts to starve while its class's reservation is taken can show a wrap. At 255 that is the second multicast. With a wrapping count it starves for one cycle and loses its turn, but an ordinary request allocates it soon after the first multicast forks, within the same bound. The cycle model with a count that wraps passes the case.
+   * - ``+test=starvation`` at threshold 0
      - The same case with the reservation off, the reset value.
-     - The multicast head waits as in the base design, and ``+test=collision`` passes unchanged.
+     - The multicast's tails leave later than the bound at threshold 255, as in the base design. ``+test=collision`` passes unchanged.
    * - ``+test=reservation_rank`` (``tests/cases/reservation_rank.txt``)
      - Router 3, class 0, threshold 16. A local multicast head (east and north) holds east while streams from ``south`` and ``east`` keep north busy. The ``west`` input, timed with the reference model to be top-ranked in the allocation order when east is taken, sends an allocated packet on east and then offers a head for east, which is refused.
-     - The allocated packet keeps moving on east, the refused head is allocated after the reservation ends, and all tails leave within the bound.
+     - The allocated packet's tail leaves by the model's cycle, the refused head leaves after the multicast's head on their common output, and all tails leave within the bound.
+   * - ``+test=reservation_classes`` (``tests/cases/reservation_classes.txt``)
+     - Router 3, threshold 16. The north sink holds the credits of its class 0 VCs until cycle 300. A class 0 multicast at ``local3`` (east, west and north) takes east and west and waits for north, and a class 1 multicast at ``local3`` (east and west) waits between crossing class 1 streams. A class 0 packet from ``local2`` needs east. Single-flit class 1 packets from ``south3`` reach north every other cycle around the release, and by the model one of them is allocated in cycle 317, in which the class 0 reservation takes north.
+     - The class 1 multicast leaves within the bound for two outputs while the class 0 reservation still waits. Each class 1 packet leaves ``north3_out`` by the model's cycle. The class 0 multicast leaves within the bound for three outputs from the release, and the class 0 packet from ``local2`` leaves ``local5_out`` after it.
+   * - ``+test=reservation_exit`` (``tests/cases/reservation_exit.txt``)
+     - Routers 0 and 7, class 0, threshold 16, north sinks held until cycle 300. A local multicast at router 0 (east, north and the west agent) and one at router 7 (west, north and the east agent) pass the threshold. Packets from ``north0``, ``south0``, ``north7`` and ``south7`` to the own row's agents follow, and each agent sends a packet through the output that its router's reservation holds.
+     - Every packet for an agent leaves within the bound of ``+test=collision``, which fails if the exit is taken before north. Each agent's own packet leaves after the multicast on their common output, and both multicasts leave within the bound for three outputs from the release.
+   * - ``+test=reservation_config`` (``tests/cases/reservation_config.txt``)
+     - Router 3, class 0, in four parts. (1) At threshold 200, heads from ``west`` and then ``local`` (both east and north) wait for a held north. The threshold is lowered to 16, and later raised to 255 while the ``local`` head's reservation waits. A packet for east follows each write. (2) North's class 0 VCs are filled and held, a multicast's reservation takes east, and the threshold is written to 0 and 70 cycles later back to 16 while an eastbound stream waits. (3) North is disabled under a northbound stream, with the threshold set to 0 in the same write, while an eastbound stream runs and a multicast needs east and north. One write then enables north and sets 16. (4) As (3) with the threshold left at 16, and a later multicast from the east input needs west and north.
+     - (1) The ``local`` head leaves ``local4_out`` before the ``west`` head and before both later packets, and within the bound from the release. (2) The first eastbound packet leaves ``local5_out`` before the multicast, and the multicast leaves within the bound from the release. (3) ``local5_out`` carries at least 90 flits in 100 cycles while north is disabled, and the multicast leaves within the bound from the enabling write. (4) ``local5_out`` carries no flit for 130 cycles while north is disabled, and both multicasts leave within the bound from the enabling write, the later one with 20 cycles for each of the four outputs that the two reservations take.
+   * - ``+test=reservation_reset`` (``tests/cases/reservation_reset.txt``)
+     - Router 3, class 0. (Phase 0) At threshold 16 with north held, a multicast (east, west and north) between crossing streams has taken east and west when ``rst_n`` falls for 20 cycles. (Phase 1) Unicast packets then cross router 3 east, west and north, and the crossing streams and a multicast run at the threshold's reset value until 16 is written. (Phase 2) After another core reset, ``presetn`` is pulsed during a write of 16 under the same traffic.
+     - ``CFG`` reads 0x0000001F after the ``rst_n`` pulse, and every sender holds its allowance. The unicast packets leave within the bound of ``+test=collision``. The phase 1 multicast's head leaves no earlier than the write's start plus its latency through idle routers, and its tails within the bound from the write. In phase 2 ``presetn`` cuts the write short, the first read of ``CFG`` after ``presetn`` returns the written or the reset value, the testbench writes again on the reset value, and the multicast leaves within the bound from the write that took effect.
 
 Verification figures
 --------------------

@@ -22,6 +22,8 @@ class CaseFile:
         self.rows = {}
         self.streams = []
         self.holds = []
+        self.writes = []
+        self.events = []
         self.checks = []
 
     def stream(self, phase, link, start, count, length, vcmask, gap, dest):
@@ -39,9 +41,34 @@ class CaseFile:
             self.lines.append("route %d %s %016x %04x %d" % ((tag, m.link_name(out)) + m.split(mask) + (hops,)))
         return tag
 
-    def hold(self, link, start, end):
-        """Hold the credits of an output's sink from cycle start to end of the case; start -1 holds them from reset."""
-        self.holds.append((link, start, end))
+    def hold(self, link, start, end, vcmask=None):
+        """Hold the credits of an output's sink from cycle start to end of the case; start -1 holds them from reset.
+        A VC mask holds those VCs alone."""
+        if vcmask is None:
+            self.holds.append((link, start, end))
+        else:
+            self.holds.append((link, start, end, vcmask))
+
+    def configure(self, phase, cycle, value):
+        """Write CFG in a cycle of a phase; a cycle of -1 writes it before the phase starts."""
+        self.writes.append((phase, cycle, value))
+
+    def event(self, text):
+        """A reset that the testbench applies during the case."""
+        self.events.append(text)
+
+    def bound(self, tag, start, extra):
+        """The tails of stream tag leave within the bound of +test=collision counted from the later of their entry and
+        the case's cycle start, plus extra cycles."""
+        self.checks.append("bound %d %d %d" % (tag, start, extra))
+
+    def after(self, tag, link, cycle):
+        """The heads of stream tag leave link no earlier than the given cycle of their phase."""
+        self.checks.append("after %d %s %d" % (tag, m.link_name(link), cycle))
+
+    def flits(self, phase, link, start, end, low, high):
+        """Link carries low to high flits in the cycles start to end - 1 of a phase."""
+        self.checks.append("flits %d %s %d %d %d %d" % (phase, m.link_name(link), start, end, low, high))
 
     def latest(self, tag, link, cycle):
         """The tail of stream tag leaves link by the given cycle of the case."""
@@ -53,7 +80,10 @@ class CaseFile:
 
     def write(self, folder):
         text = [HEADER, "// %s\n" % self.title, "row %d\n" % self.row_id]
-        text += ["hold %s %d %d\n" % (m.link_name(link), start, end) for link, start, end in self.holds]
+        for hold in self.holds:
+            text.append("hold %s %d %d" % ((m.link_name(hold[0]),) + hold[1:3]) + "".join(" %x" % v for v in hold[3:]) + "\n")
+        text += ["write %d %d %08x\n" % write for write in self.writes]
+        text += [line + "\n" for line in self.events]
         text += [line + "\n" for line in self.checks]
         text += [line + "\n" for line in self.lines]
         for phase in sorted(self.rows):
@@ -333,6 +363,299 @@ def reservation_rank(folder):
                        "east is taken")
 
 
+def run_phase(case, phase, limit, write_delay=m.WRITE_DELAY[0], order=m.reservation_order, holds=None):
+    """Run one phase of a case in the cycle model, with its CFG writes and its holds, or the holds given."""
+    writes = [(cycle, value) for write_phase, cycle, value in case.writes if write_phase == phase]
+    model = m.case_model(case.row_id, case.streams, case.holds if holds is None else holds, phase, order=order,
+                         writes=writes, write_delay=write_delay)
+    if not model.run(limit):
+        raise RuntimeError("%s phase %d: the model does not deliver every packet by cycle %d" % (case.name, phase, limit))
+    return model
+
+
+def judge(case, phase, model):
+    """The testbench's checks of one phase, applied to the model's deliveries; returns the failures."""
+    failures = []
+    tags = {stream[0] for stream in case.streams if stream[1] == phase}
+    packets = [packet for packet in model.packets if packet.tag in tags]
+    for line in case.checks:
+        words = line.split()
+        if words[0] == "bound" and int(words[1]) in tags:
+            tag, start, extra = [int(word) for word in words[1:4]]
+            for packet in packets:
+                if packet.tag != tag:
+                    continue
+                hops = m.deliver(case.row_id, packet.link, packet.dest)[0]
+                for link in packet.outputs:
+                    bound = max(packet.tail_in, start) + m.HOP_CYCLES * hops[link][1] + 20 + extra
+                    if packet.tail_out[link] > bound:
+                        failures.append("%s: packet %d of stream %d left %s at %d, bound %d" %
+                                        (line, packet.id, tag, m.link_name(link), packet.tail_out[link], bound))
+        elif words[0] in ("latest", "after") and int(words[1]) in tags:
+            link = m.link_of_name(words[2])
+            for packet in packets:
+                if packet.tag != int(words[1]):
+                    continue
+                if words[0] == "latest" and packet.tail_out[link] > int(words[3]):
+                    failures.append("%s: tail at %d" % (line, packet.tail_out[link]))
+                if words[0] == "after" and packet.head_out[link] < int(words[3]):
+                    failures.append("%s: head at %d" % (line, packet.head_out[link]))
+        elif words[0] == "before" and int(words[1]) in tags:
+            link = m.link_of_name(words[3])
+            heads = [max(packet.head_out[link] for packet in packets if packet.tag == int(word)) for word in words[1:3]]
+            if heads[0] >= heads[1]:
+                failures.append("%s: heads at %d and %d" % (line, heads[0], heads[1]))
+        elif words[0] == "flits" and int(words[1]) == phase:
+            link = m.link_of_name(words[2])
+            start, end, low, high = [int(word) for word in words[3:7]]
+            count = len([cycle for cycle in model.exits[link] if start <= cycle < end])
+            if not low <= count <= high:
+                failures.append("%s: %d flits" % (line, count))
+    return failures
+
+
+def checked_phase(case, phase, limit, holds=None):
+    """Run a phase at the earliest and the latest effect of its CFG writes, and require every check to pass."""
+    delays = sorted(set(m.WRITE_DELAY)) if any(write[0] == phase and write[1] >= 0 for write in case.writes) else [0]
+    models = []
+    for delay in delays:
+        model = run_phase(case, phase, limit, delay, holds=holds)
+        failures = judge(case, phase, model)
+        if failures:
+            raise RuntimeError("%s phase %d, CFG writes %d cycles late: %s" % (case.name, phase, delay, "; ".join(failures)))
+        models.append(model)
+    return models[0]
+
+
+def log_events(model, column, kind):
+    return [event for event in model.log if event[1] == column and event[2] == kind]
+
+
+def single(case, phase, link, start, vcmask, dest, length=5):
+    return case.stream(phase, link, start, 1, length, vcmask, 0, dest)
+
+
+CFG_ENABLES = 0x1F
+
+
+def threshold_value(threshold, enables=CFG_ENABLES):
+    return enables | threshold << 16
+
+
+def reservation_bound(threshold, outputs):
+    """Cycles that the specification's bound adds for a reservation: the threshold and 20 for each output taken."""
+    return threshold + 20 * outputs
+
+
+def reservation_classes(folder):
+    title = ("Router 3 at threshold 16: a class 0 reservation holds east and west and waits for north, whose class 0 VCs "
+             "are held, while a class 1 multicast between crossing class 1 streams takes a reservation of its own, and "
+             "class 1 packets to north are allocated as the class 0 reservation takes it")
+    y = 3
+    release = 300
+    for offset in range(2):
+        case = CaseFile("reservation_classes.txt", y, title)
+        case.configure(0, -1, threshold_value(16))
+        case.hold(8 + 3, -1, release, 0x3)
+
+        # Keep both class 1 VCs of router 3's east and west outputs busy
+        case.stream(0, 2, 0, 60, 5, 0x4, 0, m.bit(5, y))
+        case.stream(0, 1, 0, 60, 5, 0x8, 0, m.bit(6, y))
+        case.stream(0, 4, 2, 60, 5, 0x4, 0, m.bit(1, y))
+        case.stream(0, 5, 2, 60, 5, 0x8, 0, m.bit(0, y))
+
+        # Send a class 0 multicast to east, west and north, then a class 1 multicast to east and west once the class 1
+        # streams leave it no cycle in which both have a VC
+        held = single(case, 0, 3, 40, 0x1, m.bit(3, 1) | m.bit(1, y) | m.bit(5, y))
+        other = single(case, 0, 3, 120, 0x4, m.bit(1, y) | m.bit(5, y))
+
+        # Send a class 0 packet through the held east output, and class 1 packets to north every other cycle
+        refused = single(case, 0, 2, 150, 0x1, m.bit(5, y))
+        singles = [single(case, 0, 16 + 3, release - 20 + offset + 2 * n, 0x4 << (n % 2), m.bit(3, 1), 1) for n in range(40)]
+        model = run_phase(case, 0, 1500)
+        takes = [event for event in log_events(model, 3, "take") if event[3] == 0 and event[4] == m.NORTH]
+        allocated = [event for event in log_events(model, 3, "allocate") if event[5] == 1 << m.NORTH and event[4] >= 2]
+        if not takes or takes[0][0] not in [event[0] for event in allocated]:
+            continue
+        case.title += "; by the model north is taken in cycle %d" % takes[0][0]
+
+        # Check the class 1 multicast against its own reservation's bound, the class 0 one from the release
+        case.bound(other, 0, reservation_bound(16, 2))
+        case.bound(held, release, reservation_bound(0, 3))
+        case.before(held, refused, 5)
+        for tag in singles:
+            packet = [packet for packet in model.packets if packet.tag == tag][0]
+            case.latest(tag, 8 + 3, packet.tail_out[8 + 3])
+        checked_phase(case, 0, 1500)
+        base = m.case_model(case.row_id, case.streams, case.holds, 0)
+        base.run(1500)
+        if not [failure for failure in judge(case, 0, base) if failure.startswith("bound %d " % other)]:
+            raise RuntimeError("reservation_classes.txt: the class 1 multicast meets its bound without reservations")
+        case.write(folder)
+        return
+    raise RuntimeError("reservation_classes.txt: no class 1 packet is allocated north in the cycle of the class 0 take")
+
+
+def reservation_exit(folder):
+    case = CaseFile("reservation_exit.txt", 3, "Routers 0 and 7 at threshold 16: each local multicast takes its branches "
+                    "with the end-agent exit last, so packets for the agent pass while it waits for north")
+    y = 3
+    release = 300
+    case.configure(0, -1, threshold_value(16))
+    case.hold(8 + 0, -1, release)
+    case.hold(8 + 7, -1, release)
+
+    # Send a multicast to east, north and the west agent at router 0, and to west, north and the east agent at router 7
+    west_end = single(case, 0, 0, 40, 0x1, m.bit(1, y) | m.bit(0, 1) | m.west_agent(y))
+    east_end = single(case, 0, 7, 40, 0x1, m.bit(6, y) | m.bit(7, 1) | m.east_agent(y))
+
+    # Send packets for the agents from the mesh inputs of columns 0 and 7 while the reservations wait for north
+    agents = []
+    for start in (100, 150, 200):
+        agents.append(single(case, 0, 8 + 0, start, 0x1, m.west_agent(y)))
+        agents.append(single(case, 0, 16 + 0, start + 10, 0x2, m.west_agent(y)))
+        agents.append(single(case, 0, 8 + 7, start, 0x1, m.east_agent(y)))
+        agents.append(single(case, 0, 16 + 7, start + 10, 0x2, m.east_agent(y)))
+
+    # Send packets from the agents through the outputs that the reservations hold
+    from_west = single(case, 0, m.LINK_WEST, 120, 0x1, m.bit(1, y))
+    from_east = single(case, 0, m.LINK_EAST, 120, 0x1, m.bit(6, y))
+    for tag in agents:
+        case.bound(tag, 0, 0)
+    case.before(west_end, from_west, 1)
+    case.before(east_end, from_east, 6)
+    case.bound(west_end, release, reservation_bound(0, 3))
+    case.bound(east_end, release, reservation_bound(0, 3))
+    model = checked_phase(case, 0, 1000)
+    generic = run_phase(case, 0, 1000, order=lambda column: [m.EAST, m.WEST, m.NORTH, m.SOUTH, m.LOCAL])
+    if not judge(case, 0, generic):
+        raise RuntimeError("reservation_exit.txt: the generic order passes the case")
+    case.title += "; by the model north is taken in cycle %d" % log_events(model, 0, "take")[-1][0]
+    case.write(folder)
+
+
+def reservation_config(folder):
+    case = CaseFile("reservation_config.txt", 3, "CFG writes at router 3 with class 0 reservations: the threshold lowered "
+                    "under two waiting multicasts and raised under a reservation, set to 0 and back, and north disabled "
+                    "with the threshold set to 0 in the same write and without it")
+    y = 3
+    effect = m.WRITE_EFFECT
+    route = m.bit(3, 1)
+
+    # Lower the threshold from 200 to 16 while heads from west and local wait for north; local goes first
+    release = 500
+    case.configure(0, -1, threshold_value(200))
+    case.hold(8 + 3, -1, release)
+    west = single(case, 0, 2, 0, 0x1, m.bit(4, y) | route)
+    local = single(case, 0, 3, 30, 0x1, m.bit(4, y) | route)
+    case.configure(0, 60, threshold_value(16))
+    lowered = single(case, 0, 2, 180, 0x1, m.bit(4, y))
+
+    # Raise the threshold above the reservation's count
+    case.configure(0, 200, threshold_value(255))
+    raised = single(case, 0, 2, 320, 0x2, m.bit(4, y))
+    case.before(local, west, 4)
+    case.before(local, lowered, 4)
+    case.before(local, raised, 4)
+    case.bound(local, release, reservation_bound(0, 2))
+
+    # Set the threshold to 0 and back while a reservation holds east and waits for north, whose class 0 VCs are full
+    start = 700
+    case.configure(0, start - 100, threshold_value(16))
+    case.hold(8 + 3, start - 60, start + 300)
+    case.stream(0, 16 + 3, start - 40, 6, 5, 0x3, 0, route)
+    held = single(case, 0, 3, start + 40, 0x1, m.bit(5, y) | route)
+    first = single(case, 0, 2, start + 80, 0x1, m.bit(5, y))
+    case.stream(0, 2, start + 85, 9, 5, 0x3, 0, m.bit(5, y))
+    case.configure(0, start + 100, threshold_value(0))
+    case.configure(0, start + 170, threshold_value(16))
+    case.before(first, held, 5)
+    case.bound(held, start + 300, reservation_bound(0, 2))
+
+    # Disable north with the threshold set to 0 in the same write; the eastbound stream keeps moving
+    start = 1200
+    north_off = CFG_ENABLES & ~(1 << m.NORTH)
+    case.stream(0, 16 + 3, start, 60, 5, 0x3, 0, route)
+    case.configure(0, start + 20, threshold_value(0, north_off))
+    case.stream(0, 2, start + 100, 30, 5, 0x3, 0, m.bit(5, y))
+    waiting = single(case, 0, 3, start + 110, 0x1, m.bit(5, y) | route)
+    case.configure(0, start + 260, threshold_value(16))
+    case.flits(0, 5, start + 150, start + 250, 90, 100)
+    case.bound(waiting, start + 260 + effect, reservation_bound(0, 2))
+
+    # Disable north alone; the reservation holds east, the stream stops, and a later multicast waits behind it
+    start = 1800
+    case.stream(0, 16 + 3, start, 60, 5, 0x3, 0, route)
+    case.configure(0, start + 20, threshold_value(16, north_off))
+    older = single(case, 0, 3, start + 110, 0x1, m.bit(5, y) | route)
+    later = single(case, 0, 4, start + 130, 0x1, m.bit(2, y) | route)
+    case.stream(0, 2, start + 150, 30, 5, 0x3, 0, m.bit(5, y))
+    case.configure(0, start + 300, threshold_value(16))
+    case.flits(0, 5, start + 170, start + 300, 0, 0)
+    case.bound(older, start + 300 + effect, reservation_bound(0, 2))
+    case.bound(later, start + 300 + effect, reservation_bound(0, 4))
+    model = checked_phase(case, 0, 4000)
+    cancels = log_events(model, 3, "cancel")
+    if len(cancels) != 1:
+        raise RuntimeError("reservation_config.txt: the write of 0 ends %d reservations in the model" % len(cancels))
+    case.write(folder)
+
+
+def stall_streams(case, phase, start, count):
+    """Keep both class 0 VCs of router 3's east and west outputs busy, as in allocation_stall.txt."""
+    y = 3
+    case.stream(phase, 2, start, count, 5, 0x1, 0, m.bit(5, y))
+    case.stream(phase, 1, start, count, 5, 0x2, 0, m.bit(6, y))
+    case.stream(phase, 4, start + 2, count, 5, 0x1, 0, m.bit(1, y))
+    case.stream(phase, 5, start + 2, count, 5, 0x2, 0, m.bit(0, y))
+
+
+def reservation_reset(folder):
+    case = CaseFile("reservation_reset.txt", 3, "Resets at router 3: rst_n while a reservation holds east and west and "
+                    "waits for north (phase 0), traffic and a threshold write after it (phase 1), and presetn alone "
+                    "during a threshold write (phase 2)")
+    y = 3
+    effect = m.WRITE_EFFECT
+    pulse = 150
+
+    # Hold north from reset, and reserve east and west for a multicast that also needs north
+    case.configure(0, -1, threshold_value(16))
+    case.hold(8 + 3, -1, 100000)
+    stall_streams(case, 0, 0, 60)
+    single(case, 0, 3, 40, 0x1, m.bit(1, y) | m.bit(5, y) | m.bit(3, 1))
+    case.event("reset 0 %d" % pulse)
+
+    # Send through the outputs that the reservation held, at the reset value of the threshold, then write 16
+    units = [single(case, 1, 2, 10, 0x1, m.bit(5, y)), single(case, 1, 4, 10, 0x1, m.bit(1, y)),
+             single(case, 1, 16 + 3, 10, 0x1, m.bit(3, 1))]
+    stall_streams(case, 1, 40, 100)
+    after_reset = single(case, 1, 3, 240, 0x1, m.bit(1, y) | m.bit(5, y))
+    case.configure(1, 300, threshold_value(16))
+    for tag in units:
+        case.bound(tag, 0, 0)
+    case.after(after_reset, 1, 300 + m.HOP_CYCLES * 3)
+    case.bound(after_reset, 300 + effect, reservation_bound(0, 2))
+
+    # Write the threshold with presetn pulsed during the transfer; the bench writes again if the write was lost
+    case.configure(2, -1, threshold_value(0))
+    stall_streams(case, 2, 40, 100)
+    during_apb_reset = single(case, 2, 3, 240, 0x1, m.bit(1, y) | m.bit(5, y))
+    case.configure(2, 300, threshold_value(16))
+    case.event("apb_reset 2 300")
+    case.bound(during_apb_reset, 300 + effect, reservation_bound(0, 2))
+
+    # Check that the reservation holds east and west and waits for north when rst_n falls
+    model = m.case_model(case.row_id, case.streams, case.holds, 0, writes=[(-1, threshold_value(16))])
+    model.run(pulse)
+    takes = [event for event in log_events(model, 3, "take") if event[0] < pulse]
+    if sorted(event[4] for event in takes) != [m.WEST, m.EAST] or log_events(model, 3, "release"):
+        raise RuntimeError("reservation_reset.txt: no reservation holds east and west at the reset")
+    case.title += "; by the model east and west are taken in cycles %d and %d" % (takes[0][0], takes[1][0])
+    checked_phase(case, 1, 1500, holds=[])
+    checked_phase(case, 2, 1500, holds=[])
+    case.write(folder)
+
+
 def end_agents(folder):
     for row_id in (3, 0, 7, 2, 5):
         name = "end_agents.txt" if row_id == 3 else "end_agents_row%d.txt" % row_id
@@ -500,8 +823,9 @@ def main():
     args = parser.parse_args()
     folder = os.path.normpath(args.out)
     os.makedirs(folder, exist_ok=True)
-    for build in (workload, one_class, latency, collision, allocation_stall, reservation_crossed, reservation_rank, end_agents,
-                  credits, config, counters, routes):
+    for build in (workload, one_class, latency, collision, allocation_stall, reservation_crossed, reservation_rank,
+                  reservation_classes, reservation_exit, reservation_config, reservation_reset, end_agents, credits, config,
+                  counters, routes):
         build(folder)
     return 0
 

@@ -298,13 +298,17 @@ class CycleRouter:
 
     Each step computes the next state of every register from the present one, as the clock edge does. Each input
     picks its next switch offer a cycle ahead, for both outcomes of the fork, as the base design does. The final
-    drop's reservations act when the threshold, fixed for a run, is above zero.
+    drop's reservations act while the threshold is above zero. The threshold and the output enables are those of
+    the router's configuration register in the cycle, and the row model changes them as CFG writes reach it.
     """
 
     def __init__(self, column, row_id, threshold, order, log):
         self.x = column
         self.y = row_id
         self.threshold = threshold
+        self.initial_threshold = threshold
+        self.enable = 0x1F
+        self.enable_next = 0x1F
         self.order = order
         self.log = log
         self.trace = None
@@ -370,6 +374,14 @@ class CycleRouter:
                     self.starving_since[p][v] = None
                 elif self.starving_since[p][v] is None:
                     self.starving_since[p][v] = cycle
+
+        # Release the reservations without an allocation while the threshold is 0
+        for c in range(2):
+            if self.threshold == 0 and self.holder[c] is not None:
+                self.log.append((cycle, self.x, "cancel", c) + self.holder[c])
+                self.holder[c] = None
+                self.held[c] = 0
+                self.ending[c] = False
 
         # Let each class's reservation refuse the branches it holds or waits for, and take the awaited one if it is open
         refused = [0, 0]
@@ -478,6 +490,8 @@ class CycleRouter:
                     continue
                 write = link is not None and link[0] == v
                 branches = [b for b in range(5) if self.packet_mask[p][v] >> b & 1]
+                if self.packet_mask[p][v] & ~self.enable_next:
+                    continue
                 ready_held[v] = (present[p][v] or write) and all(hold_ok[b][self.out_vc[p][v][b]] for b in branches)
                 if v == offer:
                     more = len(self.queue[p][v]) > 1 or write
@@ -491,7 +505,7 @@ class CycleRouter:
             else:
                 self.switch_first[p] = offer if offer is not None else self.switch_first[p]
                 chosen = cyclic_pick(ready_held, self.switch_first[p])
-            if chosen is None and granted[p]:
+            if chosen is None and granted[p] and not masks[p] & ~self.enable_next:
                 chosen = pick[p]
             self.offer[p] = chosen
             self.request[p] = 0
@@ -594,8 +608,10 @@ class RowCycleModel:
         self.sink_due = [deque() for _ in range(LINK_COUNT)]
         self.sink_owed = [[0] * VC_COUNT for _ in range(LINK_COUNT)]
         self.sink_last = [0] * LINK_COUNT
-        self.held = [False] * LINK_COUNT
+        self.held = [0] * LINK_COUNT
         self.holds = []
+        self.writes = []
+        self.exits = [[] for _ in range(LINK_COUNT)]
         self.cycle = 0
 
     def add(self, link, dest, length, vc, earliest, tag=0):
@@ -615,14 +631,29 @@ class RowCycleModel:
         for n in range(count):
             self.add(link, dest, length, vcs[n % len(vcs)], start + n * (length + gap), tag)
 
-    def hold(self, link, start, end):
-        """Hold the credits of an output's sink from cycle start to end; a start below 0 holds them from reset."""
+    def hold(self, link, start, end, vcmask=(1 << VC_COUNT) - 1):
+        """Hold the credits of the VCs in vcmask of an output's sink from cycle start to end; a start below 0 holds
+        them from reset."""
         if start < 0:
             column, port = entry_point(link)
-            self.routers[column].credits[port] = [0] * VC_COUNT
-            self.sink_owed[link] = [ENTRIES_PER_VC] * VC_COUNT
-            self.held[link] = True
-        self.holds.append((link, start, end))
+            for vc in range(VC_COUNT):
+                if vcmask >> vc & 1:
+                    self.routers[column].credits[port][vc] = 0
+                    self.sink_owed[link][vc] = ENTRIES_PER_VC
+            self.held[link] |= vcmask
+        self.holds.append((link, start, end, vcmask))
+
+    def write(self, cycle, value, delay):
+        """A CFG write issued in the case's cycle, which router k holds from cycle + delay + k on."""
+        self.writes.append((cycle + delay, (value >> 16) & 0xFF, value & 0x1F))
+
+    def configuration(self, column, cycle):
+        """Threshold and output enables that router column holds in a cycle, from the initial ones and the writes."""
+        value = (self.routers[column].initial_threshold, 0x1F)
+        for start, threshold, enable in sorted(self.writes):
+            if start + column <= cycle:
+                value = (threshold, enable)
+        return value
 
     def done(self):
         return all(len(packet.tail_out) == len(packet.outputs) for packet in self.packets)
@@ -630,11 +661,15 @@ class RowCycleModel:
     def step(self):
         n = self.cycle
         routers = self.routers
-        for link, start, end in self.holds:
+        for link, start, end, vcmask in self.holds:
             if n == start:
-                self.held[link] = True
+                self.held[link] |= vcmask
             if n == end:
-                self.held[link] = False
+                self.held[link] &= ~vcmask
+        if self.writes:
+            for k in self.columns:
+                routers[k].threshold, routers[k].enable = self.configuration(k, n)
+                routers[k].enable_next = self.configuration(k, n + 1)[1]
 
         # Receive the flits on the block outputs
         for link in range(LINK_COUNT):
@@ -648,6 +683,7 @@ class RowCycleModel:
             if flit.tail:
                 packet.tail_out[link] = n
             self.sink_due[link].append((n + 1, vc))
+            self.exits[link].append(n)
 
         # Send from the sources, then count the credits that the inputs returned
         in_pins = [[None] * 5 for _ in range(COLUMNS)]
@@ -676,9 +712,8 @@ class RowCycleModel:
             due = self.sink_due[link]
             while due and due[0][0] <= n:
                 self.sink_owed[link][due.popleft()[1]] += 1
-            if self.held[link]:
-                continue
-            owed = [self.sink_owed[link][(self.sink_last[link] + 1 + k) % VC_COUNT] > 0 for k in range(VC_COUNT)]
+            owed = [self.sink_owed[link][(self.sink_last[link] + 1 + k) % VC_COUNT] > 0 and
+                    not self.held[link] >> ((self.sink_last[link] + 1 + k) % VC_COUNT) & 1 for k in range(VC_COUNT)]
             k = cyclic_pick(owed, 0)
             if k is not None:
                 vc = (self.sink_last[link] + 1 + k) % VC_COUNT
@@ -723,15 +758,43 @@ def read_case(path):
                 streams.append((int(words[1]), int(words[2]), link_of_name(words[3]), start, count, length,
                                 int(words[7], 16), int(words[8]), dest))
             elif words[0] == "hold":
-                holds.append((link_of_name(words[1]), int(words[2]), int(words[3])))
+                holds.append((link_of_name(words[1]), int(words[2]), int(words[3])) +
+                             tuple(int(word, 16) for word in words[4:5]))
     return row_id, streams, holds
 
 
-def case_model(row_id, streams, holds, phase, threshold=0, order=reservation_order, columns=range(COLUMNS)):
+def read_writes(path, phase):
+    """CFG writes of one phase of a case file, as (cycle, value); a cycle below 0 is written before the phase starts."""
+    writes = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "write" and int(words[1]) == phase:
+                writes.append((int(words[2]), int(words[3], 16)))
+    return writes
+
+
+# Cycles from the case cycle in which the testbench starts a CFG write to the cycle in which router 0 holds the
+# value, at least and at most. The setup phase starts at the next pclk falling edge, the transfer takes five or six
+# pclk cycles, and the value reaches router k within 12 cycles of its end and takes effect a cycle later, so every
+# router holds it by WRITE_EFFECT. The clk side writes the register before the transfer ends, so the least delay is
+# taken as the first pclk edge after the setup phase.
+WRITE_DELAY = (10, 75)
+WRITE_EFFECT = 10 + 60 + 12 + 1
+
+
+def case_model(row_id, streams, holds, phase, threshold=0, order=reservation_order, columns=range(COLUMNS),
+               writes=(), write_delay=WRITE_DELAY[0]):
     """A row model loaded with one phase of a case."""
     model = RowCycleModel(row_id, threshold, order, columns)
-    for link, start, end in holds:
-        model.hold(link, start, end)
+    for hold in holds:
+        model.hold(*hold)
+    for cycle, value in writes:
+        if cycle < 0:
+            for router in model.routers:
+                router.threshold = router.initial_threshold = (value >> 16) & 0xFF
+        else:
+            model.write(cycle, value, write_delay)
     for tag, stream_phase, link, start, count, length, vcmask, gap, dest in streams:
         if stream_phase == phase:
             model.add_stream(tag, link, start, count, length, vcmask, gap, dest)
@@ -741,7 +804,7 @@ def case_model(row_id, streams, holds, phase, threshold=0, order=reservation_ord
 def timeline(path, phase, threshold, limit):
     """Print every delivery of one phase of a case, as the testbench's +deliveries option does."""
     row_id, streams, holds = read_case(path)
-    model = case_model(row_id, streams, holds, phase, threshold)
+    model = case_model(row_id, streams, holds, phase, threshold, writes=read_writes(path, phase))
     finished = model.run(limit)
     for packet in model.packets:
         for link in packet.outputs:

@@ -1,13 +1,15 @@
 Testbench and mutants
 =====================
 
-The block testbench runs twelve times through ``signoff run --only lock,design,bench,mutants`` at both levels
-(``make ci``). The router is tested where it stands, through the row's bench, in all eight copies.
+The base revision's block testbench runs twelve times through ``signoff run --only lock,design,bench,mutants`` at
+both levels (``make ci``). The router is tested where it stands, through the row's bench, in all eight copies. The
+final revision's bench also holds the drop's cases and runs them in nine runs, several tests to a run (Final
+revision, below).
 
 Bench
 -----
 
-All twelve runs pass on the RTL of this revision, in 16.8 s of simulation together (limit 40 s). The workload
+All twelve runs pass on the base RTL, in 16.8 s of simulation together (limit 40 s). The workload
 prints ``FIGURE port_throughput_pct 100.00`` (every one of the 26 block outputs, both classes, multicast included,
 over a 1,000-cycle window), and each class alone also gives 100%. The latency probes print
 ``FIGURE hop_latency_cycles 5``.
@@ -101,3 +103,77 @@ left to the scan mode's static timing.
 
 ``make allocation-stall`` runs the case of design review finding R11 on the row testbench. It fails, as expected:
 the multicast head from ``local3`` leaves 2,320 cycles after the 20-cycle bound. It stands in ``signoff/pending``.
+
+Final revision
+--------------
+
+Each configuration allows twelve bench runs, and the drop adds ten tests to the twelve of the base. The final
+bench therefore runs several tests in one simulation. ``+tests=a,b`` runs the tests in turn, each from a reset of
+both ``rst_n`` and ``presetn``, with its own checks and its own ``TEST ... PASS`` or ``TEST ... FAIL`` line, and the
+run ends with ``BENCH PASS`` only if every test passed. ``+thresholds=16,1,255,0`` repeats ``+test=starvation`` at
+each threshold. Other plusargs apply to every test of the run, and ``+test=NAME`` still runs one test. The runs of
+``designs/noc_row_final.json`` and ``designs/router_final.json`` are the same:
+
+=====================================================================================  ===========
+run                                                                                    wall time
+=====================================================================================  ===========
+``+test=workload``                                                                     0.20 s
+``+test=latency``                                                                      0.22 s
+``+tests=random,end_agents,one_class``                                                 0.94 s
+``+tests=random,counters,credits +seed=2``                                             1.49 s
+``+tests=collision,reservation_crossed,reservation_rank``                              1.09 s
+``+tests=core_reset,config``                                                           1.80 s
+``+test=apb_reset``                                                                    1.87 s
+``+test=starvation +thresholds=16,1,255,0``                                            1.84 s
+``+tests=reservation_classes,reservation_exit,reservation_config,reservation_reset``   1.13 s
+=====================================================================================  ===========
+
+The wall times are Verilator's, from the row's run below. After ``make final-source``, both configurations pass:
+
+.. code-block:: text
+
+   $ signoff run signoff/noc_row_final.toml -j 2 --only lock,design,bench --out build/final_tb2/bench
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        13 of 13 items passed, 57 s
+   $ signoff run signoff/router_final.toml -j 2 --only lock,design,bench --out build/final_tb2/bench_router
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        12 of 12 items passed, 50 s
+
+Both print ``bench_port_throughput_pct=100`` and ``bench_hop_latency_cycles=5``, and their reports give 10.5 s and
+9.8 s of simulation. Coverage, mutants and gate-level simulation were not run with this bench.
+
+The drop's cases were also run on the base RTL, in a Verilator build of the final bench with ``rtl/`` and
+``+tests=reservation_crossed,reservation_rank,starvation,reservation_classes,reservation_exit,reservation_config,reservation_reset
++thresholds=16,1,255,0``. ``reservation_crossed`` and ``starvation`` at threshold 0 pass there, as they must
+without reservations, and the eight others fail. Each new check was seen to fail once:
+
+=====================================  ==========================================================================
+check                                  failed on
+=====================================  ==========================================================================
+bound of a tail                        base RTL (``reservation_classes``: class 1 multicast in cycle 319 against
+                                       215; ``reservation_reset``: 799 against 458); a copy of
+                                       ``reservation_exit.txt`` that bounds an agent's refused packet (335
+                                       against 154)
+one head before another                base RTL (``reservation_exit``: the agents' packets in cycle 130, the
+                                       multicasts in 326; ``reservation_config``; ``reservation_classes``)
+latest tail                            a copy of ``reservation_classes.txt`` that asks for the class 1 packet
+                                       allocated in the take cycle one cycle earlier (323 against 322)
+earliest head                          the cycle model with the threshold kept through ``rst_n`` (282 against 315)
+flits in a window                      a copy of ``reservation_config.txt`` whose disabling write keeps the
+                                       threshold at 16 (0 flits, 90 at least); base RTL (130 flits, none allowed)
+=====================================  ==========================================================================
+
+The generator also runs ``reservation_exit`` with the exit taken before north and requires it to fail. Copies of
+the cycle model with one rule broken fail the cases as follows: one reservation for the router and a refusal of both
+classes fail ``reservation_classes``, and ties that go to the longest wait, a count that must equal the threshold, a
+raised threshold that ends the reservation and a write of 0 that ends none fail ``reservation_config``.
+
+Left unchecked: a wait count that wraps after 255 passes ``starvation`` at 255, ``reservation_classes``,
+``reservation_exit``, ``reservation_config`` and ``reservation_reset`` in the cycle model (specification, Final RTL
+drop, Test plan). The unicast bound of ``reservation_reset`` after ``rst_n`` was not seen to fail. The one bad input
+tried, a cycle model that keeps the reservation through the reset, passes it, because the threshold's reset value
+of 0 ends that reservation. In both runs
+the write that ``presetn`` met was carried out, so the path that writes again was not taken. In the out-enable parts
+of ``reservation_config`` the model's deliveries differ from the RTL's by up to 10 cycles, because the model does not
+time an output enable exactly, and the checks there hold at both ends of the write's timing instead. On
+``reservation_classes`` and ``reservation_exit`` the RTL matched the model delivery for delivery.
