@@ -200,3 +200,59 @@ ECO round's partial reroute of the 3,343 nets it touched stopped on DRT-1231 (no
 The base tree was restored for the sixth pass (f9b0e53). A tree for the fork loop has to give the allocators and
 the input VCs' head registers a common branch as far down as it can, so that reconvergence pessimism removes the
 derate, rather than balance leaves that are far apart; a trim after routing needs the whole-route ECO of the row.
+
+Sixth pass, with the changed locked limits
+------------------------------------------
+
+``router-sixth-pass`` is the router rebuilt by ``make signoff THREADS=14 SIGNOFF_JOBS=8`` at f9b0e53, in the
+working checkout, whose build folder had been emptied on this machine earlier in the day (the router's files are
+those of the fifth pass). The tree stage onward ran in the command (1,061 s); synthesis to placement came from a
+``make router`` of the same files earlier that day. The build repeated the fifth pass exactly: the routed router
+missed hold by 11.5 ps (121 endpoints), the round added 72 hold buffers, and it reported setup +131.5 ps and hold
++4.6 ps on its extracted wires.
+
+The locked limits no longer add 1.5 mW to each SRAM. The router's power fell from 87.1 to 72.1 mW, but the IR drop
+did not move: 0.80014% (5.6 mV) at ``sram_clock_buffer_3`` (48.1, 114.2 um), the BUFx12 that drives one north
+SRAM's two clock pins. The run in the command ended SIGNOFF FAIL with 27 checks passing, on ``ir`` (its pending
+row had been taken out ahead of the run, on the expectation that the drop would follow the SRAM power) and on
+``record`` (power 72.071 against the recorded 87.064 mW). The row was put back, the power recorded again
+(``signoff run signoff/router.toml --only power --record``), and the router's run repeated.
+
+Where the flow's area goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from the final database by instance name and cell (fillers left out), against the synthesized netlist
+(``build/router/synth/stat.txt``, 5,811.6 um2 with the SRAMs):
+
+=====================================  ========  ============  =============================================
+part                                   cells     area (um2)    added by
+=====================================  ========  ============  =============================================
+SRAMs                                  10        2,340.8       synthesis
+flip-flops                             4,550     1,658.5       scan swap, +331.7 over the 1,326.8 of DFFHQNx1
+logic and synthesis buffers            22,215    2,017.5       synthesis, less buffer removal, plus sizing
+repair buffers (``place*``, ...)       1,904     226.7         repair at placement and global route
+hold buffers (``hold*``)               2,385     233.1         tree stage 2,033, global route 247, ECO 72
+clock tree                             1,029     176.8         tree stage, BUFx12 throughout, SRAM taps
+port buffers (``input*``, ``output*``) 1,377     100.6         floorplan
+tap cells                              3,625     105.7         floorplan
+ties and lockup latches                648       29.7          placement (tie spreading) and scan
+total                                  37,743    6,889.5       46.48% of the 14,821.4 um2 core
+=====================================  ========  ============  =============================================
+
+The flow adds 1,077.9 um2 (7.3 points of utilization): the scan swap 331.7, the hold buffers 233.1, the clock tree
+176.8, taps 105.7, port buffers 100.6, and about 100 um2 of repair and sizing over synthesis. The base target of
+about 44% is 6,521 um2, 368 um2 less. The final drop adds 294.3 um2 at synthesis (31,722 cells against 29,203,
+``make final-synth``), which would put the final revision at about 48.5% with the same overheads.
+
+Run again after those two changes, ``signoff run signoff/router.toml -j 4`` ended SIGNOFF OPEN with 28 checks
+passing (``record`` among them) and ``ir`` open at 0.80%:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 934 s
+           fail drop/VDD: 0.80014 % (at most 0.75), 5.6 mV at sram_clock_buffer_3 (48.114, 114.21) [open: ...]
+   figures: ... power_mw=72.071 period_ns=1 setup_slack_ns=0.13355 hold_slack_ns=0.004563 ...
+   SIGNOFF OPEN router (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The final report (``make router-final-report``) reads setup +131.5 ps at SS, hold +19.0 ps at SS and +4.6 ps at
+FF, and the fork loop +146.5 ps, as on the fifth pass.
