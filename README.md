@@ -40,6 +40,22 @@ together. It adds 482 cells to the synthesized router and no pin. Findings R12, 
 (see the Design review document). Finding R11 (the allocation order stalls behind a head that cannot request) is still
 open, and the final drop bounds its multicast case.
 
+## Final RTL drop
+
+The final drop adds multicast anti-starvation to the router (specification, Final RTL drop): a wait count in
+each input VC, a threshold in `cfg[23:16]`, and one reservation for each class that takes its head's outputs in a
+fixed order. It is an ECO on the frozen design. Its RTL and testbench changes are the patches `eco/rtl.patch` and
+`eco/tb.patch`, which `make final-source` applies to a copy of the sources, and the final revision is laid out by
+the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its rules were reviewed before the RTL
+(design review findings R16 to R24), and its reservation is model-checked (`make model`). Where it stands:
+
+| item | result | run |
+| --- | --- | --- |
+| synthesized router | 31,722 cells and 6,105.9 um2, against 29,203 and 5,811.6 um2 (+294.3 um2); with the base's layout overheads about 48.5% utilization, above the limit of 48% | `make final-synth` |
+| block testbench | every base test and the ten drop tests pass on the final RTL at both levels, in nine runs | `signoff run signoff/noc_row_final.toml --only lock,design,bench` and `router_final.toml` (`runs/function.rst`) |
+| reservation model | no hang in 325,353 states; the order with north first hangs | `make model`, `make model-selftest` |
+| layout, timing, coverage, mutants, sign-off | not run yet | |
+
 ## Targets and results
 
 | target | specification | measured | run |
@@ -108,6 +124,8 @@ packages that the project's scripts use.
 | `make router` | the router through scan, clock tree, routing and the ECO round to `build/router/final.gds` |
 | `make router-final-report` | the routed router's timing and fork loop from its extracted parasitics, and its picture |
 | `make noc_row` | the router views, the row's synthesis, floorplan, grid, placement with scan, clock trunk, routing, ECO round and GDS |
+| `make final-source`, `make final-synth` | the sources with the final drop's patches in `build/final/src`, and the patched router's synthesis beside the base's |
+| `make final-router`, `make final-noc_row` | the final revision's router to GDS with its views, and its row, by the base flow in `build/final/ws` |
 | `make model` | the Murphi models of the link protocol, the router pipeline and the final drop's reservations (outside CI); `make model-selftest` expects the reservation model with north taken first to hang |
 
 CI runs `.ci/run` on a clean checkout. It installs the Debian packages with `scripts/install_tools.sh` and runs
