@@ -404,3 +404,46 @@ threads where the pass used 14). Global route ended with no overflow and 296,555
 (the pass: 0, 296,688 um, +5.1 and -0.9 ps; the thread count alone changes the placement, so the two are not a
 like-for-like comparison). On global-route parasitics its router ``clk`` pins stood within 6.6 ps at SS. It was not
 routed in detail.
+
+Sixth pass, with the grid, scan_out and presetn changes
+--------------------------------------------------------
+
+``noc_row-sixth-pass`` is ``make signoff THREADS=14 SIGNOFF_JOBS=8`` at f9b0e53 in the working checkout, with
+``router-sixth-pass`` (the same router as the fifth pass). The build folder had been emptied on this machine the same
+day; the row's synthesis, floorplan, grid and placement came from a ``make noc_row-place`` of the same files and
+router views earlier that day, and the tree stage onward ran in the command (5,087 s). Against the fifth pass it
+carries the router grid's 0.27 um halo and the scan_out gates on the port buffer's net (39796f2), and the ECO
+round's hold timing of ``presetn`` (cc180fa).
+
+============================================  ==========================  ==========================
+figure                                        fifth pass                  sixth pass
+============================================  ==========================  ==========================
+hold buffers after the tree                   3,807                       3,795
+setup / hold at global route                  +5.1 / -0.9 ps              +25.3 / -18.3 ps
+detailed route, eight repair iterations       3                           4
+ECO round on the routed wires                 setup -20.5, hold -132.6 ps setup -6.4, hold -110.2 ps
+ECO buffers                                   18 slew, 117 hold           14 slew, 1,386 hold
+ECO whole route, eight repair iterations      4                           190 (168 shorts, M6)
+final, extracted (func, SS)                   setup +11.9, hold +5.0 ps   setup -2,610.6, hold +1.7 ps
+============================================  ==========================  ==========================
+
+Read on the routed database with the ECO round's constraints (``scan_en`` and ``presetn`` timed as in the scan
+SDC, test controls free), 1,095 endpoints were within 6 ps of a hold miss: 299 ``SE`` pins from ``scan_en``, only 2
+reset pins from ``presetn``, and about 750 router input pins fed from the block's own ``local``, ``north`` and
+``south`` input ports of routers 0 to 3 (``local0_in_flit`` 127, ``local1_in_flit`` 128, ``north1_in_flit`` 128,
+``north0_in_flit`` 107, ``south1_in_flit`` 104 and others). Those ports are timed from the row's mean register
+arrival, and the routed trunk clocks routers 0 to 3 later than the tree stage estimated, as on the fifth pass, but
+here by enough that their inputs miss hold after routing. The round's 1,386 hold buffers went mostly onto the
+``local`` and ``north`` inputs, whose pins and buffers lie in the 2.16 um band over the routers, and the whole route
+could not fit them: it ended with 190 violations, 168 of them M6 shorts over routers 0 and 1 (around x = 210 um,
+y = 127 um), and with long detours. The worst setup path now runs from ``local2_in_flit[42]`` through a 107 fF net
+to ``hold15333`` (HB4) and a 105 fF net to ``hold11001``, 2,610.6 ps late at SS.
+
+The row's ``signoff`` run in the command failed ``electrical`` (40 slew and 11 capacitance misses on those hold
+buffers' nets) and ``lvs`` (2 shorts, VDD to VSS to ``local0_in_flit[20]`` to ``local0_in_flit[24]``, and
+``net10815`` to ``net450``), with ``slack`` open (setup -2.6146 ns on 20 endpoints at SS, hold -2.2 ps at TT),
+``routing`` open (1 V3 and 9 V6 cut spacings over router 0 on ``local0_in_flit`` wires, 7 M3 and the 2 M5 spacings at
+the north ports) and ``ir`` open. The grid's halo moved the IR drop off the rail above the routers, but both rails
+now miss inside the routers: VSS 4.98% (34.9 mV) at router 0 (106.0, 67.5 um) and VDD 5.13% (35.9 mV) at router 4
+(631.3, 67.9 um), where the fifth pass had VDD at 1.71%. Why the routers' own nodes now drop more was not found in
+this session.

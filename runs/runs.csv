@@ -32,3 +32,5 @@ noc_row-fifth-pass-grid-scanout,global_route,25.3,,-18.3,0,,,,,
 router-tree-balance,cts,43.1,,-3.3,,,6873,,,
 router-tree-balance,final,107.1,,5.3,0,0,,,133.8,
 router-sixth-pass,final,131.5,,4.6,0,0,6889.5,37743,146.5,46.48
+noc_row-sixth-pass,route,,,,0,4,,,,
+noc_row-sixth-pass-eco,final,-2610.6,,1.7,,190,,,,
