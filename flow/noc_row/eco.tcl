@@ -16,16 +16,18 @@ read_parasitics $build/route.spef
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay [get_ports scan_en]
 
-# Time presetn for hold as the scan SDC does
-# The functional SDC cuts presetn's hold paths, because it is released through the APB reset synchronizer. With
-# test_mode high the tester drives the APB flops' resets from presetn directly, and the scan SDC times it from
-# pclk's mean register arrival with a minimum delay of 0 (the fifth pass missed that removal by 30.8 ps at SS).
-unset_path_exceptions -hold -from [get_ports presetn]
+# Time the resets for hold as the scan SDC does
+# The functional SDC cuts the resets' hold paths, because each is released through its reset synchronizer. With
+# test_mode high the tester drives the flops' resets directly, and the scan SDC times rst_n from clk's and presetn
+# from pclk's mean register arrival with a minimum delay of 0 (removal missed by 30.8 ps from presetn on the fifth
+# pass, and by 12.8 ps from rst_n on the sixth, once presetn was timed here).
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
 
 # Mend the misses left after routing
 # A round removes the fillers, repairs slew and setup in the functional mode and hold with the test controls
-# free (with scan_en and presetn timed as in the scan SDC), and legalizes the new and resized cells. It runs only
+# free (with scan_en and the resets timed as in the scan SDC), and legalizes the new and resized cells. It runs only
 # when one of these misses, so a clean routed block passes through as it is.
 set setup_slack [sta::worst_slack -max]
 set slew_misses [sta::max_slew_violation_count]
