@@ -447,3 +447,11 @@ the north ports) and ``ir`` open. The grid's halo moved the IR drop off the rail
 now miss inside the routers: VSS 4.98% (34.9 mV) at router 0 (106.0, 67.5 um) and VDD 5.13% (35.9 mV) at router 4
 (631.3, 67.9 um), where the fifth pass had VDD at 1.71%. Why the routers' own nodes now drop more was not found in
 this session.
+
+The run ended SIGNOFF FAIL with 23 checks passing, after 2,434 s. Besides the items above, ``drc`` failed on the
+reroute's detours over routers 0 and 1 (22 "M6 may not bend" at y = 126.73 um, 1 "M7 may not bend", 2 M7
+spacings), and ``record`` on the figures that the pass moved (power 586.8 mW against 706.6 mW with the changed
+limits, setup slack, cell area and wire length); ``levels`` stayed open on the router's IR drop. ``bench``,
+``coverage``, ``mutants``, ``gatesim``, ``equiv``, ``rtl``, ``crossings``, ``exceptions``, ``constrained``,
+``sdc``, ``power``, ``grid``, ``placement`` and ``macros`` passed. The fifth pass stays the row's best routed
+result.
