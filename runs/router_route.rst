@@ -256,3 +256,32 @@ passing (``record`` among them) and ``ir`` open at 0.80%:
 
 The final report (``make router-final-report``) reads setup +131.5 ps at SS, hold +19.0 ps at SS and +4.6 ps at
 FF, and the fork loop +146.5 ps, as on the fifth pass.
+
+Final revision, first build
+---------------------------
+
+``router-final-first`` is the final revision's router, built by ``make final-router THREADS=6`` at 53d5a78: the
+base Makefile and flow scripts, unchanged, on the sources with ``eco/rtl.patch`` applied (``eco/README.rst``),
+from synthesis to GDS and its views. It was built once, by hand, beside the sixth pass; ``make signoff`` does not
+build it yet.
+
+==========================================  ==========================  ==========================
+figure                                      base, sixth pass            final revision
+==========================================  ==========================  ==========================
+synthesized cells / area with SRAMs         29,203 / 5,811.6 um2        31,722 / 6,105.9 um2
+flip-flops                                  4,550                       4,860
+placed cells, taps and SRAMs                6,889.5 um2                 7,248.2 um2
+utilization (``make checks-utilization``)   46.48%                      48.90% (fails the 48% limit)
+hold buffers (tree, global route, ECO)      2,033 / 247 / 72            1,998 / 158 / 140
+setup, func at SS (``final_report.tcl``)    +131.5 ps                   +121.7 ps
+hold, func at FF                            +4.6 ps                     +5.9 ps
+fork loop                                   +146.5 ps                   +133.6 ps
+==========================================  ==========================  ==========================
+
+The drop adds 358.7 um2 in the layout (294.3 um2 at synthesis): 113.0 um2 of flip-flops, 200.7 um2 of logic, 43.1
+um2 more repair buffers and 9.1 um2 more clock tree, with 7.4 um2 fewer hold buffers. At 48.90% the final revision
+misses the 48% at which the work is done, so the base must give back room first (the accounting above: hold
+buffers, clock tree and port buffers). The fork loop's worst path in the final revision runs from
+``u_input_north.gen_vc[3].u_vc.head_entry_mask[4]`` (clocked at 268.5 ps) to ``u_output_west.free[2]`` (233.9 ps):
+the drop costs the loop 12.9 ps against the base's path, and the tree's skew between the two registers, with
+derate, 34.6 ps.

@@ -34,3 +34,4 @@ router-tree-balance,final,107.1,,5.3,0,0,,,133.8,
 router-sixth-pass,final,131.5,,4.6,0,0,6889.5,37743,146.5,46.48
 noc_row-sixth-pass,route,,,,0,4,,,,
 noc_row-sixth-pass-eco,final,-2610.6,,1.7,,190,,,,
+router-final-first,final,121.7,,5.9,0,0,7248.2,,133.6,48.90
