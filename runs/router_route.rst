@@ -23,7 +23,7 @@ placed cells                               33,462 (1.8% SLVT)
 setup WNS, func (SS / TT / FF)             +11.8 / +144.1 / +168.1 ps
 hold WNS, func (SS / TT / FF)              +9.8 / +8.0 / +0.6 ps
 setup WNS, scan (SS)                       +731.1 ps
-fork loop (SS, ``make router-final-report``)  +116.3 ps
+fork loop (SS, final report)               +116.3 ps
 clock insertion / skew / port skew (SS)    237.7 / 56.7 / 31.3 ps
 hold buffers                               2,030 after the tree, 180 at global route
 scan chains                                8 chains of 568 to 569 flops, each ending in a lockup latch
@@ -89,7 +89,7 @@ placed cells                                 33,462                      34,031
 utilization (``make checks-utilization``)    46.05%                      46.45%
 setup WNS, func (SS / TT / FF)               +11.8 / +144.1 / +168.1 ps  +132.7 / +188.2 / +213.4 ps
 hold WNS, func (SS / TT / FF)                +9.8 / +8.0 / +0.6 ps       +15.4 / +10.9 / +3.3 ps
-fork loop (SS, ``make router-final-report``)  +116.3 ps                   +145.4 ps
+fork loop (SS, final report)                 +116.3 ps                   +145.4 ps
 clock insertion / skew / port skew (SS)      237.7 / 56.7 / 31.3 ps      232.3 / 62.1 / 38.7 ps
 wire / vias                                  287,576 um / 353,392        296,525 um / 360,563
 DRC, LVS, router violations                  pass, pass, 0               pass, pass, 0
@@ -233,7 +233,7 @@ logic and synthesis buffers            22,215    2,017.5       synthesis, less b
 repair buffers (``place*``, ...)       1,904     226.7         repair at placement and global route
 hold buffers (``hold*``)               2,385     233.1         tree stage 2,033, global route 247, ECO 72
 clock tree                             1,029     176.8         tree stage, BUFx12 throughout, SRAM taps
-port buffers (``input*``, ``output*``) 1,377     100.6         floorplan
+port buffers                           1,377     100.6         floorplan (``input*``, ``output*``)
 tap cells                              3,625     105.7         floorplan
 ties and lockup latches                648       29.7          placement (tie spreading) and scan
 total                                  37,743    6,889.5       46.48% of the 14,821.4 um2 core
