@@ -421,7 +421,7 @@ figure                                        fifth pass                  sixth 
 hold buffers after the tree                   3,807                       3,795
 setup / hold at global route                  +5.1 / -0.9 ps              +25.3 / -18.3 ps
 detailed route, eight repair iterations       3                           4
-ECO round on the routed wires                 setup -20.5, hold -132.6 ps setup -6.4, hold -110.2 ps
+ECO round on the routed wires                 setup -20.5, hold -132.6       setup -6.4, hold -110.2 ps
 ECO buffers                                   18 slew, 117 hold           14 slew, 1,386 hold
 ECO whole route, eight repair iterations      4                           190 (168 shorts, M6)
 final, extracted (func, SS)                   setup +11.9, hold +5.0 ps   setup -2,610.6, hold +1.7 ps
