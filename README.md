@@ -10,18 +10,20 @@ logic holds the APB3 register interface on its own clock, the configuration broa
 
 ![Routed row](runs/noc_row_final.png)
 
-The design is **not signed off**. The last whole build is the fifth pass: `make signoff THREADS=14 SIGNOFF_JOBS=8`
-in a clean clone of 3cc098c, which built both levels to GDS with no stage run by hand (router 1,913 s, row 8,403 s)
-and ran `signoff` at both levels, the simulations and the project's own checks. The router (`router-fifth-pass`,
-`runs/router_route.rst`) meets setup and hold in both modes at every corner (setup +133.6 ps at SS, hold +4.6 ps
-at FF); its run in the command failed only on a pending row that nothing failed under any more, and run again in
-the clone once that row was removed it ended SIGNOFF OPEN, 27 checks passing, with the static IR drop (0.80%
-against 0.75%) open. The row (`noc_row-fifth-pass`, `runs/noc_row_route.rst`) meets func setup and hold at every
-corner (setup +7.2 ps at SS, hold +1.9 ps at FF), passes `drc` and `lvs`, and ended SIGNOFF FAIL with 24 checks
-passing: its two failures were pending rows that nothing failed under any more (since removed), and routing (3
-spacings), IR drop (VSS 5.11%), scan-mode slack (`scan_en` to `scan_out[7]`, `presetn` removal) and levels are
-open; its figures were recorded in `runs/signoff.csv` afterwards. Two fixes for the row went in after that build and have been run only up to the stage they change
-(the grid's stacks beside the routers, and the scan_out gates' enable); see `runs/noc_row_route.rst`. Every miss
+The design is **not signed off**. The last whole build is the sixth pass: `make signoff THREADS=14 SIGNOFF_JOBS=8`
+at f9b0e53 in the working checkout, whose build folder had been emptied on this machine the same day (synthesis to
+placement of both levels came from builds of the same files earlier that day). The router (`router-sixth-pass`,
+`runs/router_route.rst`) is the fifth pass's layout again: setup +133.6 ps at SS and hold +4.6 ps at FF in both modes,
+fork loop +146.5 ps. With the changed locked limits its power is 72.1 mW, and run again once that was recorded its
+`signoff` run ends SIGNOFF OPEN with 28 checks passing and the static IR drop open (0.80% against 0.75%, at one rail
+end beside an SRAM). The row (`noc_row-sixth-pass`, `runs/noc_row_route.rst`) went back: after routing, about 750
+router inputs fed from the block's own ports missed hold, because the routed trunk clocks routers 0 to 3 late, and
+the ECO round's 1,386 hold buffers crowded the band over the routers, so its reroute left 190 violations and detoured
+nets (setup -2.6 ns at SS). Its run ended SIGNOFF FAIL with 23 checks passing (`drc`, `lvs`, `electrical` and
+`record` fail). The fifth pass (`noc_row-fifth-pass`: setup +7.2 ps, hold +1.9 ps, `drc` and `lvs` passing) stays the
+row's best routed result; its database is not on this machine. The scan-mode misses of that pass (`scan_en` to
+`scan_out[7]`, `presetn` removal) are gone in the sixth. A balanced router clock tree was tried and not kept. The
+final drop is built as far as its router: 48.90% utilization, above the 48% limit (see Final RTL drop). Every miss
 that is known stands in `signoff/pending`, and the project's own targets below say where they stand.
 
 ## RTL freeze
@@ -54,28 +56,29 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 | synthesized router | 31,722 cells and 6,105.9 um2, against 29,203 and 5,811.6 um2 (+294.3 um2); with the base's layout overheads about 48.5% utilization, above the limit of 48% | `make final-synth` |
 | block testbench | every base test and the ten drop tests pass on the final RTL at both levels, in nine runs | `signoff run signoff/noc_row_final.toml --only lock,design,bench` and `router_final.toml` (`runs/function.rst`) |
 | reservation model | no hang in 325,353 states; the order with north first hangs | `make model`, `make model-selftest` |
-| layout, timing, coverage, mutants, sign-off | not run yet | |
+| router layout | 48.90% utilization (`make checks-utilization` fails its 48% limit), setup +121.7 ps (SS), hold +5.9 ps (FF), fork loop +133.6 ps against the base's +146.5 ps | `router-final-first` (`make final-router`, `runs/router_route.rst`) |
+| row layout, router and row sign-off | not run yet | |
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +133.6 ps (SS), hold +4.6 ps (FF), both modes | `router-fifth-pass` (signoff) |
-| | | row func setup +7.2 ps (SS), hold +7.2 ps (SS) and +1.9 ps (FF), scan-mode hold met; scan mode misses `scan_en` to `scan_out[7]` by 473.8 ps (SS) and `presetn` removal by 30.8 ps (SS) (third pass: func hold -1.6 ps, scan hold -131.7 ps) | `noc_row-fifth-pass` (signoff) |
-| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | 13 of 14 met: setup +516.4 ps or more (SS); hold +39.1 ps (SS) and +7.6 ps (FF) or more; router 6 west to router 5 east misses hold by 3.9 ps at FF | `noc_row-fifth-pass` (`make checks-flat-timing`) |
-| fork loop reserve (base) | at least 150 ps of setup slack | +146.5 ps | `router-fifth-pass` (`flow/router/final_report.tcl`) |
+| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +133.6 ps (SS), hold +4.6 ps (FF), both modes | `router-sixth-pass` (signoff) |
+| | | row func setup -2,614.6 ps (SS) on 20 endpoints, hold -13.5 ps (FF) on 299, `rst_n` removal -12.8 ps in scan mode; the fifth pass met func setup +7.2 ps and hold +1.9 ps | `noc_row-sixth-pass` (signoff), `noc_row-fifth-pass` |
+| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | 13 of 14 met: all meet at SS; at FF router 4 west to router 3 east misses hold by 14.0 ps (fifth pass: router 6 west to router 5 east, 3.9 ps) | `noc_row-sixth-pass` (`make checks-flat-timing`) |
+| fork loop reserve (base) | at least 150 ps of setup slack | +146.5 ps; a balanced tree gave +133.8 ps and was not kept | `router-sixth-pass`, `router-tree-balance` (`flow/router/final_report.tcl`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
-| router utilization | about 44% in the base, at most 48% with the final drop | 46.48% | `router-fifth-pass` (`make checks-utilization`) |
+| router utilization | about 44% in the base, at most 48% with the final drop | 46.48% base; 48.90% with the drop | `router-sixth-pass`, `router-final-first` (`make checks-utilization`) |
 | router cells | planned 22,000 | 29,193 synthesized, 34,108 in the final database | `router-fifth-pass` |
 | row logic cells | planned 13,000 | 17,869 synthesized | `noc_row-place-resynth` |
-| channels between routers | at most 8 um | 7.452 um | `noc_row-fifth-pass` (`make checks-channels`) |
-| SLVT share | at most 35% of cells | router 2.74%, row 0% | `router-fifth-pass`, `noc_row-fifth-pass` (`make checks-slvt`) |
-| port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | `router-fifth-pass` (`make checks-skew`) |
-| adjacent router `clk` pins | within 40 ps at every corner | 40.0 ps (SS), 30.9 ps (FF), 34.5 ps (TT), routers 5 and 6 | `noc_row-fifth-pass` (`make checks-skew`) |
-| router registers against the row's mean arrival | within 10 ps | router means -20.7 to +27.0 ps (SS), -32.1 to +8.3 ps (FF), -28.4 to +15.1 ps (TT), routed and extracted (-3.4 / -2.7 / -4.3 ps at the tree on placement parasitics) | `noc_row-fifth-pass` (`make checks-skew`) |
-| static IR drop | 0.75% router, 2.25% block grid | router 0.80% (VDD), VSS within; row 5.11% (VSS), 1.71% (VDD) | `router-fifth-pass`, `noc_row-fifth-pass` |
-| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists of the fifth pass (pass) |
+| channels between routers | at most 8 um | 7.452 um | `noc_row-sixth-pass` (`make checks-channels`) |
+| SLVT share | at most 35% of cells | router 2.74%, row 0% | `router-sixth-pass`, `noc_row-sixth-pass` (`make checks-slvt`) |
+| port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | `router-sixth-pass` (`make checks-skew`) |
+| adjacent router `clk` pins | within 40 ps at every corner | 34.8 ps (SS), 25.8 ps (FF), 29.4 ps (TT), routers 3 and 4 | `noc_row-sixth-pass` (`make checks-skew`) |
+| router registers against the row's mean arrival | within 10 ps | router means -6.8 to +56.1 ps (SS), -17.3 to +31.5 ps (FF), -13.7 to +40.8 ps (TT), routed and extracted; routers 0 to 3 latest | `noc_row-sixth-pass` (`make checks-skew`) |
+| static IR drop | 0.75% router, 2.25% block grid | router 0.80% (VDD), VSS within; row VSS 4.98%, VDD 5.13%, both inside the routers (fifth pass: VSS 5.11% on the rail above the routers, VDD 1.71%) | `router-sixth-pass`, `noc_row-sixth-pass` |
+| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists of the sixth pass (pass) |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `noc_row-fifth-pass`, `router-fifth-pass` (signoff `coverage`) |
 
 The SRAM timing comes from the kit's abstract `fakeregfile_64x64` model, so every figure that involves it is an
