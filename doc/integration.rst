@@ -387,14 +387,27 @@ Revisions
 
 Two revisions of the block exist, with the same outline, pins and SRAM count.
 
-The base is the revision frozen at RTL freeze, and it is **not signed off**. Its last whole build, the fifth pass, took both levels from a clean checkout to GDS. The router (``router-fifth-pass``) meets setup and hold in both modes at every corner and ended SIGNOFF OPEN with 27 checks passing and its IR drop open. The row (``noc_row-fifth-pass``) meets functional setup and hold at every corner and passes ``drc`` and ``lvs``. Its run ended SIGNOFF FAIL with 24 checks passing, on two pending rows that nothing failed under any more and that have since been removed. Routing, IR drop, scan-mode slack and levels are open. Two fixes for the row went in after that build and have been run only up to the stage they change: the grid's via stacks on the rails beside the routers, and the ``scan_out`` gates moved onto the port buffers' nets (``noc_row-fifth-pass-grid-scanout``, to global route).
+The base is the revision frozen at RTL freeze, and it is **not signed off**. Its best routed row is the fifth pass
+(``noc_row-fifth-pass``), which met functional setup and hold at every corner and passed ``drc`` and ``lvs``; most
+row figures on this page come from it. The sixth pass (``noc_row-sixth-pass``, ``router-sixth-pass``) rebuilt both
+levels with the grid, ``scan_out`` and reset-timing changes. Its router is the fifth pass's layout again, and its
+``signoff`` run ends SIGNOFF OPEN with the static IR drop open. Its row went back: the routed trunk clocked routers
+0 to 3 late, their inputs from the block's ports missed hold, and the ECO round's hold buffers crowded the band over
+the routers, so the row failed ``drc``, ``lvs`` and ``electrical`` and missed setup by 2.6 ns on 20 endpoints. Do not
+take a view of the sixth pass's row for integration.
 
-The final revision adds the final drop, multicast anti-starvation, to the router as a patch on the frozen RTL. It adds no pin at either level, and its threshold is the field ``cfg[23:16]``. Its sign-off configurations hold the pins, pin order and outline of both levels to the base databases. The final revision **has not been built**. No layout, view, simulation or sign-off run of it is recorded in ``runs/``, so none of the figures on this page describe it. Two base figures bear on it: the router stands at 46.48% utilization (``router-fifth-pass``), which with the drop's planned 8% of logic would come near 49% against the limit of 48%, and the fork loop has +146.5 ps of setup slack against the 150 ps reserved for the drop.
+The final revision adds the final drop, multicast anti-starvation, to the router as a patch on the frozen RTL. It
+adds no pin at either level, and its threshold is the field ``cfg[23:16]``. Its sign-off configurations hold the
+pins, pin order and outline of both levels to the base databases. Its bench (every base test and the drop's ten
+tests, in nine runs) passes on its RTL at both levels. Its router has been built once (``router-final-first``):
+setup +121.7 ps at SS, hold +5.9 ps at FF, fork loop +133.6 ps, and 48.90% utilization, above the limit of 48%. Its
+row has not been built.
 
 Open items
 ----------
 
-Each row of ``signoff/pending`` is one open item. The list below summarizes them as they stand for the base revision.
+Each row of ``signoff/pending`` is one open item. The list below summarizes them as they stand for the base revision
+after the sixth pass.
 
 .. list-table::
    :header-rows: 1
@@ -403,30 +416,33 @@ Each row of ``signoff/pending`` is one open item. The list below summarizes them
    * - item
      - miss
      - run
+   * - ``router:ir:drop/VDD``
+     - 0.80% against 0.75% at one rail end beside an SRAM, where its clock buffer sits
+     - ``router-sixth-pass``
    * - ``target:router_fork_loop``
-     - fork loop setup slack +146.5 ps at SS against the 150 ps reserve for the final drop
-     - ``router-fifth-pass``
+     - fork loop setup slack +146.5 ps at SS against the 150 ps reserve for the final drop (+133.6 ps with the drop)
+     - ``router-sixth-pass``, ``router-final-first``
    * - ``target:router_utilization_base``
-     - router utilization 46.48% against the base's planned 44%, about 49% with the drop against 48%
-     - ``router-fifth-pass``
+     - router utilization 46.48% against the base's planned 44%; 48.90% with the drop against 48%
+     - ``router-sixth-pass``, ``router-final-first``
    * - ``step:checks-skew``
-     - router port registers up to 25.6 ps from the router's mean clock arrival, and router means -20.7 to +27.0 ps from the row's mean, at SS against 10 ps
-     - ``router-fifth-pass``, ``noc_row-fifth-pass``
+     - router port registers up to 25.6 ps from the router's mean clock arrival; router means -6.8 to +56.1 ps from the row's mean at SS, against 10 ps
+     - ``router-sixth-pass``, ``noc_row-sixth-pass``
    * - ``step:allocation-stall``
-     - the multicast head from ``local3`` leaves 2,320 cycles after the 20-cycle bound (design review finding R11)
-     - ``make allocation-stall``, also in the fifth pass
-   * - ``noc_row:routing:*``
-     - 3 spacing violations, one on M3 under the register file and two on M5 at the north pins ``north1_in_credit_valid`` (x = 267.0 um) and ``north4_out_credit_valid`` (x = 688.2 um)
-     - ``noc_row-fifth-pass``
+     - the multicast head from ``local3`` leaves 2,320 cycles after the 20-cycle bound in the base (design review finding R11); the final drop bounds it
+     - ``make allocation-stall``
    * - ``noc_row:slack:*``
-     - in ``scan``, ``scan_en`` to ``scan_out[7]`` misses by 473.8 ps and ``presetn`` removal by 30.8 ps at SS
-     - ``noc_row-fifth-pass``
-   * - ``noc_row:levels:*``
-     - the router's own run is open on its IR drop, which leaves the row open
-     - ``router-fifth-pass``
+     - setup -2.6 ns on 20 endpoints and hold -13.5 ps at FF on router inputs, ``rst_n`` removal -12.8 ps in scan mode
+     - ``noc_row-sixth-pass``
+   * - ``noc_row:routing:*``, ``noc_row:drc:*``, ``noc_row:lvs:*``, ``noc_row:electrical:*``
+     - the ECO round's reroute left 190 violations, 2 shorts and detoured nets over routers 0 and 1 (the fifth pass: 3 spacings, drc and lvs passing)
+     - ``noc_row-sixth-pass``
    * - ``noc_row:ir:*``
-     - ``VSS`` 5.11% (35.8 mV) against 2.25% on the rail just above the routers at y = 130.95 um
-     - ``noc_row-fifth-pass``
+     - ``VSS`` 4.98% and ``VDD`` 5.13% against 2.25%, inside the routers
+     - ``noc_row-sixth-pass``
+   * - ``noc_row:levels:*``, ``noc_row:record:*``
+     - the router's own run is open on its IR drop; the row's recorded figures moved with the sixth pass and the changed limits
+     - ``noc_row-sixth-pass``
    * - ``step:checks-flat-timing``
-     - flat with its routers, router 6 west to router 5 east misses hold by 3.9 ps at FF, the whole row misses setup by 11.2 ps and hold by 41.1 ps at SS, and the inbound router port budgets are not covered
-     - ``noc_row-fifth-pass``
+     - flat with its routers, router 4 west to router 3 east misses hold by 14.0 ps at FF, and the inbound router port budgets are not covered
+     - ``noc_row-sixth-pass``
