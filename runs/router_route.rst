@@ -285,3 +285,18 @@ buffers, clock tree and port buffers). The fork loop's worst path in the final r
 ``u_input_north.gen_vc[3].u_vc.head_entry_mask[4]`` (clocked at 268.5 ps) to ``u_output_west.free[2]`` (233.9 ps):
 the drop costs the loop 12.9 ps against the base's path, and the tree's skew between the two registers, with
 derate, 34.6 ps.
+
+Its ``signoff`` run (``signoff run signoff/router_final.toml -j 6``, 971 s) ended SIGNOFF FAIL with 28 checks passing,
+on ``mutants`` (25 of 30 caught, 83.3% against 85%; the survivors lie in the drop's logic and are listed in
+``signoff/pending``) and ``record`` (no figures recorded yet for this configuration). Setup, hold, electrical,
+routing, ``drc``, ``lvs``, ``equiv``, ``gatesim``, bench (12 of 12, lines and branches 100%) and ``power`` (73.0 mW)
+pass, and so does ``ir``, at 0.716% on VDD (5.0 mV at ``sram_clock_buffer_9``), since the SRAM clock buffers fell in
+other places. The pin comparison against the base's database (``[frozen]``, start ``build/router/final.odb``):
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 98 s
+           pins: 0 changes
+           pin_order: 0 changes
+           outline: 0 changes
+   cells_added 8798, cells_removed 5923, cells_resized 17856, cells_moved 28178, nets_rerouted 39703
