@@ -455,3 +455,10 @@ limits, setup slack, cell area and wire length); ``levels`` stayed open on the r
 ``coverage``, ``mutants``, ``gatesim``, ``equiv``, ``rtl``, ``crossings``, ``exceptions``, ``constrained``,
 ``sdc``, ``power``, ``grid``, ``placement`` and ``macros`` passed. The fifth pass stays the row's best routed
 result.
+
+The command then ran the simulations and the project's checks: ``reset-sim``, ``scan-shift`` (both final netlists,
+every chain), ``sim-selftest``, ``checks-utilization`` (router 46.48%), ``checks-slvt`` (router 2.74%, row 0%),
+``checks-channels`` (7.452 um) and ``checks-selftest`` (293 s) passed; ``checks-skew``, ``checks-flat-timing``
+(495 s) and ``allocation-stall`` failed as listed in ``signoff/pending``. ``make signoff`` ended after about 2 h 46
+min with 9 steps passed, 3 open and 2 failed (``router-signoff``, on ``ir`` and ``record`` as the router's record
+says, and ``noc_row-signoff``).

@@ -56,8 +56,8 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 | synthesized router | 31,722 cells and 6,105.9 um2, against 29,203 and 5,811.6 um2 (+294.3 um2); with the base's layout overheads about 48.5% utilization, above the limit of 48% | `make final-synth` |
 | block testbench | every base test and the ten drop tests pass on the final RTL at both levels, in nine runs | `signoff run signoff/noc_row_final.toml --only lock,design,bench` and `router_final.toml` (`runs/function.rst`) |
 | reservation model | no hang in 325,353 states; the order with north first hangs | `make model`, `make model-selftest` |
-| router layout | 48.90% utilization (`make checks-utilization` fails its 48% limit), setup +121.7 ps (SS), hold +5.9 ps (FF), fork loop +133.6 ps against the base's +146.5 ps | `router-final-first` (`make final-router`, `runs/router_route.rst`) |
-| row layout, router and row sign-off | not run yet | |
+| router layout | 48.90% utilization (`make checks-utilization` fails its 48% limit), setup +121.7 ps (SS), hold +5.9 ps (FF), fork loop +133.6 ps against the base's +146.5 ps; `signoff` 28 checks passing, IR 0.716% (passes), pins, pin order and outline unchanged against the base, mutants 83.3% against 85% | `router-final-first` (`make final-router`, `signoff run signoff/router_final.toml`, `runs/router_route.rst`) |
+| row layout and sign-off | not run yet | |
 
 ## Targets and results
 
@@ -135,9 +135,9 @@ CI runs `.ci/run` on a clean checkout. It installs the Debian packages with `scr
 `make ci` on four flow threads (`THREADS`) and four `signoff` jobs (`SIGNOFF_JOBS`), with the function checks of
 both levels beside the flow. The router's checks and its early run read the database after scan stitching
 (`build/router/scan.odb`). The floorplan and scan check needs the router legalized clear of its SRAM keep-outs and
-the row placed with its chains stitched, so CI also takes both levels through detailed placement. A rehearsal of this
-change from a clean clone with an empty `HOME` passed all 12 steps in 19.5 minutes, and the row's function checks
-(15.4 minutes) were the longest path.
+the row placed with its chains stitched, so CI also takes both levels through detailed placement. A rehearsal from a
+clean clone of 53d5a78 with an empty `HOME` passed all 12 steps in 16.1 minutes, and the row's function checks
+(12.7 minutes) were the longest path.
 
 `build/` holds every result and is not part of the repository. Stages rerun when the content of their inputs
 changes, and `THREADS` (default 4) fixes the thread count so that runs repeat. The router's recorded run was made
