@@ -31,3 +31,18 @@ router,setup_slack_ns,0.132717
 router,synth_cells,29193
 router,timed_endpoints,25744
 router,wire_length_um,296525
+router_final,bench_class0_throughput_pct,100
+router_final,bench_class1_throughput_pct,100
+router_final,bench_hop_latency_cycles,5
+router_final,bench_port_throughput_pct,100
+router_final,cell_area_um2,4801.7
+router_final,core_area_um2,14821.4
+router_final,die_area_um2,15352
+router_final,excepted_endpoints,0
+router_final,exceptions,3
+router_final,hold_slack_ns,0.007055
+router_final,period_ns,1
+router_final,power_mw,73.0238
+router_final,setup_slack_ns,0.121485
+router_final,synth_cells,31712
+router_final,wire_length_um,313039
