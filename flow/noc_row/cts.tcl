@@ -15,10 +15,10 @@ source flow/common/layers.tcl
 set_dont_use $dont_use
 
 # Estimate clock wires as the trunk is routed
-# The trunk's double-width M4 has about the resistance of M6 (11.9 ohm/um), against 19.3 for M5. Estimated on
-# M5, its 131 um segments would read slower than they route, and so overstate the derated clock paths that hold
-# repair sees at this stage.
-set_wire_rc -clock -layer M6
+# The trunk routes along the spine band on M4 at the default width (see its rule below). Estimated on M6 (11.9
+# ohm/um, the resistance of the double-width M4 of the seventh pass), its segments would read faster than they
+# route. The ECO round trims each router's delay chain on the extracted wires in any case.
+set_wire_rc -clock -layer M4
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -69,7 +69,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $tree_buff
 # router's clk pin drives the pin alone, and a second buffer beside it roots that router's spine sinks. On the
 # sixth pass the trunk had a BUFx12 every half step (833 ps to the router pins at SS) and no rule of its own, and
 # after routing its 65 um segments read 8 to 16 fF from their neighbours, which clocked routers 0 to 3 up to 56 ps
-# late. The trunk now has half the stages, and its nets a rule of double width and spacing.
+# late. The trunk now has half the stages, and its nets a rule of double spacing.
 set trunk_y 3.24
 set trunk_size 24
 set router_pin_x {}
@@ -121,9 +121,12 @@ for {set step 0} {$step <= $root_steps} {incr step} {
 }
 grow_trunk $trunk $centre 0 7
 
-# Give the trunk's branches a rule of double width and spacing
-# The rule halves the wires' resistance and keeps neighbours at twice the spacing, so that the routed delay of
-# each segment depends little on what is routed beside it. M2 and M3 keep their own width for the pin access.
+# Give the trunk's branches a rule of double spacing at the default width
+# The spacing keeps neighbours away, so that the routed delay of each segment depends less on what is routed
+# beside it. The seventh pass doubled the width too: the kit's deck forbids widths that are even multiples of the
+# minimum (M4.W.3 and M5.W.3 at 23 and 20 places), and the sign-off router check held each neighbour to the
+# spacing that the LEF gives a wire of that width, where the detailed router had held it only to the rule's
+# doubled minimum (553 to 557 M4 spacings). The default width meets both.
 # The root, from the clk pin to the centre, is common to every router and to the row's registers, so it keeps
 # the default rule: with the rule on it too, the bottom band beside the row logic's east edge overflowed at
 # global route and its detailed route left about 80 violations there.
@@ -134,7 +137,7 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
   set tech_layer [$tech findLayer $layer]
   set width [expr {[$tech_layer getWidth] / double($dbu)}]
   set spacing [expr {[$tech_layer getSpacing] / double($dbu)}]
-  lappend trunk_widths $layer [expr {$layer in {M2 M3} ? $width : 2 * $width}]
+  lappend trunk_widths $layer $width
   lappend trunk_spacings $layer [expr {2 * $spacing}]
 }
 create_ndr -name clock_trunk -width $trunk_widths -spacing $trunk_spacings

@@ -147,17 +147,71 @@ if {!$eco_rounds} {
     write_clock_report $report_dir/trimmed_clock.rpt "Row block clock arrivals after the trim, routed wires with the changed nets unextracted (ps)"
   }
   # The whole reroute that follows changes every wire, and the third pass's left 4 pins up to 11.2 ps over the
-  # 320 ps slew limit, so slew is repaired here with a margin.
-  repair_design -slew_margin 10 -cap_margin 10
+  # 320 ps slew limit, so slew is repaired here with a margin. On the seventh pass a margin of 10% still left the
+  # base row 2 pins up to 11.6 ps over, so the margin is 20%.
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 5
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   test_controls free
+
+  # Keep the scan-mode budget from scan_en to scan_out while hold is repaired
+  # The functional SDC gives scan_en no maximum delay and cuts setup through the routers' scan_out pins, so the
+  # repair saw no setup cost on the scan_en nets. On the seventh pass it put about 430 ps of hold buffers on the
+  # shared scan_en net ahead of the routers, and the final revision's row then missed scan-mode setup from scan_en
+  # to scan_out[3] by 142.9 ps. The scan SDC allows scan_en 4,000 ps and scan_out 4,000 ps of its 10,000 ps
+  # period, each from the mean register arrival; less 30 ps of uncertainty and the 5% derate on both sides of that
+  # arrival (about 90 ps at SS), about 1,880 ps are left from the scan_en pin to a scan_out pin. Here the path from
+  # scan_en to each scan_out port has that budget less 30 ps, as a maximum delay counted from the pins, so the repair
+  # leaves the setup room it needs. The paths from the routers' clocks through their scan_out pins stay cut (the
+  # functional SDC's reason holds). These constraints stay in this session; the final stage reads the SDC files again.
+  set scan_out_budget 1850
+  unset_path_exceptions -setup -through [get_pins {gen_router[*].u_router/scan_out[*]}]
+  set_false_path -setup -from [get_pins {gen_router[*].u_router/clk}] -through [get_pins {gen_router[*].u_router/scan_out[*]}]
+  set_input_delay -clock clk -max 0 -add_delay [get_ports scan_en]
+  set_output_delay -clock clk -max 0 [get_ports {scan_out[*]}]
+  set_max_delay $scan_out_budget -ignore_clock_latency -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+  set scan_paths [find_timing_paths -path_delay max -from [get_ports scan_en] -to [get_ports {scan_out[*]}] \
+    -group_path_count 1]
+  if {![llength $scan_paths]} {
+    error "eco: no timed path from scan_en to scan_out"
+  }
+  set scan_slack [get_property [lindex $scan_paths 0] slack]
+  puts [format "eco: scan_en to scan_out before hold repair %.1f ps of %d ps (slack %.1f ps)" \
+    [expr {$scan_out_budget - $scan_slack}] $scan_out_budget $scan_slack]
+  puts [format "eco: worst setup slack with the test controls free %.1f ps" [sta::worst_slack -max]]
+
+  # Give the router inputs a hold margin for the whole reroute
+  # Pin uncertainty on the routers' clk pins replaces the clock's 8 ps for the checks at the router pins. On the
+  # seventh pass the whole reroute moved routers 4 to 7 by 9 ps (FF) to 14 ps (SS) against the row's mean after
+  # the trim, and the trim itself moves a router's clock by whole stages of about 15 ps; the router inputs then
+  # missed hold by 10.9 and 16.5 ps. 20 ps gives them 12 ps more than the clock's 8 ps, on top of the margin below.
+  set router_inputs [get_pins {gen_router[*].u_router/*_in_*}]
+  proc router_input_hold {pins} {
+    set ends [find_timing_paths -path_delay min -to $pins -group_path_count 1]
+    if {![llength $ends]} {
+      error "eco: no hold path to the router inputs"
+    }
+    return [get_property [lindex $ends 0] slack]
+  }
+  set before_margin [router_input_hold $router_inputs]
+  set_clock_uncertainty -hold 20 [get_pins {gen_router[*].u_router/clk}]
+  set after_margin [router_input_hold $router_inputs]
+  puts [format "eco: router input hold %.1f ps, %.1f ps with the router pins' uncertainty" $before_margin $after_margin]
+  if {$before_margin - $after_margin < 8} {
+    error "eco: the router pins' hold uncertainty moved their hold slack by [expr {$before_margin - $after_margin}] ps, not 12"
+  }
   # Repair stops with an error once it reaches its buffer limit; what is left is reported below.
   # The whole reroute took about 3.5 ps of hold back on the third pass (a 2 ps margin ended at -1.6 ps), so the
   # margin is 6 ps.
   if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent 20} message]} {
     puts "eco: hold repair stopped: $message"
   }
+  set scan_slack [get_property [lindex [find_timing_paths -path_delay max -from [get_ports scan_en] \
+    -to [get_ports {scan_out[*]}] -group_path_count 1] 0] slack]
+  puts [format "eco: scan_en to scan_out after hold repair %.1f ps of %d ps (slack %.1f ps)" \
+    [expr {$scan_out_budget - $scan_slack}] $scan_out_budget $scan_slack]
+  puts [format "eco: router input hold after repair %.1f ps with the router pins' uncertainty" \
+    [router_input_hold $router_inputs]]
   test_controls held
   set_dont_use $dont_use
 

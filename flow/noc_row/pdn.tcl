@@ -114,7 +114,31 @@ proc near_pin {box} {
   return 0
 }
 set reach [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+
+# Leave out the stacks at the spine's entrance too
+# Every signal between the row logic and the routers, and the clock trunk's root, pass through the spine band
+# (below the routers) at the row logic's east edge. The two revisions of the seventh pass left shorts and spacings
+# with the VSS stacks of the M7 straps there (x = 45.6 to 56.6 um): the stacks block M3 to M6 in the busiest 13 um
+# of the band. Stacks whose cuts lie below the routers and within 13 um east of router 0's west edge are taken out
+# whole; the rails there meet the straps at the stacks on either side.
+set router_boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "router"} continue
+  $inst getBBox
+}]
+if {[llength $router_boxes] != 8} {
+  error "pdn: found [llength $router_boxes] routers, not 8"
+}
+set router0 [lindex [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $router_boxes] 0]
+set entrance [list [$router0 xMin] [expr {[$router0 xMin] + round(13.0 * [$block getDbUnitsPerMicron])}] [$router0 yMin]]
+proc at_entrance {box} {
+  global entrance
+  lassign $entrance x_low x_high y_high
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {$x >= $x_low && $x <= $x_high && $y < $y_high}]
+}
 set removed 0
+set entrance_stacks 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     set stacks {}
@@ -122,7 +146,10 @@ foreach net {VDD VSS} {
     foreach box [$swire getWires] {
       if {![$box isVia] || [via_bottom $box] ni {M2 M3 M4 M5 M6}} continue
       lappend cuts $box
-      if {[near_pin $box]} {
+      if {[at_entrance $box]} {
+        incr entrance_stacks
+      }
+      if {[near_pin $box] || [at_entrance $box]} {
         lappend stacks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
@@ -143,7 +170,11 @@ foreach net {VDD VSS} {
     }
   }
 }
-puts "pdn: took $removed cuts and pads of stacks out beside port pins"
+puts "pdn: took $removed cuts and pads of stacks out beside port pins and at the spine's entrance"
+if {!$entrance_stacks} {
+  error "pdn: found no stack at the spine's entrance (x [microns [lindex $entrance 0]] to [microns [lindex $entrance 1]] um)"
+}
+puts "pdn: $entrance_stacks cuts of stacks at the spine's entrance taken out"
 
 # Check both nets
 foreach net {VDD VSS} {
