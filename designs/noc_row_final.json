@@ -75,7 +75,8 @@
       "+tests=core_reset,config",
       "+test=apb_reset",
       "+test=starvation +thresholds=16,1,255,0",
-      "+tests=reservation_classes,reservation_exit,reservation_config,reservation_reset"
+      "+tests=reservation_classes,reservation_exit,reservation_config,reservation_reset",
+      "+tests=reservation_sweep,rotation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -529,6 +529,12 @@ A packet's bound counts from the cycle in which its tail enters the block. It is
    * - ``+test=reservation_reset`` (``tests/cases/reservation_reset.txt``)
      - Router 3, class 0. (Phase 0) At threshold 16 with north held, a multicast (east, west and north) between crossing streams has taken east and west when ``rst_n`` falls for 20 cycles. (Phase 1) Unicast packets then cross router 3 east, west and north, and the crossing streams and a multicast run at the threshold's reset value until 16 is written. (Phase 2) After another core reset, ``presetn`` is pulsed during a write of 16 under the same traffic.
      - ``CFG`` reads 0x0000001F after the ``rst_n`` pulse, and every sender holds its allowance. The unicast packets leave within the bound of ``+test=collision``. The phase 1 multicast's head leaves no earlier than the write's start plus its latency through idle routers, and its tails within the bound from the write. In phase 2 ``presetn`` cuts the write short, the first read of ``CFG`` after ``presetn`` returns the written or the reset value, the testbench writes again on the reset value, and the multicast leaves within the bound from the write that took effect.
+   * - ``+test=reservation_sweep`` (``tests/cases/reservation_sweep_*.txt``)
+     - Every router and both classes, threshold 16, in six cases run one after another with a core reset between them. One VC of each class of the north output (or the south output) is held from reset and opens at cycle 150. Two unicast heads for it wait from the start, and four multicast heads for it, from four different inputs, start to starve in turn. A head for east follows while the oldest reservation holds east, and in the south cases a head for west follows while the east input's reservation holds west. Each case is written twice, with the two VCs of each class swapped, and the south cases run even and odd columns apart.
+     - The multicasts leave the held output in the order in which they started to starve and the unicasts after them. The head for east leaves after the oldest multicast (at router 7 before it, as the end-agent exit is taken last), the head for west after the east input's multicast (routers 1 to 6), every multicast within the bound from the release with 20 cycles for each reservation ahead of it, and every tail by the model's cycle.
+   * - ``+test=rotation`` (``tests/cases/vc_rotation.txt``)
+     - Three heads of each class in turn to every block output of the row, 60 cycles apart, so that each arrives after an idle spell of its class at that output.
+     - Each head takes the VC that the rotation gives, and every tail leaves by the model's cycle.
 
 Verification figures
 --------------------

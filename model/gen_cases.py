@@ -827,6 +827,10 @@ def main():
                   reservation_classes, reservation_exit, reservation_config, reservation_reset, end_agents, credits, config,
                   counters, routes):
         build(folder)
+
+    # Write the reservation sweep and VC rotation cases of the final revision's row bench
+    import reservation_sweep
+    reservation_sweep.write_cases(folder)
     return 0
 
 

@@ -204,3 +204,34 @@ branch always holds a credit, because its VC had five credits for a packet of at
 base's survivor 26. A probe outside the bench showed the mutant only with a six-flit packet, which the Interface
 forbids. On the base RTL both extended tests still fail, and the other drop tests keep the verdicts given above.
 Coverage and gate-level simulation were not run with the new parts.
+
+Row-level mutants of the final revision
+---------------------------------------
+
+The row's draw lands on routers other than router 3, where the drop tests ran, and the row bench caught 24 of 30
+(80%, bar 26) and 16 of 20 in control logic (``signoff run signoff/noc_row_final.toml -j 2 --only mutants``, 1,828
+s). The survivors were reservation faults at routers 2, 4, 5 and 6 (the oldest pick, the age order, a branch of the
+oldest head, an owner slot), a multicast test at router 1's south input and a class 1 VC index at router 5's local
+output. Two new row tests come from the Reservation rule and the VC rotation, written by ``model/reservation_sweep.py``
+(called by ``model/gen_cases.py``). ``+test=reservation_sweep`` starves four multicast heads from four inputs in turn
+at every router and in both classes, with unicasts and a refused head beside them, in six cases (north or south
+held, even or odd columns, the two VCs of each class swapped). ``+test=rotation`` sends three heads of each class to
+every block output after idle spells. Each check was confirmed in the model, and 28 to 57 of each sweep case's checks
+fail in the model without reservations.
+
+=============================  ===================  ====================
+draw                           before               with the new tests
+=============================  ===================  ====================
+all modules (bar 26 of 30)     24 of 30 (80%)       28 of 30 (93.3%)
+control logic (bar 14 of 20)   16 of 20             18 of 20
+=============================  ===================  ====================
+
+The figures with the new tests are from ``signoff run signoff/noc_row_final.toml -j 2 --only mutants`` (1,413 s), and
+the bench with ten runs passed in 16.6 s of simulation (``--only lock,design,bench``). Two survivors stay. Survivor 0
+forces bit 1 of router 5's class 1 VC index at the local output: both class 1 VCs (2 and 3) have that bit set, so the
+fault changes the index only in a cycle in which no VC is picked, and the index is loaded only in the cycle in which a
+VC is picked. No test at the pins can show it, but the sign-off's proof did not decide it on the row. Survivor 4
+needs a reservation at router 5's south input to complete while another head at that input is ready to request in
+the next cycle and ranks ahead in the round robin, which no case sets up yet. In control logic, router 5's east VC 1
+wait flag and router 4's north VC 3 entry mask survive. Coverage and gate-level simulation were not run with the new
+tests.
