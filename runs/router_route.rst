@@ -377,3 +377,33 @@ comparison against the base's database among its checks:
 .. code-block:: text
 
    SIGNOFF PASS router_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Eighth pass, from a clean checkout
+----------------------------------
+
+``router-eighth-pass`` and ``router-final-third`` are the routers of ``make signoff THREADS=7 SIGNOFF_JOBS=4`` at
+f890ed5, run in a fresh clone with an empty build folder on a new machine. The router's files are those of the
+seventh pass. Both builds ran side by side (2,936 and 3,048 s), and each router's ``signoff`` run in the command
+ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS router: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS router_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+=====================================  ==========================  ==========================
+figure (signoff, extracted)            base                        final revision
+=====================================  ==========================  ==========================
+setup at SS, func                      +107.2 ps                   +62.6 ps
+hold at FF, func                       +5.7 ps                     +6.0 ps
+utilization                            44.84%                      46.97%
+static IR drop (worst rail)            0.720%                      0.724%
+power                                  72.1 mW                     73.0 mW
+fork loop (``make router-final-report``)  +142.9 ps                 +123.9 ps
+mutants, all / control                 96.7% / 100%                96.7% / 100%
+=====================================  ==========================  ==========================
+
+The figures differ from the seventh pass's by a few picoseconds (+106.8 ps setup, +4.2 ps hold, +144.2 ps fork loop in
+the base), whose routers were built by ``make router`` and ``make final-router`` beside its ``make signoff``, not
+in it. The fork loop stays short of the 150 ps reserve. The
+final revision's row of this pass and the pin comparison read these databases.

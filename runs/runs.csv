@@ -35,3 +35,9 @@ router-sixth-pass,final,131.5,,4.6,0,0,6889.5,37743,146.5,46.48
 noc_row-sixth-pass,route,,,,0,4,,,,
 noc_row-sixth-pass-eco,final,-2610.6,,1.7,,190,,,,
 router-final-first,final,121.7,,5.9,0,0,7248.2,,133.6,48.90
+router-seventh-pass,final,106.8,,4.2,0,0,,,144.2,44.84
+router-final-second,final,57.0,,7.5,0,0,,,120.5,46.97
+noc_row-seventh-pass,final,27.7,,-10.9,10,,,,,
+noc_row-final-first,final,35.5,,-16.5,2,,,,,
+router-eighth-pass,final,107.2,0,5.7,0,0,6540.6,30048,142.9,44.84
+router-final-third,final,62.6,0,6.0,0,0,6855.9,32366,123.9,46.97
