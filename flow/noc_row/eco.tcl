@@ -158,20 +158,32 @@ if {!$eco_rounds} {
   # The functional SDC gives scan_en no maximum delay and cuts setup through the routers' scan_out pins, so the
   # repair saw no setup cost on the scan_en nets. On the seventh pass it put about 430 ps of hold buffers on the
   # shared scan_en net ahead of the routers, and the final revision's row then missed scan-mode setup from scan_en
-  # to scan_out[3] by 142.9 ps. The scan SDC allows scan_en 4,000 ps and scan_out 4,000 ps of its 10,000 ps
-  # period, each from the mean register arrival; less 30 ps of uncertainty and the 5% derate on both sides of that
-  # arrival (about 90 ps at SS), about 1,880 ps are left from the scan_en pin to a scan_out pin. Here the path from
-  # scan_en to each scan_out port has that budget less 30 ps, as a maximum delay counted from the pins, so the repair
-  # leaves the setup room it needs. The paths from the routers' clocks through their scan_out pins stay cut (the
-  # functional SDC's reason holds). These constraints stay in this session; the final stage reads the SDC files again.
-  set scan_out_budget 1850
+  # to scan_out[3] by 142.9 ps. The scan SDC gives scan_en and scan_out 4,000 ps each of a 10,000 ps period, both
+  # from the mean register arrival, which leaves 1,970 ps less the uncertainty. At the 1,000 ps period the same
+  # room is a maximum input delay of -1,000 ps with an output delay of 0; -970 ps keeps 30 ps of it for the whole
+  # reroute. The maximum delay goes on scan_en's own input delay (same clock and reference pin), so its minimum of 0
+  # and every hold figure stay as they are. The paths from the routers' clocks through their scan_out pins stay cut
+  # (the functional SDC's reason holds). These constraints stay in this session; the final stage reads the SDC
+  # files again.
+  set scan_out_budget 1940
+  set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+  set free_hold [sta::worst_slack -min]
   unset_path_exceptions -setup -through [get_pins {gen_router[*].u_router/scan_out[*]}]
   set_false_path -setup -from [get_pins {gen_router[*].u_router/clk}] -through [get_pins {gen_router[*].u_router/scan_out[*]}]
-  set_input_delay -clock clk -max 0 -add_delay [get_ports scan_en]
-  set_output_delay -clock clk -max 0 [get_ports {scan_out[*]}]
-  set_max_delay $scan_out_budget -ignore_clock_latency -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
-  set scan_paths [find_timing_paths -path_delay max -from [get_ports scan_en] -to [get_ports {scan_out[*]}] \
-    -group_path_count 1]
+  set reference [at_mean_arrival clk]
+  set_input_delay {*}$reference -min 0 [get_ports scan_en]
+  set_input_delay {*}$reference -max [expr {970 - $scan_out_budget}] -add_delay [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay [get_ports scan_en]
+  set_output_delay {*}$reference -max 0 -add_delay $scan_outputs
+  # Stop if the budget moved the hold figures
+  # A maximum input delay of its own, without the reference pin, once timed scan_en's hold paths from the clock's
+  # edge instead of the register arrival, about 900 ps early.
+  set budget_hold [sta::worst_slack -min]
+  puts [format "eco: hold with the test controls free %.1f ps, %.1f ps with the scan budget" $free_hold $budget_hold]
+  if {abs($budget_hold - $free_hold) > 10} {
+    error "eco: the scan budget moved the worst hold slack from $free_hold to $budget_hold ps"
+  }
+  set scan_paths [find_timing_paths -path_delay max -from [get_ports scan_en] -to $scan_outputs -group_path_count 1]
   if {![llength $scan_paths]} {
     error "eco: no timed path from scan_en to scan_out"
   }
@@ -207,7 +219,7 @@ if {!$eco_rounds} {
     puts "eco: hold repair stopped: $message"
   }
   set scan_slack [get_property [lindex [find_timing_paths -path_delay max -from [get_ports scan_en] \
-    -to [get_ports {scan_out[*]}] -group_path_count 1] 0] slack]
+    -to $scan_outputs -group_path_count 1] 0] slack]
   puts [format "eco: scan_en to scan_out after hold repair %.1f ps of %d ps (slack %.1f ps)" \
     [expr {$scan_out_budget - $scan_slack}] $scan_out_budget $scan_slack]
   puts [format "eco: router input hold after repair %.1f ps with the router pins' uncertainty" \
