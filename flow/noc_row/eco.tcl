@@ -154,17 +154,20 @@ if {!$eco_rounds} {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   test_controls free
 
-  # Keep the scan-mode budget from scan_en to scan_out while hold is repaired
+  # Keep the scan-mode budget from scan_en while hold is repaired
   # The functional SDC gives scan_en no maximum delay and cuts setup through the routers' scan_out pins, so the
   # repair saw no setup cost on the scan_en nets. On the seventh pass it put about 430 ps of hold buffers on the
   # shared scan_en net ahead of the routers, and the final revision's row then missed scan-mode setup from scan_en
   # to scan_out[3] by 142.9 ps. The scan SDC gives scan_en and scan_out 4,000 ps each of a 10,000 ps period, both
-  # from the mean register arrival, which leaves 1,970 ps less the uncertainty. At the 1,000 ps period the same
-  # room is a maximum input delay of -1,000 ps with an output delay of 0; -970 ps keeps 30 ps of it for the whole
-  # reroute. The maximum delay goes on scan_en's own input delay (same clock and reference pin), so its minimum of 0
-  # and every hold figure stay as they are. The paths from the routers' clocks through their scan_out pins stay cut
-  # (the functional SDC's reason holds). These constraints stay in this session; the final stage reads the SDC
-  # files again.
+  # from the mean register arrival. At the 1,000 ps period the same room for every path from scan_en is an input
+  # delay 9,000 ps lower, -5,000 ps, with scan_out's 4,000 ps; -4,970 ps keeps 30 ps of it for the whole reroute
+  # (1,940 ps from scan_en to scan_out). At -970 ps, the eighth pass's round timed the routers' scan_en and scan_in
+  # pins as if at 1 GHz, their setup missed by up to 2.2 ns already, and the repair then took the scan_out budget.
+  # The maximum delay goes on scan_en's own input delay (same clock and reference pin), so its minimum of 0 and
+  # every hold figure stay as they are. scan_out[7] belongs to pclk, and the scan SDC bounds paths from clk to pclk
+  # to a period, so setup from scan_en to it is not timed here. The paths from the routers' clocks through their
+  # scan_out pins stay cut (the functional SDC's reason holds). These constraints stay in this session; the final
+  # stage reads the SDC files again.
   set scan_out_budget 1940
   set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
   set free_hold [sta::worst_slack -min]
@@ -172,9 +175,10 @@ if {!$eco_rounds} {
   set_false_path -setup -from [get_pins {gen_router[*].u_router/clk}] -through [get_pins {gen_router[*].u_router/scan_out[*]}]
   set reference [at_mean_arrival clk]
   set_input_delay {*}$reference -min 0 [get_ports scan_en]
-  set_input_delay {*}$reference -max [expr {970 - $scan_out_budget}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$reference -max [expr {4000 - 9000 + 30}] -add_delay [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay [get_ports scan_en]
-  set_output_delay {*}$reference -max 0 -add_delay $scan_outputs
+  set_output_delay {*}$reference -max 4000 -add_delay $scan_outputs
+  set_false_path -setup -from [get_ports scan_en] -to [get_ports {scan_out[7]}]
   # Stop if the budget moved the hold figures
   # A maximum input delay of its own, without the reference pin, once timed scan_en's hold paths from the clock's
   # edge instead of the register arrival, about 900 ps early.
@@ -191,12 +195,12 @@ if {!$eco_rounds} {
   puts [format "eco: scan_en to scan_out before hold repair %.1f ps of %d ps (slack %.1f ps)" \
     [expr {$scan_out_budget - $scan_slack}] $scan_out_budget $scan_slack]
   puts [format "eco: worst setup slack with the test controls free %.1f ps" [sta::worst_slack -max]]
+  report_checks -path_delay max -group_path_count 5 -format end
 
-  # Give the router inputs a hold margin for the whole reroute
-  # Pin uncertainty on the routers' clk pins replaces the clock's 8 ps for the checks at the router pins. On the
-  # seventh pass the whole reroute moved routers 4 to 7 by 9 ps (FF) to 14 ps (SS) against the row's mean after
-  # the trim, and the trim itself moves a router's clock by whole stages of about 15 ps; the router inputs then
-  # missed hold by 10.9 and 16.5 ps. 20 ps gives them 12 ps more than the clock's 8 ps, on top of the margin below.
+  # Measure the router inputs' hold before the repair
+  # The eighth pass gave them 12 ps more hold uncertainty for the whole reroute. The repair then put 1,012 and 1,840
+  # hold buffers into the band over the routers, the whole reroute ended with 481 and 1,690 violations (M6 shorts
+  # over the routers), and its detours missed setup by 3.2 ns. The router inputs keep the clock's own uncertainty.
   set router_inputs [get_pins {gen_router[*].u_router/*_in_*}]
   proc router_input_hold {pins} {
     set ends [find_timing_paths -path_delay min -to $pins -group_path_count 1]
@@ -205,13 +209,7 @@ if {!$eco_rounds} {
     }
     return [get_property [lindex $ends 0] slack]
   }
-  set before_margin [router_input_hold $router_inputs]
-  set_clock_uncertainty -hold 20 [get_pins {gen_router[*].u_router/clk}]
-  set after_margin [router_input_hold $router_inputs]
-  puts [format "eco: router input hold %.1f ps, %.1f ps with the router pins' uncertainty" $before_margin $after_margin]
-  if {$before_margin - $after_margin < 8} {
-    error "eco: the router pins' hold uncertainty moved their hold slack by [expr {$before_margin - $after_margin}] ps, not 12"
-  }
+  puts [format "eco: router input hold %.1f ps" [router_input_hold $router_inputs]]
   # Repair stops with an error once it reaches its buffer limit; what is left is reported below.
   # The whole reroute took about 3.5 ps of hold back on the third pass (a 2 ps margin ended at -1.6 ps), so the
   # margin is 6 ps.
@@ -222,8 +220,7 @@ if {!$eco_rounds} {
     -to $scan_outputs -group_path_count 1] 0] slack]
   puts [format "eco: scan_en to scan_out after hold repair %.1f ps of %d ps (slack %.1f ps)" \
     [expr {$scan_out_budget - $scan_slack}] $scan_out_budget $scan_slack]
-  puts [format "eco: router input hold after repair %.1f ps with the router pins' uncertainty" \
-    [router_input_hold $router_inputs]]
+  puts [format "eco: router input hold after repair %.1f ps" [router_input_hold $router_inputs]]
   test_controls held
   set_dont_use $dont_use
 
