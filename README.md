@@ -68,13 +68,13 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +106.8 ps (SS), hold +4.2 ps (FF), both modes | `router-seventh-pass` (signoff) |
+| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +107.2 ps (SS), hold +5.7 ps (FF), both modes; final revision +62.6 ps and +6.0 ps | `router-eighth-pass`, `router-final-third` (signoff in `make signoff`) |
 | | | row func setup met at every corner (+27.7 ps at SS), hold -10.9 ps (FF) on 243 router inputs of routers 4 to 7; the fifth pass met func setup +7.2 ps and hold +1.9 ps | `noc_row-seventh-pass` (signoff), `noc_row-fifth-pass` |
 | router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | 13 of 14 met: all meet at SS; at FF router 4 west to router 3 east misses hold by 14.0 ps (fifth pass: router 6 west to router 5 east, 3.9 ps) | `noc_row-sixth-pass` (`make checks-flat-timing`) |
-| fork loop reserve (base) | at least 150 ps of setup slack | +144.2 ps (+146.5 ps before the area map); a balanced tree gave +133.8 ps and was not kept; the final revision keeps +120.5 ps with the drop in the loop | `router-seventh-pass`, `router-sixth-pass`, `router-tree-balance`, `router-final-second` (`flow/router/final_report.tcl`) |
+| fork loop reserve (base) | at least 150 ps of setup slack | +142.9 ps (+144.2 ps on the seventh pass, +146.5 ps before the area map); a balanced tree gave +133.8 ps and was not kept; the final revision keeps +123.9 ps with the drop in the loop | `router-eighth-pass`, `router-seventh-pass`, `router-sixth-pass`, `router-tree-balance`, `router-final-third` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
-| router utilization | about 44% in the base, at most 48% with the final drop | 44.84% base; 46.97% with the drop (46.48% and 48.90% before the area map) | `router-seventh-pass`, `router-final-second` (`make checks-utilization`, `make final-checks-utilization`) |
+| router utilization | about 44% in the base, at most 48% with the final drop | 44.84% base; 46.97% with the drop (46.48% and 48.90% before the area map) | `router-eighth-pass`, `router-final-third` (`make checks-utilization`, `make final-checks-utilization`) |
 | router cells | planned 22,000 | 23,050 synthesized (signoff's count) | `router-seventh-pass` |
 | row logic cells | planned 13,000 | 17,869 synthesized | `noc_row-place-resynth` |
 | channels between routers | at most 8 um | 7.452 um | `noc_row-sixth-pass` (`make checks-channels`) |
@@ -82,7 +82,7 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 | port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | `router-sixth-pass` (`make checks-skew`) |
 | adjacent router `clk` pins | within 40 ps at every corner | 34.8 ps (SS), 25.8 ps (FF), 29.4 ps (TT), routers 3 and 4 | `noc_row-sixth-pass` (`make checks-skew`) |
 | router registers against the row's mean arrival | within 10 ps | router means -6.8 to +56.1 ps (SS), -17.3 to +31.5 ps (FF), -13.7 to +40.8 ps (TT), routed and extracted; routers 0 to 3 latest | `noc_row-sixth-pass` (`make checks-skew`) |
-| static IR drop | 0.75% router, 2.25% block grid | router 0.72% (VDD), 0.71% (VSS); row passes on both rails in both revisions (sixth pass: VSS 4.98%, VDD 5.13%, inside the routers) | `router-seventh-pass`, `noc_row-seventh-pass`, `noc_row-final-first` (signoff `ir`) |
+| static IR drop | 0.75% router, 2.25% block grid | router 0.72% (VDD), 0.71% (VSS) on the seventh pass, 0.720% and 0.724% (worst rail) on the eighth pass base and final revision; row passes on both rails in both revisions (sixth pass: VSS 4.98%, VDD 5.13%, inside the routers) | `router-seventh-pass`, `noc_row-seventh-pass`, `noc_row-final-first` (signoff `ir`) |
 | scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists of the sixth pass (pass) |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `noc_row-fifth-pass`, `router-fifth-pass` (signoff `coverage`) |
 
