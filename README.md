@@ -10,26 +10,23 @@ logic holds the APB3 register interface on its own clock, the configuration broa
 
 ![Routed row](runs/noc_row_final.png)
 
-The router signs off; the row does not yet. The last whole build is the seventh pass, `make signoff THREADS=7
-SIGNOFF_JOBS=4` at 1a16bef in the working checkout, which now builds and signs off both revisions. Its routers came
-from `make router` and `make final-router` of 2906fb9 run beside it, with the same router files. The base router
-(`router-seventh-pass`, `runs/router_route.rst`) maps its logic for area and places its SRAM clock buffers away
-from the SRAM halos: 44.84% utilization, setup +106.8 ps at SS, hold +4.2 ps at FF, IR 0.72%, and `signoff run
-signoff/router.toml` on its databases ends SIGNOFF PASS (29 checks) once its moved figures were recorded. The final
-revision's router (`router-final-second`) ends SIGNOFF PASS too (30 checks, with pins, pin order and outline
-unchanged against the base), at 46.97% utilization. The row's seventh pass (`noc_row-seventh-pass`, and
-`noc_row-final-first` for the final revision, `runs/noc_row_route.rst`) carries a new clock trunk (a BUFx24 every
-router step, a double width and spacing rule on its branches, and the router leaves trimmed on the extracted clock in
-the ECO round), the router abstract's supply straps in pieces, and no cells in the rows along the north and south
-edges. Both rows meet setup at every corner (+27.7 and +35.5 ps at SS, where the sixth pass missed by 2.6 ns), and
-their static IR drop now passes. Their `signoff` runs fail or stay open on hold at the router inputs of routers 4 to
-7 (-10.9 and -16.5 ps at FF, because the whole reroute after the trim moved those routers' clocks again), on 553 to
-557 M4 spacings that the checker reads beside the trunk's double-width wires, and on shorts with `VSS` stacks
-in the bottom band beside the row logic's east edge. Parts of the seventh pass ran by hand: the base row's ECO
-route, final stage and GDS after a fix (5756502), and the final revision's row from its tree stage (0e17067), so it
-is not yet one `make signoff`. The fifth pass (`noc_row-fifth-pass`: setup +7.2 ps, hold +1.9 ps, `drc` and `lvs`
-passing) is the last row whose whole run had routing clean enough for `lvs`; its database is not on this machine. Every miss that is known stands in `signoff/pending`, and the project's own targets below say where they
-stand.
+The router signs off in both revisions; the row does not yet, and release 1.0 is not marked. The last whole build is
+the eighth pass, `make signoff THREADS=7 SIGNOFF_JOBS=4` started at f890ed5 in a fresh clone with an empty build
+folder (`runs/router_route.rst`, `runs/noc_row_route.rst`). Its routers (`router-eighth-pass`, `router-final-third`)
+end SIGNOFF PASS in the command (28 and 29 checks), and again with `signoff run --release` (29 and 30 checks, with the
+locked limits compared): base 44.84% utilization, setup +107.2 ps at SS, hold +5.7 ps at FF, IR 0.72%; final
+revision 46.97%, +62.6 ps, +6.0 ps, with pins, pin order and outline unchanged against the base. Its rows were routed
+in detail with 4 (base, M3 spacings to `VSS` stacks inside the row logic) and 0 (final revision) violations, the first routes since the fifth pass with no short at the
+spine's entrance and no double-width trunk wire. The ECO round then failed on its routed databases: 12 ps of extra
+hold uncertainty at the router inputs (a3b1e2d) put 1,012 and 1,840 hold buffers over the routers, the whole reroute
+ended with 481 and 1,690 violations (M6 shorts), and its detours missed setup by 3.2 ns, so the command was stopped
+before the rows' `signoff` runs ended. 4c9903b removes that uncertainty and times `scan_en` with the scan period's
+budget in the round (105 and 100 hold buffers, `scan_en` to `scan_out` +275.6 and +178.5 ps after the repair); its
+rows were being rerouted when this was written, outside `make signoff`, and have no `signoff` run. The seventh
+pass's rows (`noc_row-seventh-pass`, `noc_row-final-first`) met setup at every corner, passed IR, and stayed open on
+hold at the router inputs (-10.9 and -16.5 ps at FF), 553 to 557 M4 spacings beside the double-width trunk and
+shorts with `VSS` stacks at the spine's entrance; their databases are not on this machine. Every miss that is known
+stands in `signoff/pending`, and the project's own targets below say where they stand.
 
 ## RTL freeze
 
