@@ -387,27 +387,30 @@ Revisions
 
 Two revisions of the block exist, with the same outline, pins and SRAM count.
 
-The base is the revision frozen at RTL freeze. Its router signs off (``router-seventh-pass``, SIGNOFF PASS), and
-its row does not yet. The seventh pass rebuilt both levels: the router with its logic mapped for area (44.84%
-utilization) and its SRAM clock buffers moved off the rail ends, and the row with a new clock trunk that the ECO round
-trims on the extracted clock, the router abstract's supply straps in pieces, and no cells in the rows along the north
-and south edges. The fifth pass (``noc_row-fifth-pass``) is the last row whose whole ``signoff`` run is recorded
-with functional setup and hold met at every corner and ``drc`` and ``lvs`` passing; its database is no longer on
-the build machine, and the row figures on this page that name it come from it. Take views of a row only from a
+The base is the revision frozen at RTL freeze. Its router signs off (``router-eighth-pass``, SIGNOFF PASS in
+``make signoff`` and with ``signoff run --release``), and its row does not yet. The seventh pass rebuilt both levels:
+the router with its logic mapped for area (44.84% utilization) and its SRAM clock buffers moved off the rail ends,
+and the row with a new clock trunk that the ECO round trims on the extracted clock, the router abstract's supply
+straps in pieces, and no cells in the rows along the north and south edges. The eighth pass gave the trunk a
+spacing-only rule and took the rail stacks out of the spine's entrance, and its rows routed with 4 and 0
+violations, but its ECO round failed (``runs/noc_row_route.rst``). The fifth pass (``noc_row-fifth-pass``) is the
+last row whose whole ``signoff`` run is recorded with functional setup and hold met at every corner and ``drc`` and
+``lvs`` passing; its database is no longer on the build machine, and the row figures on this page that name it come
+from it. Take views of a row only from a
 build whose ``signoff`` run is recorded in ``runs/noc_row_route.rst``.
 
 The final revision adds the final drop, multicast anti-starvation, to the router as a patch on the frozen RTL. It
 adds no pin at either level, and its threshold is the field ``cfg[23:16]``. Its sign-off configurations hold the
-pins, pin order and outline of both levels to the base databases. Its router signs off (``router-final-second``,
-SIGNOFF PASS, 46.97% utilization, setup +58.8 ps at SS, hold +6.4 ps at FF, fork loop +120.5 ps), with its pins,
-pin order and outline unchanged against the base (``runs/revisions.rst``). Its row was first built in the seventh
-pass (``noc_row-final-first``).
+pins, pin order and outline of both levels to the base databases. Its router signs off (``router-final-third``,
+SIGNOFF PASS, also with ``--release``, 46.97% utilization, setup +62.6 ps at SS, hold +6.0 ps at FF, fork loop
++123.9 ps), with its pins, pin order and outline unchanged against the base (``runs/revisions.rst``). Its row was
+built in the seventh and eighth passes (``noc_row-final-first``, ``noc_row-final-second``) and does not sign off.
 
 Open items
 ----------
 
-Each row of ``signoff/pending`` is one open item. The list below summarizes them as they stand after the seventh
-pass.
+Each row of ``signoff/pending`` is one open item. The list below summarizes them as they stand after the eighth
+pass, whose row ``signoff`` runs were not completed.
 
 .. list-table::
    :header-rows: 1
@@ -417,8 +420,8 @@ pass.
      - miss
      - run
    * - ``target:router_fork_loop``
-     - fork loop setup slack +144.2 ps at SS against the 150 ps reserve for the final drop (+120.5 ps with the drop, which meets timing)
-     - ``router-seventh-pass``, ``router-final-second``
+     - fork loop setup slack +142.9 ps at SS against the 150 ps reserve for the final drop (+123.9 ps with the drop, which meets timing)
+     - ``router-eighth-pass``, ``router-final-third``
    * - ``step:checks-skew``
      - router port registers up to 25.6 ps from the router's mean clock arrival (sixth pass, not measured on the seventh); in the seventh pass's rows the router means sit within 6 ps of the row's mean, but adjacent router pins 20 to 29 ps apart at SS after the whole reroute
      - ``router-sixth-pass``, ``noc_row-seventh-pass``
@@ -426,11 +429,11 @@ pass.
      - the multicast head from ``local3`` leaves 2,320 cycles after the 20-cycle bound in the base (design review finding R11); the final drop bounds it
      - ``make allocation-stall``
    * - ``noc_row:slack:*``
-     - hold -10.9 ps at FF on 243 router inputs of routers 4 to 7 (setup met at every corner)
-     - ``noc_row-seventh-pass``
+     - hold -10.9 ps at FF on 243 router inputs of routers 4 to 7 (setup met at every corner); on the eighth pass the failed reroute's detours missed setup by 3.2 ns
+     - ``noc_row-seventh-pass``, ``noc_row-eighth-pass``
    * - ``noc_row:routing:*``, ``noc_row:lvs:*``, ``noc_row:drc:*``, ``noc_row:electrical:*``
-     - 557 M4 spacings beside the trunk's double-width wires, shorts with ``VSS`` stacks in the bottom band at x = 45.6 to 56.6 um, and two slew pins 11.6 ps over the limit
-     - ``noc_row-seventh-pass``
+     - 557 M4 spacings beside the trunk's double-width wires, shorts with ``VSS`` stacks in the bottom band at x = 45.6 to 56.6 um, and two slew pins 11.6 ps over the limit; the eighth pass's first route fixed the first two (4 violations), and its ECO reroute left 481 (M6 shorts over the routers)
+     - ``noc_row-seventh-pass``, ``noc_row-eighth-pass``
    * - ``noc_row:record:*``
      - the row's recorded figures moved with the seventh pass
      - ``noc_row-seventh-pass``
@@ -438,5 +441,5 @@ pass.
      - not run on the seventh pass; on the sixth, router 4 west to router 3 east missed hold by 14.0 ps at FF
      - ``noc_row-sixth-pass``
    * - ``noc_row_final:*``
-     - the final revision's row: hold -16.5 ps at FF at router 5's inputs, ``scan_en`` to ``scan_out[3]`` -142.9 ps in scan mode, 553 M4 spacings and 4 shorts, ``lvs`` failing on one short
-     - ``noc_row-final-first``
+     - the final revision's row: hold -16.5 ps at FF at router 5's inputs, ``scan_en`` to ``scan_out[3]`` -142.9 ps in scan mode, 553 M4 spacings and 4 shorts, ``lvs`` failing on one short (seventh pass); on the eighth pass 0 violations after the first route and 1,690 after the ECO reroute
+     - ``noc_row-final-first``, ``noc_row-final-second``
