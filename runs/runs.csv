@@ -41,3 +41,7 @@ noc_row-seventh-pass,final,27.7,,-10.9,10,,,,,
 noc_row-final-first,final,35.5,,-16.5,2,,,,,
 router-eighth-pass,final,107.2,0,5.7,0,0,6540.6,30048,142.9,44.84
 router-final-third,final,62.6,0,6.0,0,0,6855.9,32366,123.9,46.97
+noc_row-eighth-pass,route,,,,0,4,,,,
+noc_row-final-second,route,,,,0,0,,,,
+noc_row-eighth-pass-eco1,final,-3224.2,,-14.1,,481,,,,
+noc_row-final-second-eco1,final,-3146.3,,-6.2,,1690,,,,
