@@ -45,3 +45,5 @@ noc_row-eighth-pass,route,,,,0,4,,,,
 noc_row-final-second,route,,,,0,0,,,,
 noc_row-eighth-pass-eco1,final,-3224.2,,-14.1,,481,,,,
 noc_row-final-second-eco1,final,-3146.3,,-6.2,,1690,,,,
+noc_row-eighth-pass-eco2,final,11.7,,-25.7,,2,,,,
+noc_row-final-second-eco2,final,37.8,,-7.7,,2,,,,

@@ -21,8 +21,13 @@ spine's entrance and no double-width trunk wire. The ECO round then failed on it
 hold uncertainty at the router inputs (a3b1e2d) put 1,012 and 1,840 hold buffers over the routers, the whole reroute
 ended with 481 and 1,690 violations (M6 shorts), and its detours missed setup by 3.2 ns, so the command was stopped
 before the rows' `signoff` runs ended. 4c9903b removes that uncertainty and times `scan_en` with the scan period's
-budget in the round (105 and 100 hold buffers, `scan_en` to `scan_out` +275.6 and +178.5 ps after the repair); its
-rows were being rerouted when this was written, outside `make signoff`, and have no `signoff` run. The seventh
+budget in the round (105 and 100 hold buffers), and both rows' ECO stages were run again from their routed databases
+by `make noc_row` and `make final-noc_row`, outside `make signoff`. Their whole reroutes ended with 12 violations,
+and `signoff --only routing,slack,electrical` on them reads 2 M3 spacings at `VSS` stacks in each row (557 and 553
+spacings and 4 shorts on the seventh pass), setup met (+11.7 ps base, +37.8 ps final revision), and hold -25.7 ps at
+FF on router inputs of routers 4 to 7 in the base (the trim before the whole reroute left them 45 ps late) and
+-7.7 ps on 215 shift paths in the final revision, whose `scan_en` branch also has 58 slew pins over the limit. The
+base row passes `lvs` and `electrical`. No whole row `signoff` run was made on these databases. The seventh
 pass's rows (`noc_row-seventh-pass`, `noc_row-final-first`) met setup at every corner, passed IR, and stayed open on
 hold at the router inputs (-10.9 and -16.5 ps at FF), 553 to 557 M4 spacings beside the double-width trunk and
 shorts with `VSS` stacks at the spine's entrance; their databases are not on this machine. Every miss that is known
@@ -59,14 +64,14 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 | block testbench | every base test and the ten drop tests pass on the final RTL at both levels, in nine runs | `signoff run signoff/noc_row_final.toml --only lock,design,bench` and `router_final.toml` (`runs/function.rst`) |
 | reservation model | no hang in 325,353 states; the order with north first hangs | `make model`, `make model-selftest` |
 | router layout | 46.97% utilization (`make final-checks-utilization`, limit 48%), setup +57.0 ps (SS), hold +7.5 ps (FF), fork loop +120.5 ps against the base's +144.2 ps; `signoff` 29 checks passing and `record` failing until its figures were recorded, IR passing, pins, pin order and outline unchanged against the base, mutants 96.7% (29 of 30) | `router-final-second` (`make signoff`, `runs/router_route.rst`) |
-| row layout and sign-off | setup +35.5 ps (SS), hold -16.5 ps (FF) at router 5's inputs, IR passing, 553 M4 spacings beside the trunk and 4 shorts, `lvs` failing on one short | `noc_row-final-first` (`runs/noc_row_route.rst`) |
+| row layout and sign-off | setup +37.8 ps, hold -7.7 ps (FF) on 215 shift paths, 2 M3 spacings at `VSS` stacks, 58 slew pins on a `scan_en` branch (`signoff --only routing,slack,electrical`); seventh pass: setup +35.5 ps, hold -16.5 ps, 553 M4 spacings and 4 shorts | `noc_row-final-second` (ECO round at 4c9903b), `noc_row-final-first` (`runs/noc_row_route.rst`) |
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +107.2 ps (SS), hold +5.7 ps (FF), both modes; final revision +62.6 ps and +6.0 ps | `router-eighth-pass`, `router-final-third` (signoff in `make signoff`) |
-| | | row func setup met at every corner (+27.7 ps at SS), hold -10.9 ps (FF) on 243 router inputs of routers 4 to 7; the fifth pass met func setup +7.2 ps and hold +1.9 ps | `noc_row-seventh-pass` (signoff), `noc_row-fifth-pass` |
+| | | row func setup met (+11.7 ps), hold -25.7 ps (FF) on router inputs of routers 4 to 7 (`signoff --only slack`); seventh pass: setup +27.7 ps at SS, hold -10.9 ps; the fifth pass met func setup +7.2 ps and hold +1.9 ps | `noc_row-eighth-pass` (ECO round at 4c9903b), `noc_row-seventh-pass` (signoff), `noc_row-fifth-pass` |
 | router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | 13 of 14 met: all meet at SS; at FF router 4 west to router 3 east misses hold by 14.0 ps (fifth pass: router 6 west to router 5 east, 3.9 ps) | `noc_row-sixth-pass` (`make checks-flat-timing`) |
 | fork loop reserve (base) | at least 150 ps of setup slack | +142.9 ps (+144.2 ps on the seventh pass, +146.5 ps before the area map); a balanced tree gave +133.8 ps and was not kept; the final revision keeps +123.9 ps with the drop in the loop | `router-eighth-pass`, `router-seventh-pass`, `router-sixth-pass`, `router-tree-balance`, `router-final-third` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
