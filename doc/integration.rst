@@ -410,7 +410,7 @@ Open items
 ----------
 
 Each row of ``signoff/pending`` is one open item. The list below summarizes them as they stand after the eighth
-pass, whose row ``signoff`` runs were not completed.
+pass, on whose rows only some ``signoff`` groups were run.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +429,10 @@ pass, whose row ``signoff`` runs were not completed.
      - the multicast head from ``local3`` leaves 2,320 cycles after the 20-cycle bound in the base (design review finding R11); the final drop bounds it
      - ``make allocation-stall``
    * - ``noc_row:slack:*``
-     - hold -10.9 ps at FF on 243 router inputs of routers 4 to 7 (setup met at every corner); on the eighth pass the failed reroute's detours missed setup by 3.2 ns
-     - ``noc_row-seventh-pass``, ``noc_row-eighth-pass``
+     - hold -25.7 ps at FF on router inputs of routers 4 to 7, setup met (eighth pass, second ECO round); -10.9 ps on the seventh pass
+     - ``noc_row-eighth-pass``, ``noc_row-seventh-pass``
    * - ``noc_row:routing:*``, ``noc_row:lvs:*``, ``noc_row:drc:*``, ``noc_row:electrical:*``
-     - 557 M4 spacings beside the trunk's double-width wires, shorts with ``VSS`` stacks in the bottom band at x = 45.6 to 56.6 um, and two slew pins 11.6 ps over the limit; the eighth pass's first route fixed the first two (4 violations), and its ECO reroute left 481 (M6 shorts over the routers)
+     - 557 M4 spacings beside the trunk's double-width wires, shorts with ``VSS`` stacks in the bottom band at x = 45.6 to 56.6 um, and two slew pins 11.6 ps over the limit; the eighth pass fixed the first two, and after its second ECO round 2 M3 spacings at ``VSS`` stacks inside the row logic are left, with ``lvs`` and ``electrical`` passing
      - ``noc_row-seventh-pass``, ``noc_row-eighth-pass``
    * - ``noc_row:record:*``
      - the row's recorded figures moved with the seventh pass
@@ -441,5 +441,5 @@ pass, whose row ``signoff`` runs were not completed.
      - not run on the seventh pass; on the sixth, router 4 west to router 3 east missed hold by 14.0 ps at FF
      - ``noc_row-sixth-pass``
    * - ``noc_row_final:*``
-     - the final revision's row: hold -16.5 ps at FF at router 5's inputs, ``scan_en`` to ``scan_out[3]`` -142.9 ps in scan mode, 553 M4 spacings and 4 shorts, ``lvs`` failing on one short (seventh pass); on the eighth pass 0 violations after the first route and 1,690 after the ECO reroute
+     - the final revision's row: hold -16.5 ps at FF at router 5's inputs, ``scan_en`` to ``scan_out[3]`` -142.9 ps in scan mode, 553 M4 spacings and 4 shorts, ``lvs`` failing on one short (seventh pass); on the eighth pass, after its second ECO round, setup met, hold -7.7 ps at FF on 215 shift paths, 2 M3 spacings, and 58 slew pins on a ``scan_en`` branch
      - ``noc_row-final-first``, ``noc_row-final-second``
