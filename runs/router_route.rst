@@ -407,3 +407,17 @@ The figures differ from the seventh pass's by a few picoseconds (+106.8 ps setup
 the base), whose routers were built by ``make router`` and ``make final-router`` beside its ``make signoff``, not
 in it. The fork loop stays short of the 150 ps reserve. The
 final revision's row of this pass and the pin comparison read these databases.
+
+``signoff run signoff/router.toml --release -j 2`` and ``signoff run signoff/router_final.toml --release -j 2``,
+run on these databases from a clone of f890ed5 that sits beside the locked limits (so that ``lock`` compared them),
+ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS router: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS router_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Inside ``make signoff``, whose clone did not sit beside the locked limits, ``lock`` was not applicable. ``make
+handoff HANDOFF_LEVELS=router`` then wrote both revisions' router views (24 files; ``clk`` insertion 162.0, 194.9
+and 253.1 ps at FF, TT and SS in the base, 158.6, 191.9 and 251.3 ps in the final revision), and
+``make checks-utilization`` and ``make final-checks-utilization`` passed at 44.84% and 46.97%.
