@@ -27,7 +27,7 @@ and `signoff --only routing,slack,electrical` on them reads 2 M3 spacings at `VS
 spacings and 4 shorts on the seventh pass), setup met (+11.7 ps base, +37.8 ps final revision), and hold -25.7 ps at
 FF on router inputs of routers 4 to 7 in the base (the trim before the whole reroute left them 45 ps late) and
 -7.7 ps on 215 shift paths in the final revision, whose `scan_en` branch also has 58 slew pins over the limit. The
-base row passes `lvs` and `electrical`. No whole row `signoff` run was made on these databases. The seventh
+rows pass `lvs`, and the base row passes `electrical` and `ir` (1.89% against 2.25%). No whole row `signoff` run was made on these databases. The seventh
 pass's rows (`noc_row-seventh-pass`, `noc_row-final-first`) met setup at every corner, passed IR, and stayed open on
 hold at the router inputs (-10.9 and -16.5 ps at FF), 553 to 557 M4 spacings beside the double-width trunk and
 shorts with `VSS` stacks at the spine's entrance; their databases are not on this machine. Every miss that is known
