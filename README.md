@@ -84,7 +84,7 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 | port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | `router-sixth-pass` (`make checks-skew`) |
 | adjacent router `clk` pins | within 40 ps at every corner | 34.8 ps (SS), 25.8 ps (FF), 29.4 ps (TT), routers 3 and 4 | `noc_row-sixth-pass` (`make checks-skew`) |
 | router registers against the row's mean arrival | within 10 ps | router means -6.8 to +56.1 ps (SS), -17.3 to +31.5 ps (FF), -13.7 to +40.8 ps (TT), routed and extracted; routers 0 to 3 latest | `noc_row-sixth-pass` (`make checks-skew`) |
-| static IR drop | 0.75% router, 2.25% block grid | router 0.72% (VDD), 0.71% (VSS) on the seventh pass, 0.720% and 0.724% (worst rail) on the eighth pass base and final revision; row passes on both rails in both revisions (sixth pass: VSS 4.98%, VDD 5.13%, inside the routers) | `router-seventh-pass`, `noc_row-seventh-pass`, `noc_row-final-first` (signoff `ir`) |
+| static IR drop | 0.75% router, 2.25% block grid | router 0.72% (VDD), 0.71% (VSS) on the seventh pass, 0.720% and 0.724% (worst rail) on the eighth pass base and final revision; row passes on both rails in both revisions, 1.89% and 1.87% on the eighth pass (sixth pass: VSS 4.98%, VDD 5.13%, inside the routers) | `router-seventh-pass`, `noc_row-eighth-pass`, `noc_row-final-second`, `noc_row-seventh-pass`, `noc_row-final-first` (signoff `ir`) |
 | scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists of the sixth pass (pass) |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `noc_row-fifth-pass`, `router-fifth-pass` (signoff `coverage`) |
 
