@@ -99,7 +99,7 @@ $(NOC_ROW_STAMPS)/route: $(NOC_ROW)/global_route.odb flow/noc_row/route.tcl flow
 $(NOC_ROW)/route.odb: $(NOC_ROW_STAMPS)/route
 	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/route.log flow/noc_row/route.tcl
 
-# The ECO stage: extract, repair, then reroute in up to ECO_ROUTE_ATTEMPTS sessions (see eco_route.tcl), then report
+# The ECO stage: extract, repair, then reroute in up to ECO_ROUTE_ATTEMPTS sessions (see eco_route.tcl)
 # The last attempt routes the whole block from its guides; the default of one goes there at once.
 ECO_ROUTE_ATTEMPTS ?= 1
 NOC_ROW_ECO_TCL := flow/noc_row/eco_extract.tcl flow/noc_row/eco.tcl flow/noc_row/eco_session.tcl \
@@ -108,18 +108,57 @@ $(NOC_ROW_STAMPS)/eco: $(NOC_ROW)/route.odb $(NOC_ROW_ECO_TCL) flow/common/layer
     constraints/noc_row_func.sdc FORCE
 	$(call update_stamp,THREADS=$(THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
 
-$(NOC_ROW)/final.odb: $(NOC_ROW_STAMPS)/eco
-	rm -f $(NOC_ROW)/eco_access.txt $(NOC_ROW_LOGS)/eco_route_*.log
-	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco_extract.log flow/noc_row/eco_extract.tcl
-	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco.log flow/noc_row/eco.tcl
-	attempt=1; \
-	until ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
-	    $(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco_route_$$attempt.log flow/noc_row/eco_route.tcl; do \
+# Run the ECO round's sessions in the folder that is build/ to them: extract, repair, take out rail stacks beside
+# the router's markers (only when ECO_DRC_REPORT names a report), reroute, and, when asked, write the final database
+# Arguments: the folder, the log prefix, the reroute attempts, the router's report or nothing, write final or not
+define eco_round
+	rm -f $(1)/noc_row/eco_access.txt $(NOC_ROW_LOGS)/$(2)route_*.log
+	cd $(3) && $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)extract.log flow/noc_row/eco_extract.tcl
+	cd $(3) && $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)repair.log flow/noc_row/eco.tcl
+	$(if $(5),cd $(3) && ECO_DRC_REPORT=$(abspath $(5)) \
+	  $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)stacks.log flow/noc_row/eco_stacks.tcl)
+	cd $(3) && attempt=1; \
+	until ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(4) \
+	    $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)route_$$attempt.log flow/noc_row/eco_route.tcl; do \
 	  status=$$?; \
-	  if [ $$status -ne 2 ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then exit 1; fi; \
+	  if [ $$status -ne 2 ] || [ $$attempt -ge $(4) ]; then exit 1; fi; \
 	  attempt=$$((attempt + 1)); \
 	done
-	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco_final.log flow/noc_row/eco_final.tcl
+	$(if $(6),cd $(3) && $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)final.log flow/noc_row/eco_final.tcl)
+endef
+
+# First round: on the routed row, with the whole block rerouted (logs eco_extract, eco_repair and eco_route_N)
+$(NOC_ROW)/eco_routed.odb: $(NOC_ROW_STAMPS)/eco
+	$(call eco_round,$(BUILD),eco_,.,$(ECO_ROUTE_ATTEMPTS),,)
+
+# Second round: the same sessions again on the first round's rerouted row, with its own extraction
+# The whole reroute of the first round changes the coupling beside the clock trunk: on the eighth pass it clocked
+# routers 4 to 7 about 46 ps later than the first round's trim had set them (the trunk's own wires kept their
+# lengths within 3 um, and its branch to routers 4 to 7 took 26 ps more at SS), and their inputs missed hold by
+# 25.7 ps at FF. So the trim, the slew, setup and hold repair run again on the rerouted wires, and only the nets
+# that this round changes are rerouted (TRIM_ROUTE_ATTEMPTS partial attempts, the last of them the whole block).
+# The round also takes out the rail stacks beside the M3 markers of the first round's reroute (eco_stacks.tcl).
+# It runs in a workspace whose build/noc_row is $(NOC_ROW)/trim/noc_row, with the first round's eco_routed.odb as
+# its route.odb, so that the first round's scripts serve unchanged; its final database, netlist, DEF, SPEF and
+# reports are then moved to $(NOC_ROW).
+TRIM_ROUTE_ATTEMPTS ?= 3
+NOC_ROW_TRIM := $(NOC_ROW)/trim
+NOC_ROW_TRIM_WS := $(NOC_ROW)/trim_ws
+$(NOC_ROW_STAMPS)/trim: $(NOC_ROW)/eco_routed.odb $(NOC_ROW_ECO_TCL) flow/noc_row/eco_stacks.tcl flow/common/layers.tcl \
+    $(NOC_ROW_TCL) constraints/noc_row_func.sdc FORCE
+	$(call update_stamp,THREADS=$(THREADS) TRIM_ROUTE_ATTEMPTS=$(TRIM_ROUTE_ATTEMPTS))
+
+$(NOC_ROW)/final.odb: $(NOC_ROW_STAMPS)/trim
+	rm -rf $(NOC_ROW_TRIM) $(NOC_ROW_TRIM_WS)
+	mkdir -p $(NOC_ROW_TRIM)/noc_row $(NOC_ROW_TRIM_WS)
+	ln -s $(abspath $(NOC_ROW))/eco_routed.odb $(NOC_ROW_TRIM)/noc_row/route.odb
+	ln -s $(abspath $(ROUTER)) $(NOC_ROW_TRIM)/router
+	for item in flow constraints; do ln -s $(CURDIR)/$$item $(NOC_ROW_TRIM_WS)/$$item; done
+	ln -s $(abspath $(NOC_ROW_TRIM)) $(NOC_ROW_TRIM_WS)/build
+	$(call eco_round,$(NOC_ROW_TRIM),trim_,$(NOC_ROW_TRIM_WS),$(TRIM_ROUTE_ATTEMPTS),$(NOC_ROW)/reports/eco_drc.rpt,final)
+	for file in final.odb final.def final.v final.spef; do mv $(NOC_ROW_TRIM)/noc_row/$$file $(NOC_ROW)/$$file; done
+	cp $(NOC_ROW_TRIM)/noc_row/reports/final_clock.rpt $(NOC_ROW_TRIM)/noc_row/reports/final_timing.rpt \
+	  $(NOC_ROW)/reports/
 
 $(NOC_ROW)/final.def $(NOC_ROW)/final.v: $(NOC_ROW)/final.odb
 
