@@ -110,7 +110,8 @@ $(NOC_ROW_STAMPS)/eco: $(NOC_ROW)/route.odb $(NOC_ROW_ECO_TCL) flow/common/layer
 
 # Run the ECO round's sessions in the folder that is build/ to them: extract, repair, take out rail stacks beside
 # the router's markers (only when ECO_DRC_REPORT names a report), reroute, and, when asked, write the final database
-# Arguments: the folder, the log prefix, the reroute attempts, the router's report or nothing, write final or not
+# Arguments: the folder, the log prefix, the folder to run in, the reroute attempts, the router's report or nothing,
+# write final or not, the reroute script
 define eco_round
 	rm -f $(1)/noc_row/eco_access.txt $(NOC_ROW_LOGS)/$(2)route_*.log
 	cd $(3) && $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)extract.log flow/noc_row/eco_extract.tcl
@@ -119,7 +120,7 @@ define eco_round
 	  $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)stacks.log flow/noc_row/eco_stacks.tcl)
 	cd $(3) && attempt=1; \
 	until ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(4) \
-	    $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)route_$$attempt.log flow/noc_row/eco_route.tcl; do \
+	    $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)route_$$attempt.log flow/noc_row/$(7).tcl; do \
 	  status=$$?; \
 	  if [ $$status -ne 2 ] || [ $$attempt -ge $(4) ]; then exit 1; fi; \
 	  attempt=$$((attempt + 1)); \
@@ -129,14 +130,14 @@ endef
 
 # First round: on the routed row, with the whole block rerouted (logs eco_extract, eco_repair and eco_route_N)
 $(NOC_ROW)/eco_routed.odb: $(NOC_ROW_STAMPS)/eco
-	$(call eco_round,$(BUILD),eco_,.,$(ECO_ROUTE_ATTEMPTS),,)
+	$(call eco_round,$(BUILD),eco_,.,$(ECO_ROUTE_ATTEMPTS),,,eco_route)
 
 # Second round: the same sessions again on the first round's rerouted row, with its own extraction
 # The whole reroute of the first round changes the coupling beside the clock trunk: on the eighth pass it clocked
 # routers 4 to 7 about 46 ps later than the first round's trim had set them (the trunk's own wires kept their
 # lengths within 3 um, and its branch to routers 4 to 7 took 26 ps more at SS), and their inputs missed hold by
 # 25.7 ps at FF. So the trim, the slew, setup and hold repair run again on the rerouted wires, and only the nets
-# that this round changes are rerouted (TRIM_ROUTE_ATTEMPTS partial attempts, the last of them the whole block).
+# that this round changes are rerouted, among the kept wires (eco_reroute.tcl, in up to TRIM_ROUTE_ATTEMPTS sessions).
 # The round also takes out the rail stacks beside the M3 markers of the first round's reroute (eco_stacks.tcl).
 # It runs in a workspace whose build/noc_row is $(NOC_ROW)/trim/noc_row, with the first round's eco_routed.odb as
 # its route.odb, so that the first round's scripts serve unchanged; its final database, netlist, DEF, SPEF and
@@ -144,7 +145,8 @@ $(NOC_ROW)/eco_routed.odb: $(NOC_ROW_STAMPS)/eco
 TRIM_ROUTE_ATTEMPTS ?= 3
 NOC_ROW_TRIM := $(NOC_ROW)/trim
 NOC_ROW_TRIM_WS := $(NOC_ROW)/trim_ws
-$(NOC_ROW_STAMPS)/trim: $(NOC_ROW)/eco_routed.odb $(NOC_ROW_ECO_TCL) flow/noc_row/eco_stacks.tcl flow/common/layers.tcl \
+$(NOC_ROW_STAMPS)/trim: $(NOC_ROW)/eco_routed.odb $(NOC_ROW_ECO_TCL) flow/noc_row/eco_stacks.tcl flow/noc_row/eco_reroute.tcl \
+    flow/common/layers.tcl \
     $(NOC_ROW_TCL) constraints/noc_row_func.sdc FORCE
 	$(call update_stamp,THREADS=$(THREADS) TRIM_ROUTE_ATTEMPTS=$(TRIM_ROUTE_ATTEMPTS))
 
@@ -155,7 +157,7 @@ $(NOC_ROW)/final.odb: $(NOC_ROW_STAMPS)/trim
 	ln -s $(abspath $(ROUTER)) $(NOC_ROW_TRIM)/router
 	for item in flow constraints; do ln -s $(CURDIR)/$$item $(NOC_ROW_TRIM_WS)/$$item; done
 	ln -s $(abspath $(NOC_ROW_TRIM)) $(NOC_ROW_TRIM_WS)/build
-	$(call eco_round,$(NOC_ROW_TRIM),trim_,$(NOC_ROW_TRIM_WS),$(TRIM_ROUTE_ATTEMPTS),$(NOC_ROW)/reports/eco_drc.rpt,final)
+	$(call eco_round,$(NOC_ROW_TRIM),trim_,$(NOC_ROW_TRIM_WS),$(TRIM_ROUTE_ATTEMPTS),$(NOC_ROW)/reports/eco_drc.rpt,final,eco_reroute)
 	for file in final.odb final.def final.v final.spef; do mv $(NOC_ROW_TRIM)/noc_row/$$file $(NOC_ROW)/$$file; done
 	cp $(NOC_ROW_TRIM)/noc_row/reports/final_clock.rpt $(NOC_ROW_TRIM)/noc_row/reports/final_timing.rpt \
 	  $(NOC_ROW)/reports/
