@@ -4,18 +4,14 @@
 # close to one of them on M3, and on the eighth pass the whole reroute of the ECO round left two such M3
 # spacings in each row (VSS stacks beside net10353 and net10361 in the base row). The router reports them in its
 # check of the whole reroute (ECO_DRC_REPORT); this session takes the stack next to each marker out, from M2 to
-# M7, and hands the signal net to the reroute that follows. The rail keeps its stacks under the other straps and
-# at the other rows, so the drop at the rail changes by the share of one stack.
-# It reads and writes eco_repaired.odb and appends to eco_reroute.txt, between eco.tcl and eco_route.tcl.
+# M7, which leaves the signal wire where it is, clear of the supply. The rail keeps its stacks under the other
+# straps and at the other rows, so the drop at the rail changes by the share of one stack.
+# In the second ECO round, it reads the first round's rerouted row (route.odb there) and writes eco_stacked.odb.
 source flow/noc_row/config.tcl
 source flow/common/session.tcl
 read_libraries {slow}
 read_lef -library $router_lef
-read_db $build/eco_repaired.odb
-
-set top_routing_layer M7
-set routing_adjustment 0.25
-source flow/common/layers.tcl
+read_db $build/route.odb
 
 if {![info exists ::env(ECO_DRC_REPORT)]} {
   error "eco_stacks: ECO_DRC_REPORT must name the detailed router's report of the routed row"
@@ -75,10 +71,8 @@ proc via_layers {box} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
-set reroute {}
 set removed 0
 set near [expr {round(0.1 * $dbu)}]
-global_route -start_incremental
 foreach marker $markers {
   lassign $marker supply signal x0 y0 x1 y1
   # Find the stack: a via of the supply's stripes with an M3 side within 0.1 um of the marker
@@ -94,7 +88,7 @@ foreach marker $markers {
     if {[llength $centre]} break
   }
   if {![llength $centre]} {
-    puts [format "eco_stacks: no stack of %s next to the marker at %.3f %.3f um; %s is rerouted only" \
+    error [format "eco_stacks: no stack of %s next to the marker at %.3f %.3f um beside %s" \
       [$supply getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [$signal getName]]
   } else {
     # Take out every stripe via and fill shape of the supply through the stack's centre
@@ -117,19 +111,6 @@ foreach marker $markers {
     puts [format "eco_stacks: took out the %s stack at %.3f %.3f um (%d shapes) beside %s" [$supply getName] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $doomed] [$signal getName]]
   }
-  set wire [$signal getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend reroute [$signal getName]
 }
-global_route -end_incremental -allow_congestion
-
-# Hand the signal nets to the reroute
-set channel [open $build/eco_reroute.txt a]
-foreach name [lsort -unique $reroute] {
-  puts $channel $name
-}
-close $channel
-write_db $build/eco_repaired.odb
-puts "eco_stacks: took out $removed stacks, [llength [lsort -unique $reroute]] nets added to $build/eco_reroute.txt"
+write_db $build/eco_stacked.odb
+puts "eco_stacks: took out $removed stacks, wrote $build/eco_stacked.odb"

@@ -108,68 +108,72 @@ $(NOC_ROW_STAMPS)/eco: $(NOC_ROW)/route.odb $(NOC_ROW_ECO_TCL) flow/common/layer
     constraints/noc_row_func.sdc FORCE
 	$(call update_stamp,THREADS=$(THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
 
-# Run the ECO round's sessions in the folder that is build/ to them: extract, repair, take out rail stacks beside
-# the router's markers (only when ECO_DRC_REPORT names a report), reroute, and, when asked, write the final database
-# Arguments: the folder, the log prefix, the folder to run in, the reroute attempts, the router's report or nothing,
-# write final or not, the reroute script
-define eco_round
-	rm -f $(1)/noc_row/eco_access.txt $(NOC_ROW_LOGS)/$(2)route_*.log
-	cd $(3) && $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)extract.log flow/noc_row/eco_extract.tcl
-	cd $(3) && $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)repair.log flow/noc_row/eco.tcl
-	$(if $(5),cd $(3) && ECO_DRC_REPORT=$(abspath $(5)) \
-	  $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)stacks.log flow/noc_row/eco_stacks.tcl)
-	cd $(3) && attempt=1; \
-	until ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(4) \
-	    $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)route_$$attempt.log flow/noc_row/$(7).tcl; do \
+# First round: extract, repair, then reroute in up to ECO_ROUTE_ATTEMPTS sessions (see eco_route.tcl)
+$(NOC_ROW)/eco_routed.odb: $(NOC_ROW_STAMPS)/eco
+	rm -f $(NOC_ROW)/eco_access.txt $(NOC_ROW_LOGS)/eco_route_*.log
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco_extract.log flow/noc_row/eco_extract.tcl
+	$(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco.log flow/noc_row/eco.tcl
+	attempt=1; \
+	until ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+	    $(OPENROAD_RUN) -log $(NOC_ROW_LOGS)/eco_route_$$attempt.log flow/noc_row/eco_route.tcl; do \
 	  status=$$?; \
-	  if [ $$status -ne 2 ] || [ $$attempt -ge $(4) ]; then exit 1; fi; \
+	  if [ $$status -ne 2 ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then exit 1; fi; \
 	  attempt=$$((attempt + 1)); \
 	done
-	$(if $(6),cd $(3) && $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/$(2)final.log flow/noc_row/eco_final.tcl)
-endef
 
-# First round: on the routed row, with the whole block rerouted (logs eco_extract, eco_repair and eco_route_N)
-$(NOC_ROW)/eco_routed.odb: $(NOC_ROW_STAMPS)/eco
-	$(call eco_round,$(BUILD),eco_,.,$(ECO_ROUTE_ATTEMPTS),,,eco_route)
-
-# Second round: the same sessions again on the first round's rerouted row, with its own extraction
+# Second round: balance the router clocks and mend what is left by threshold swaps, on the rerouted wires
 # The whole reroute of the first round changes the coupling beside the clock trunk: on the eighth pass it clocked
-# routers 4 to 7 about 46 ps later than the first round's trim had set them (the trunk's own wires kept their
-# lengths within 3 um, and its branch to routers 4 to 7 took 26 ps more at SS), and their inputs missed hold by
-# 25.7 ps at FF. So the trim, the slew, setup and hold repair run again on the rerouted wires, and only the nets
-# that this round changes are rerouted, among the kept wires (eco_reroute.tcl, in up to TRIM_ROUTE_ATTEMPTS sessions).
-# The round also takes out the rail stacks beside the M3 markers of the first round's reroute (eco_stacks.tcl).
-# It runs in a workspace whose build/noc_row is $(NOC_ROW)/trim/noc_row, with the first round's eco_routed.odb as
-# its route.odb, so that the first round's scripts serve unchanged; its final database, netlist, DEF, SPEF and
-# reports are then moved to $(NOC_ROW).
-TRIM_ROUTE_ATTEMPTS ?= 3
+# routers 4 to 7 about 46 ps later at SS than the first round's trim had set them (the trunk's wires kept their
+# lengths within 3 um, and its branch to routers 4 to 7 took 13 ps more on one wire), and their inputs missed hold
+# by 25.7 ps at FF. A second reroute of only the changed nets did not converge (483 violations after two
+# iterations, then a pin without access), so this round changes no wire: it swaps cells for their RVT or SLVT twins,
+# which have the LVT cells' footprints and pins (eco_balance.tcl), and takes out the rail stacks beside the M3
+# markers of the first round's reroute (eco_stacks.tcl). It runs in a workspace whose build/noc_row is
+# $(NOC_ROW)/trim/noc_row, with the first round's eco_routed.odb as its route.odb and a configuration that reads the
+# three flavours (config_swap.tcl as flow/noc_row/config.tcl), so that eco_extract.tcl and eco_final.tcl serve
+# unchanged; its final database, netlist, DEF, SPEF and reports are then moved to $(NOC_ROW).
 NOC_ROW_TRIM := $(NOC_ROW)/trim
 NOC_ROW_TRIM_WS := $(NOC_ROW)/trim_ws
-$(NOC_ROW_STAMPS)/trim: $(NOC_ROW)/eco_routed.odb $(NOC_ROW_ECO_TCL) flow/noc_row/eco_stacks.tcl flow/noc_row/eco_reroute.tcl \
-    flow/common/layers.tcl \
-    $(NOC_ROW_TCL) constraints/noc_row_func.sdc FORCE
-	$(call update_stamp,THREADS=$(THREADS) TRIM_ROUTE_ATTEMPTS=$(TRIM_ROUTE_ATTEMPTS))
+NOC_ROW_TRIM_TCL := flow/noc_row/config_swap.tcl flow/noc_row/eco_stacks.tcl flow/noc_row/eco_balance.tcl
+$(NOC_ROW_STAMPS)/trim: $(NOC_ROW)/eco_routed.odb $(NOC_ROW)/reports/eco_drc.rpt $(NOC_ROW_ECO_TCL) $(NOC_ROW_TRIM_TCL) \
+    flow/common/layers.tcl $(NOC_ROW_TCL) constraints/noc_row_func.sdc FORCE
+	$(call update_stamp,THREADS=$(THREADS))
 
+$(NOC_ROW)/reports/eco_drc.rpt: $(NOC_ROW)/eco_routed.odb
+
+TRIM_RUN = cd $(NOC_ROW_TRIM_WS) && $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/trim_$(1).log flow/noc_row/$(2).tcl
 $(NOC_ROW)/final.odb: $(NOC_ROW_STAMPS)/trim
 	rm -rf $(NOC_ROW_TRIM) $(NOC_ROW_TRIM_WS)
-	mkdir -p $(NOC_ROW_TRIM)/noc_row $(NOC_ROW_TRIM_WS)
+	mkdir -p $(NOC_ROW_TRIM)/noc_row $(NOC_ROW_TRIM_WS)/flow/noc_row
 	ln -s $(abspath $(NOC_ROW))/eco_routed.odb $(NOC_ROW_TRIM)/noc_row/route.odb
 	ln -s $(abspath $(ROUTER)) $(NOC_ROW_TRIM)/router
-	for item in flow constraints; do ln -s $(CURDIR)/$$item $(NOC_ROW_TRIM_WS)/$$item; done
 	ln -s $(abspath $(NOC_ROW_TRIM)) $(NOC_ROW_TRIM_WS)/build
-	$(call eco_round,$(NOC_ROW_TRIM),trim_,$(NOC_ROW_TRIM_WS),$(TRIM_ROUTE_ATTEMPTS),$(NOC_ROW)/reports/eco_drc.rpt,final,eco_reroute)
+	ln -s $(CURDIR)/constraints $(NOC_ROW_TRIM_WS)/constraints
+	ln -s $(CURDIR)/flow/common $(NOC_ROW_TRIM_WS)/flow/common
+	for file in $(CURDIR)/flow/noc_row/*.tcl; do ln -s $$file $(NOC_ROW_TRIM_WS)/flow/noc_row/; done
+	mv $(NOC_ROW_TRIM_WS)/flow/noc_row/config.tcl $(NOC_ROW_TRIM_WS)/flow/noc_row/config_row.tcl
+	ln -s $(CURDIR)/flow/noc_row/config_swap.tcl $(NOC_ROW_TRIM_WS)/flow/noc_row/config.tcl
+	$(call TRIM_RUN,extract,eco_extract)
+	cd $(NOC_ROW_TRIM_WS) && ECO_DRC_REPORT=$(abspath $(NOC_ROW))/reports/eco_drc.rpt \
+	  $(OPENROAD_RUN) -log $(abspath $(NOC_ROW_LOGS))/trim_stacks.log flow/noc_row/eco_stacks.tcl
+	$(call TRIM_RUN,balance,eco_balance)
+	$(call TRIM_RUN,final,eco_final)
 	for file in final.odb final.def final.v final.spef; do mv $(NOC_ROW_TRIM)/noc_row/$$file $(NOC_ROW)/$$file; done
 	cp $(NOC_ROW_TRIM)/noc_row/reports/final_clock.rpt $(NOC_ROW_TRIM)/noc_row/reports/final_timing.rpt \
-	  $(NOC_ROW)/reports/
+	  $(NOC_ROW_TRIM)/noc_row/reports/balance.rpt $(NOC_ROW)/reports/
 
 $(NOC_ROW)/final.def $(NOC_ROW)/final.v: $(NOC_ROW)/final.odb
 
 # Stream the routed block, merged with the cells' and the router's layouts
 # The technology file names the LEFs by absolute path, so the DEF keeps its vias wherever it is read from.
 NOC_ROW_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-NOC_ROW_GDS_LEFS := $(NOC_ROW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(NOC_ROW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+# The second ECO round swaps some LVT cells for their RVT and SLVT twins, so all three flavours are merged.
+NOC_ROW_FLAVOURS := L R SL
+NOC_ROW_GDS_LEFS := $(NOC_ROW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(NOC_ROW_FLAVOURS),$(NOC_ROW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(abspath $(ROUTER_VIEWS)/router.lef)
-NOC_ROW_GDS_INPUTS := $(NOC_ROW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(abspath $(ROUTER)/final.gds)
+NOC_ROW_GDS_INPUTS := $(foreach vt,$(NOC_ROW_FLAVOURS),$(NOC_ROW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(abspath $(ROUTER)/final.gds)
 
 $(NOC_ROW)/final.gds: $(NOC_ROW)/final.def $(ROUTER)/final.gds $(ROUTER_VIEWS)/router.lef
 	python3 $(NOC_ROW_PLATFORM)/../../util/generate_klayout_tech.py --template $(NOC_ROW_PLATFORM)/KLayout/asap7.lyt \
