@@ -30,6 +30,20 @@ unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
 
+# Read the twins' physical views
+# read_db replaces the libraries that the session read before it, so the RVT and SLVT LEFs are read again here,
+# and the database written at the end holds them.
+foreach vt $vt_flavors file $cell_lefs {
+  if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] eq "NULL"} {
+    read_lef -library $file
+  }
+}
+foreach vt {R SL} {
+  if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] eq "NULL"} {
+    error "eco_balance: the $vt cells are not in the database"
+  }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/noc_row/clock_report.tcl
@@ -204,9 +218,10 @@ set drivers {}
 foreach line [split $text \n] {
   if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
   set name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
+  set inst NULL
+  foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+    set inst [$block findInst $form]
+    if {$inst ne "NULL"} break
   }
   if {$inst eq "NULL"} {
     error "eco_balance: no instance for the slew pin $pin_name"
