@@ -3,8 +3,9 @@
 # block, which moves the trunk's delays again. This session measures the rerouted row on its own extraction and
 # changes no wire: it swaps cells for their RVT twins (slower) or SLVT twins (faster), which have the same
 # footprint and pins as the LVT cells, so the extraction stays valid.
-# - Each router's leaf buffer and delay chain are swapped, one stage at a time, until its registers stand within
-#   BALANCE_TOLERANCE ps of the row's registers, centred over the corners, or a further swap does not help.
+# - Trunk buffers that clock only routers on one side of the row's mean, then each router's leaf buffer and delay
+#   chain, are swapped one at a time while the routers' registers come closer to the row's registers (centred over
+#   the corners), until they stand within BALANCE_TOLERANCE ps or a further swap does not help.
 # - Hold misses (with the test controls free, scan_en and the resets timed as in eco.tcl) get RVT launch flops and
 #   data path cells, where the functional setup slack through the cell leaves SETUP_GUARD ps for the swap.
 # - Slew misses get an SLVT driver.
@@ -16,7 +17,7 @@ read_parasitics $build/route.spef
 
 set tolerance 2.0
 set setup_guard 25.0
-set hold_margin 1.0
+set hold_margin 3.0
 foreach {name variable} {BALANCE_TOLERANCE tolerance SETUP_GUARD setup_guard HOLD_MARGIN hold_margin} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
@@ -136,11 +137,78 @@ set start_slew [sta::max_slew_violation_count]
 note [format "before: setup %.1f ps, hold %.1f ps (test controls free), %d slew misses" $start_setup $start_hold \
   $start_slew]
 
+# The routers that a trunk buffer clocks, or nothing if it also clocks anything else
+proc downstream_routers {inst} {
+  global routers
+  set found {}
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      set net [[$cell findITerm Y] getNet]
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set sink [$term getInst]
+        set index [lsearch -exact $routers $sink]
+        if {$index >= 0} {
+          lappend found $index
+        } elseif {[string match clock_trunk_* [$sink getName]]} {
+          lappend next $sink
+        } else {
+          return {}
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -integer -unique $found]
+}
+
 # Balance the routers
+# First the trunk buffers that clock only routers that stand on the same side of the row's mean, the buffers
+# that clock more routers first; then each router's own leaf buffer and delay chain, one stage at a time.
 set offsets [router_offsets]
+set start_offsets $offsets
+set groups {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clock_trunk_* $name] || [string match clock_trunk_leaf_* $name]} continue
+  set group [downstream_routers $inst]
+  if {[llength $group]} {
+    lappend groups [list [llength $group] $name $group]
+  }
+}
+foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $groups]] {
+  lassign $entry size name group
+  set inst [$block findInst $name]
+  set values [lmap index $group {centred $offsets $index}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  if {$low > $tolerance} {
+    set vt SL
+  } elseif {$high < -$tolerance} {
+    set vt R
+  } else {
+    continue
+  }
+  if {[flavour $inst] ne "L" || [twin $inst $vt] eq ""} continue
+  set old [[$inst getMaster] getName]
+  swap $inst $vt
+  set trial [router_offsets]
+  set moved [lmap index $group {centred $trial $index}]
+  set worst_before [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
+  set worst_after [tcl::mathfunc::max {*}[lmap value $moved {expr {abs($value)}}]]
+  if {$worst_after < $worst_before} {
+    set offsets $trial
+    note [format "trunk buffer %s to %s for routers %s: worst offset %.1f to %.1f ps" $name $vt [join $group ,] \
+      $worst_before $worst_after]
+  } else {
+    unswap $inst $old
+  }
+}
 for {set index 0} {$index < [llength $routers]} {incr index} {
   set offset [centred $offsets $index]
-  set before $offset
+  set before [centred $start_offsets $index]
   set vt [expr {$offset > 0 ? "SL" : "R"}]
   set swaps 0
   foreach inst [leaf_cells $index] {
