@@ -3,7 +3,7 @@
 # block, which moves the trunk's delays again. This session measures the rerouted row on its own extraction and
 # changes no wire: it swaps cells for their RVT twins (slower) or SLVT twins (faster), which have the same
 # footprint and pins as the LVT cells, so the extraction stays valid.
-# - Trunk buffers that clock only routers on one side of the row's mean, then each router's leaf buffer and delay
+# - Trunk buffers whose routers all stand on one side of the row's mean, then each router's leaf buffer and delay
 #   chain, are swapped one at a time while the routers' registers come closer to the row's registers (centred over
 #   the corners), until they stand within BALANCE_TOLERANCE ps or a further swap does not help.
 # - Hold misses (with the test controls free, scan_en and the resets timed as in eco.tcl) get RVT launch flops and
@@ -89,14 +89,10 @@ proc pin_instance {pin} {
 }
 
 # Router offsets from the row's mean register arrival, for each corner
-set means {}
-foreach corner {slow fast typical} {
-  dict set means $corner [mean_clock_arrival clk $corner]
-}
 proc router_offsets {} {
-  global insertion means
+  global insertion
   return [lmap corner {slow fast typical} {
-    set mean [dict get $means $corner]
+    set mean [mean_clock_arrival clk $corner]
     set correction $insertion($corner)
     lmap arrival [router_pin_arrivals $corner] {expr {$arrival + $correction - $mean}}
   }]
@@ -137,7 +133,9 @@ set start_slew [sta::max_slew_violation_count]
 note [format "before: setup %.1f ps, hold %.1f ps (test controls free), %d slew misses" $start_setup $start_hold \
   $start_slew]
 
-# The routers that a trunk buffer clocks, or nothing if it also clocks anything else
+# The routers that a trunk buffer clocks, through other trunk buffers
+# A trunk buffer near the routers may also clock row registers (the event spine's stages beside them), which then
+# move with the routers, and the row's mean is measured again after each swap.
 proc downstream_routers {inst} {
   global routers
   set found {}
@@ -154,8 +152,6 @@ proc downstream_routers {inst} {
           lappend found $index
         } elseif {[string match clock_trunk_* [$sink getName]]} {
           lappend next $sink
-        } else {
-          return {}
         }
       }
     }
@@ -165,14 +161,15 @@ proc downstream_routers {inst} {
 }
 
 # Balance the routers
-# First the trunk buffers that clock only routers that stand on the same side of the row's mean, the buffers
-# that clock more routers first; then each router's own leaf buffer and delay chain, one stage at a time.
+# First the trunk buffers whose routers all stand on the same side of the row's mean, the buffers that clock more
+# routers first; then each router's own leaf buffer and delay chain, one stage at a time.
 set offsets [router_offsets]
 set start_offsets $offsets
 set groups {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match clock_trunk_* $name] || [string match clock_trunk_leaf_* $name]} continue
+  if {![string match clock_trunk_* $name] || [string match clock_trunk_leaf_* $name]
+      || [string match clock_trunk_root_* $name]} continue
   set group [downstream_routers $inst]
   if {[llength $group]} {
     lappend groups [list [llength $group] $name $group]
