@@ -15,7 +15,7 @@ set ::eco_db build/noc_row/eco_stacked.odb
 source flow/noc_row/eco_session.tcl
 read_parasitics $build/route.spef
 
-set tolerance 2.0
+set tolerance 0.5
 set setup_guard 25.0
 set hold_margin 3.0
 foreach {name variable} {BALANCE_TOLERANCE tolerance SETUP_GUARD setup_guard HOLD_MARGIN hold_margin} {
