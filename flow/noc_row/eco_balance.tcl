@@ -101,6 +101,10 @@ proc centred {offsets index} {
   set values [lmap corner_offsets $offsets {lindex $corner_offsets $index}]
   return [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
 }
+proc spread {offsets} {
+  set values [lmap index [lsearch -all [lindex $offsets 0] *] {expr {abs([centred $offsets $index])}}]
+  return [list [tcl::mathop::+ {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 proc leaf_cells {index} {
   global block
   set leaf [$block findInst clock_trunk_leaf_$index]
@@ -192,13 +196,13 @@ foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $groups]] {
   set old [[$inst getMaster] getName]
   swap $inst $vt
   set trial [router_offsets]
-  set moved [lmap index $group {centred $trial $index}]
-  set worst_before [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
-  set worst_after [tcl::mathfunc::max {*}[lmap value $moved {expr {abs($value)}}]]
-  if {$worst_after < $worst_before} {
+  # The swap may also move the row's mean, so it is judged on all routers: their summed and their worst offset
+  lassign [spread $offsets] sum_before worst_before
+  lassign [spread $trial] sum_after worst_after
+  if {$sum_after < $sum_before && $worst_after <= $worst_before} {
     set offsets $trial
-    note [format "trunk buffer %s to %s for routers %s: worst offset %.1f to %.1f ps" $name $vt [join $group ,] \
-      $worst_before $worst_after]
+    note [format "trunk buffer %s to %s for routers %s: offsets summed %.1f to %.1f ps, worst %.1f to %.1f ps" \
+      $name $vt [join $group ,] $sum_before $sum_after $worst_before $worst_after]
   } else {
     unswap $inst $old
   }
