@@ -4,8 +4,8 @@
 # changes no wire: it swaps cells for their RVT twins (slower) or SLVT twins (faster), which have the same
 # footprint and pins as the LVT cells, so the extraction stays valid.
 # - Trunk buffers whose routers all stand on one side of the row's mean, then each router's leaf buffer and delay
-#   chain, are swapped one at a time while the routers' registers come closer to the row's registers (centred over
-#   the corners), until they stand within BALANCE_TOLERANCE ps or a further swap does not help.
+#   chain, are swapped one at a time while the routers' registers come closer to BALANCE_TARGET ps from the row's
+#   registers (centred over the corners), until they stand within BALANCE_TOLERANCE ps of it or a swap does not help.
 # - Hold misses (with the test controls free, scan_en and the resets timed as in eco.tcl) get RVT launch flops and
 #   data path cells, where the functional setup slack through the cell leaves SETUP_GUARD ps for the swap.
 # - Slew misses get an SLVT driver.
@@ -15,10 +15,15 @@ set ::eco_db build/noc_row/eco_stacked.odb
 source flow/noc_row/eco_session.tcl
 read_parasitics $build/route.spef
 
+# The routers' registers are set BALANCE_TARGET ps from the row's: slightly ahead, since the row's inputs into the
+# routers are timed from the row's mean register arrival through one input buffer, and a router clocked after the
+# mean misses their hold (the base row's last misses, -1.1 ps at FF into router 7 with a target of 0).
+set target -2.5
 set tolerance 0.5
 set setup_guard 25.0
 set hold_margin 3.0
-foreach {name variable} {BALANCE_TOLERANCE tolerance SETUP_GUARD setup_guard HOLD_MARGIN hold_margin} {
+foreach {name variable} {BALANCE_TARGET target BALANCE_TOLERANCE tolerance SETUP_GUARD setup_guard \
+    HOLD_MARGIN hold_margin} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
@@ -97,9 +102,11 @@ proc router_offsets {} {
     lmap arrival [router_pin_arrivals $corner] {expr {$arrival + $correction - $mean}}
   }]
 }
+# A router's offset centred over the corners, less the target
 proc centred {offsets index} {
+  global target
   set values [lmap corner_offsets $offsets {lindex $corner_offsets $index}]
-  return [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
+  return [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2 - $target}]
 }
 proc spread {offsets} {
   set values [lmap index [lsearch -all [lindex $offsets 0] *] {expr {abs([centred $offsets $index])}}]
@@ -229,7 +236,7 @@ for {set index 0} {$index < [llength $routers]} {incr index} {
     }
   }
   set values [lmap corner_offsets $offsets {format %+.1f [lindex $corner_offsets $index]}]
-  note [format "router %d registers %+.1f ps from the row's mean, %+.1f ps (%s at SS/FF/TT) after %d %s swaps" \
+  note [format "router %d registers %+.1f ps from the target, %+.1f ps (%s from the row's mean at SS/FF/TT) after %d %s swaps" \
     $index $before $offset [join $values /] $swaps $vt]
 }
 write_clock_report $report_dir/balance_after.rpt "Row block clock arrivals after the second round's swaps (ps)"
