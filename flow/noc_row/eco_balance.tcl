@@ -5,7 +5,7 @@
 # footprint and pins as the LVT cells, so the extraction stays valid.
 # - Trunk buffers whose routers all stand on one side of the row's mean, then each router's leaf buffer and delay
 #   chain, are swapped one at a time while the routers' registers come closer to BALANCE_TARGET ps from the row's
-#   registers (centred over the corners), until they stand within BALANCE_TOLERANCE ps of it or a swap does not help.
+#   registers (at their latest corner), until they stand within BALANCE_TOLERANCE ps of it or a swap does not help.
 # - Hold misses (with the test controls free, scan_en and the resets timed as in eco.tcl) get RVT launch flops and
 #   data path cells, where the functional setup slack through the cell leaves SETUP_GUARD ps for the swap.
 # - Slew misses get an SLVT driver.
@@ -15,10 +15,12 @@ set ::eco_db build/noc_row/eco_stacked.odb
 source flow/noc_row/eco_session.tcl
 read_parasitics $build/route.spef
 
-# The routers' registers are set BALANCE_TARGET ps from the row's: slightly ahead, since the row's inputs into the
-# routers are timed from the row's mean register arrival through one input buffer, and a router clocked after the
-# mean misses their hold (the base row's last misses, -1.1 ps at FF into router 7 with a target of 0).
-set target -2.5
+# The routers' registers are set BALANCE_TARGET ps from the row's at their latest corner: slightly ahead, since the
+# row's inputs into the routers are timed from the row's mean register arrival through one input buffer, and a
+# router clocked after the mean misses their hold (the base row's last misses: -1.1 ps at FF into router 7 with
+# the offsets centred over the corners on 0, and -1.3 ps with them centred on -2.5 ps, where router 5 stood
+# +4.3 ps at FF).
+set target -1.0
 set tolerance 0.5
 set setup_guard 25.0
 set hold_margin 3.0
@@ -102,11 +104,14 @@ proc router_offsets {} {
     lmap arrival [router_pin_arrivals $corner] {expr {$arrival + $correction - $mean}}
   }]
 }
-# A router's offset centred over the corners, less the target
+# A router's latest offset over the corners, less the target
+# The swaps move the corners apart (an SLVT stage gains more at SS than at FF), and a router input's hold is
+# decided at the corner where the router is latest, FF on the eighth pass's base row, so the latest corner is
+# balanced; the setup of paths into the routers then has the earlier corners' room.
 proc centred {offsets index} {
   global target
   set values [lmap corner_offsets $offsets {lindex $corner_offsets $index}]
-  return [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2 - $target}]
+  return [expr {[tcl::mathfunc::max {*}$values] - $target}]
 }
 proc spread {offsets} {
   set values [lmap index [lsearch -all [lindex $offsets 0] *] {expr {abs([centred $offsets $index])}}]
