@@ -18,8 +18,8 @@ read_parasitics $build/route.spef
 # The routers' registers are set BALANCE_TARGET ps from the row's at their latest corner: slightly ahead, since the
 # row's inputs into the routers are timed from the row's mean register arrival through one input buffer, and a
 # router clocked after the mean misses their hold (the base row's last misses: -1.1 ps at FF into router 7 with
-# the offsets centred over the corners on 0, and -1.3 ps with them centred on -2.5 ps, where router 5 stood
-# +4.3 ps at FF).
+# the offsets centred over the corners on 0, and -1.3 ps with them centred on -2.5 ps, where routers 4 to 7 stood
+# +0.9 to +4.3 ps from the row's mean at FF).
 set target -1.0
 set tolerance 0.5
 set setup_guard 25.0
