@@ -393,7 +393,10 @@ the router with its logic mapped for area (44.84% utilization) and its SRAM cloc
 and the row with a new clock trunk that the ECO round trims on the extracted clock, the router abstract's supply
 straps in pieces, and no cells in the rows along the north and south edges. The eighth pass gave the trunk a
 spacing-only rule and took the rail stacks out of the spine's entrance, and its rows routed with 4 and 0
-violations, but its ECO round failed (``runs/noc_row_route.rst``). The fifth pass (``noc_row-fifth-pass``) is the
+violations. The ninth pass added a second ECO round that balances the router clocks and mends hold by threshold
+swaps on the rerouted wires (``runs/noc_row_route.rst``): its base row (``noc_row-ninth-pass``) passes 28 checks,
+``drc``, ``lvs``, ``routing``, ``ir`` and ``electrical`` among them, and misses hold by 2.6 ps at FF on 7 row inputs
+into router 6. The fifth pass (``noc_row-fifth-pass``) is the
 last row whose whole ``signoff`` run is recorded with functional setup and hold met at every corner and ``drc`` and
 ``lvs`` passing; its database is no longer on the build machine, and the row figures on this page that name it come
 from it. Take views of a row only from a
@@ -403,14 +406,15 @@ The final revision adds the final drop, multicast anti-starvation, to the router
 adds no pin at either level, and its threshold is the field ``cfg[23:16]``. Its sign-off configurations hold the
 pins, pin order and outline of both levels to the base databases. Its router signs off (``router-final-third``,
 SIGNOFF PASS, also with ``--release``, 46.97% utilization, setup +62.6 ps at SS, hold +6.0 ps at FF, fork loop
-+123.9 ps), with its pins, pin order and outline unchanged against the base (``runs/revisions.rst``). Its row was
-built in the seventh and eighth passes (``noc_row-final-first``, ``noc_row-final-second``) and does not sign off.
++123.9 ps), with its pins, pin order and outline unchanged against the base (``runs/revisions.rst``). Its row
+(``noc_row-final-third``, ninth pass) passes 29 checks, setup +34.4 ps and hold +0.1 ps among them, and does not
+sign off: 58 ``SE`` pins of one ``scan_en`` branch miss the slew limit (0.398 ns against 0.32 ns).
 
 Open items
 ----------
 
-Each row of ``signoff/pending`` is one open item. The list below summarizes them as they stand after the eighth
-pass, on whose rows only some ``signoff`` groups were run.
+Each row of ``signoff/pending`` is one open item. The list below summarizes them as they stand after the ninth
+pass, whose ``make signoff`` ran every group on both rows.
 
 .. list-table::
    :header-rows: 1
@@ -423,23 +427,20 @@ pass, on whose rows only some ``signoff`` groups were run.
      - fork loop setup slack +142.9 ps at SS against the 150 ps reserve for the final drop (+123.9 ps with the drop, which meets timing)
      - ``router-eighth-pass``, ``router-final-third``
    * - ``step:checks-skew``
-     - router port registers up to 25.6 ps from the router's mean clock arrival (sixth pass, not measured on the seventh); in the seventh pass's rows the router means sit within 6 ps of the row's mean, but adjacent router pins 20 to 29 ps apart at SS after the whole reroute
-     - ``router-sixth-pass``, ``noc_row-seventh-pass``
+     - adjacent router ``clk`` pins within 7.3 ps (passes); router port registers up to 23.4 ps from the router's mean, and the routers' mean registers +28.1 to +39.9 ps from the row's mean at SS, against 10 ps (the row is balanced on the router view's clock insertion)
+     - ``noc_row-ninth-pass``
    * - ``step:allocation-stall``
      - the multicast head from ``local3`` leaves 2,320 cycles after the 20-cycle bound in the base (design review finding R11); the final drop bounds it
      - ``make allocation-stall``
    * - ``noc_row:slack:*``
-     - hold -25.7 ps at FF on router inputs of routers 4 to 7, setup met (eighth pass, second ECO round); -10.9 ps on the seventh pass
-     - ``noc_row-eighth-pass``, ``noc_row-seventh-pass``
-   * - ``noc_row:routing:*``, ``noc_row:lvs:*``, ``noc_row:drc:*``, ``noc_row:electrical:*``
-     - 557 M4 spacings beside the trunk's double-width wires, shorts with ``VSS`` stacks in the bottom band at x = 45.6 to 56.6 um, and two slew pins 11.6 ps over the limit; the eighth pass fixed the first two, and after its second ECO round 2 M3 spacings at ``VSS`` stacks inside the row logic are left, with ``lvs`` and ``electrical`` passing
-     - ``noc_row-seventh-pass``, ``noc_row-eighth-pass``
+     - hold -2.6 ps at FF on 7 row inputs into router 6, func and scan; setup met (+11.9 ps); eighth pass -25.7 ps
+     - ``noc_row-ninth-pass``, ``noc_row-eighth-pass``
    * - ``noc_row:record:*``
-     - the row's recorded figures moved with the seventh pass
-     - ``noc_row-seventh-pass``
+     - the row's figures are not recorded since the fifth pass
+     - ``noc_row-ninth-pass``
    * - ``step:checks-flat-timing``
-     - not run on the seventh pass; on the sixth, router 4 west to router 3 east missed hold by 14.0 ps at FF
-     - ``noc_row-sixth-pass``
-   * - ``noc_row_final:*``
-     - the final revision's row: hold -16.5 ps at FF at router 5's inputs, ``scan_en`` to ``scan_out[3]`` -142.9 ps in scan mode, 553 M4 spacings and 4 shorts, ``lvs`` failing on one short (seventh pass); on the eighth pass, after its second ECO round, setup met, hold -7.7 ps at FF on 215 shift paths, 2 M3 spacings, and 58 slew pins on a ``scan_en`` branch
-     - ``noc_row-final-first``, ``noc_row-final-second``
+     - all 14 link groups and the spine meet setup and hold at SS and FF; all paths together miss setup by 22.1 ps and hold by 20.5 ps (SS) and 28.7 ps (FF); the inbound port budgets are not covered (input buffer and wire 106.5 to 185.9 ps, clock offset 32.6 to 43.2 ps)
+     - ``noc_row-ninth-pass``
+   * - ``noc_row_final:electrical:*``, ``noc_row_final:record:*``
+     - the final revision's row: 58 slew pins on one ``scan_en`` branch (0.398 ns against 0.32 ns) behind a hold buffer of the first ECO round; no recorded figures
+     - ``noc_row-final-third``

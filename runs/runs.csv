@@ -47,3 +47,5 @@ noc_row-eighth-pass-eco1,final,-3224.2,,-14.1,,481,,,,
 noc_row-final-second-eco1,final,-3146.3,,-6.2,,1690,,,,
 noc_row-eighth-pass-eco2,final,11.7,,-25.7,,2,,,,
 noc_row-final-second-eco2,final,37.8,,-7.7,,2,,,,
+noc_row-ninth-pass,final,11.9,,-2.6,,0,,,,
+noc_row-final-third,final,34.4,,0.1,,0,,,,

@@ -11,27 +11,23 @@ logic holds the APB3 register interface on its own clock, the configuration broa
 ![Routed row](runs/noc_row_final.png)
 
 The router signs off in both revisions; the row does not yet, and release 1.0 is not marked. The last whole build is
-the eighth pass, `make signoff THREADS=7 SIGNOFF_JOBS=4` started at f890ed5 in a fresh clone with an empty build
-folder (`runs/router_route.rst`, `runs/noc_row_route.rst`). Its routers (`router-eighth-pass`, `router-final-third`)
-end SIGNOFF PASS in the command (28 and 29 checks), and again with `signoff run --release` (29 and 30 checks, with the
-locked limits compared): base 44.84% utilization, setup +107.2 ps at SS, hold +5.7 ps at FF, IR 0.72%; final
-revision 46.97%, +62.6 ps, +6.0 ps, with pins, pin order and outline unchanged against the base. Its rows were routed
-in detail with 4 (base, M3 spacings to `VSS` stacks inside the row logic) and 0 (final revision) violations, the first routes since the fifth pass with no short at the
-spine's entrance and no double-width trunk wire. The ECO round then failed on its routed databases: 12 ps of extra
-hold uncertainty at the router inputs (a3b1e2d) put 1,012 and 1,840 hold buffers over the routers, the whole reroute
-ended with 481 and 1,690 violations (M6 shorts), and its detours missed setup by 3.2 ns, so the command was stopped
-before the rows' `signoff` runs ended. 4c9903b removes that uncertainty and times `scan_en` with the scan period's
-budget in the round (105 and 100 hold buffers), and both rows' ECO stages were run again from their routed databases
-by `make noc_row` and `make final-noc_row`, outside `make signoff`. Their whole reroutes ended with 12 violations,
-and `signoff --only routing,slack,electrical` on them reads 2 M3 spacings at `VSS` stacks in each row (557 and 553
-spacings and 4 shorts on the seventh pass), setup met (+11.7 ps base, +37.8 ps final revision), and hold -25.7 ps at
-FF on router inputs of routers 4 to 7 in the base (the trim before the whole reroute left them 45 ps late) and
--7.7 ps on 215 shift paths in the final revision, whose `scan_en` branch also has 58 slew pins over the limit. The
-rows pass `lvs`, and the base row passes `electrical` and `ir` (1.89% against 2.25%). No whole row `signoff` run was made on these databases. The seventh
-pass's rows (`noc_row-seventh-pass`, `noc_row-final-first`) met setup at every corner, passed IR, and stayed open on
-hold at the router inputs (-10.9 and -16.5 ps at FF), 553 to 557 M4 spacings beside the double-width trunk and
-shorts with `VSS` stacks at the spine's entrance; their databases are not on this machine. Every miss that is known
-stands in `signoff/pending`, and the project's own targets below say where they stand.
+the ninth pass, `make signoff THREADS=7 SIGNOFF_JOBS=4` at fb63edd in the clone and build folder of the eighth pass,
+whose stages rerun only where their inputs' content changed: the routers and the rows up to the first ECO round
+came from the eighth pass (started at f890ed5 in a fresh clone with an empty build folder), and the rows' second ECO
+round, their GDS and every `signoff` run from this one (`runs/noc_row_route.rst`). The routers end SIGNOFF PASS
+(`router-eighth-pass` 28 checks, `router-final-third` 29; both also passed `signoff run --release` with the locked
+limits compared on the eighth pass): base 44.84% utilization, setup +107.2 ps at SS, hold +5.7 ps at FF, IR 0.72%;
+final revision 46.97%, +62.6 ps, +6.0 ps, with pins, pin order and outline unchanged against the base. The rows'
+ECO stage now has a second round that measures the rerouted row on its own extraction and changes no wire: it
+balances the router clocks and mends hold by swapping cells for their RVT and SLVT twins, and takes out the rail
+stacks beside the reroute's M3 markers. The base row (`noc_row-ninth-pass`) ends SIGNOFF OPEN with 28 checks
+passing, `drc`, `lvs`, `routing`, `ir`, `electrical`, `levels` and `mutants` among them; it misses hold by 2.6 ps at
+FF on 7 row inputs into router 6, and its figures are not yet recorded. The final revision's row
+(`noc_row-final-third`) ends SIGNOFF OPEN with 29 checks passing, setup +34.4 ps and hold +0.1 ps; it misses the
+slew limit on 58 `SE` pins of one `scan_en` branch (0.398 ns against 0.32 ns, behind a hold buffer that the first
+ECO round put there), and has no recorded figures. Adjacent router `clk` pins now stand within 7.3 ps at SS (46.9 ps
+on the eighth pass). Every miss that is known stands in `signoff/pending`, and the project's own targets below say
+where they stand.
 
 ## RTL freeze
 
@@ -64,28 +60,28 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 | block testbench | every base test and the ten drop tests pass on the final RTL at both levels, in nine runs | `signoff run signoff/noc_row_final.toml --only lock,design,bench` and `router_final.toml` (`runs/function.rst`) |
 | reservation model | no hang in 325,353 states; the order with north first hangs | `make model`, `make model-selftest` |
 | router layout | 46.97% utilization (`make final-checks-utilization`, limit 48%), setup +57.0 ps (SS), hold +7.5 ps (FF), fork loop +120.5 ps against the base's +144.2 ps; `signoff` 29 checks passing and `record` failing until its figures were recorded, IR passing, pins, pin order and outline unchanged against the base, mutants 96.7% (29 of 30) | `router-final-second` (`make signoff`, `runs/router_route.rst`) |
-| row layout and sign-off | setup +37.8 ps, hold -7.7 ps (FF) on 215 shift paths, 2 M3 spacings at `VSS` stacks, 58 slew pins on a `scan_en` branch (`signoff --only routing,slack,electrical`); seventh pass: setup +35.5 ps, hold -16.5 ps, 553 M4 spacings and 4 shorts | `noc_row-final-second` (ECO round at 4c9903b), `noc_row-final-first` (`runs/noc_row_route.rst`) |
+| row layout and sign-off | SIGNOFF OPEN, 29 checks passing: setup +34.4 ps, hold +0.1 ps, `drc`, `lvs`, `routing`, IR 1.87% and mutants 93.3% passing; 58 slew pins on a `scan_en` branch (0.398 ns against 0.32 ns), no recorded figures | `noc_row-final-third` (`make signoff` at fb63edd, `runs/noc_row_route.rst`) |
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +107.2 ps (SS), hold +5.7 ps (FF), both modes; final revision +62.6 ps and +6.0 ps | `router-eighth-pass`, `router-final-third` (signoff in `make signoff`) |
-| | | row func setup met (+11.7 ps), hold -25.7 ps (FF) on router inputs of routers 4 to 7 (`signoff --only slack`); seventh pass: setup +27.7 ps at SS, hold -10.9 ps; the fifth pass met func setup +7.2 ps and hold +1.9 ps | `noc_row-eighth-pass` (ECO round at 4c9903b), `noc_row-seventh-pass` (signoff), `noc_row-fifth-pass` |
-| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | 13 of 14 met: all meet at SS; at FF router 4 west to router 3 east misses hold by 14.0 ps (fifth pass: router 6 west to router 5 east, 3.9 ps) | `noc_row-sixth-pass` (`make checks-flat-timing`) |
+| | | row SIGNOFF OPEN, 28 checks passing: setup +11.9 ps (SS), hold -2.6 ps (FF) on 7 row inputs into router 6, func and scan; eighth pass: hold -25.7 ps; the fifth pass met func setup +7.2 ps and hold +1.9 ps | `noc_row-ninth-pass` (`make signoff` at fb63edd), `noc_row-eighth-pass`, `noc_row-fifth-pass` |
+| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | all 14 met at SS and FF (worst hold +29.8 ps at FF, router 4 west to router 3 east); all paths together miss setup by 22.1 ps and hold by 28.7 ps (FF), and the inbound router port budgets are not covered | `noc_row-ninth-pass` (`make checks-flat-timing`) |
 | fork loop reserve (base) | at least 150 ps of setup slack | +142.9 ps (+144.2 ps on the seventh pass, +146.5 ps before the area map); a balanced tree gave +133.8 ps and was not kept; the final revision keeps +123.9 ps with the drop in the loop | `router-eighth-pass`, `router-seventh-pass`, `router-sixth-pass`, `router-tree-balance`, `router-final-third` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
 | head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
 | router utilization | about 44% in the base, at most 48% with the final drop | 44.84% base; 46.97% with the drop (46.48% and 48.90% before the area map) | `router-eighth-pass`, `router-final-third` (`make checks-utilization`, `make final-checks-utilization`) |
 | router cells | planned 22,000 | 23,050 synthesized (signoff's count) | `router-seventh-pass` |
 | row logic cells | planned 13,000 | 17,869 synthesized | `noc_row-place-resynth` |
-| channels between routers | at most 8 um | 7.452 um | `noc_row-sixth-pass` (`make checks-channels`) |
-| SLVT share | at most 35% of cells | router 2.74%, row 0% | `router-sixth-pass`, `noc_row-sixth-pass` (`make checks-slvt`) |
+| channels between routers | at most 8 um | 7.452 um | `noc_row-ninth-pass` (`make checks-channels`) |
+| SLVT share | at most 35% of cells | router 4.69%, row 0.01% (4 SLVT and 20 RVT cells from the second ECO round) | `router-eighth-pass`, `noc_row-ninth-pass` (`make checks-slvt`) |
 | port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | `router-sixth-pass` (`make checks-skew`) |
-| adjacent router `clk` pins | within 40 ps at every corner | 34.8 ps (SS), 25.8 ps (FF), 29.4 ps (TT), routers 3 and 4 | `noc_row-sixth-pass` (`make checks-skew`) |
-| router registers against the row's mean arrival | within 10 ps | router means -6.8 to +56.1 ps (SS), -17.3 to +31.5 ps (FF), -13.7 to +40.8 ps (TT), routed and extracted; routers 0 to 3 latest | `noc_row-sixth-pass` (`make checks-skew`) |
-| static IR drop | 0.75% router, 2.25% block grid | router 0.72% (VDD), 0.71% (VSS) on the seventh pass, 0.720% and 0.724% (worst rail) on the eighth pass base and final revision; row passes on both rails in both revisions, 1.89% and 1.87% on the eighth pass (sixth pass: VSS 4.98%, VDD 5.13%, inside the routers) | `router-seventh-pass`, `noc_row-eighth-pass`, `noc_row-final-second`, `noc_row-seventh-pass`, `noc_row-final-first` (signoff `ir`) |
-| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists of the sixth pass (pass) |
+| adjacent router `clk` pins | within 40 ps at every corner | 7.3 ps (SS), 2.7 ps (FF), 4.5 ps (TT), routers 3 and 4; eighth pass before the second ECO round: 46.9 ps (SS) | `noc_row-ninth-pass` (`make checks-skew`) |
+| router registers against the row's mean arrival | within 10 ps | router means +28.1 to +39.9 ps (SS), +8.2 to +12.2 ps (FF), +13.0 to +21.3 ps (TT); the flow balances on the router view's clock insertion, about 40 ps below the routers' mean register arrival at SS | `noc_row-ninth-pass` (`make checks-skew`) |
+| static IR drop | 0.75% router, 2.25% block grid | router 0.72% (VDD), 0.71% (VSS) on the seventh pass, 0.720% and 0.724% (worst rail) on the eighth pass base and final revision; row passes on both rails in both revisions, 1.98% and 1.87% on the ninth pass, 1.89% and 1.87% on the eighth (sixth pass: VSS 4.98%, VDD 5.13%, inside the routers) | `router-seventh-pass`, `noc_row-ninth-pass`, `noc_row-final-third`, `noc_row-eighth-pass`, `noc_row-final-second`, `noc_row-seventh-pass`, `noc_row-final-first` (signoff `ir`) |
+| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists of the ninth pass (pass; sixth pass too) |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `noc_row-fifth-pass`, `router-fifth-pass` (signoff `coverage`) |
 
 The SRAM timing comes from the kit's abstract `fakeregfile_64x64` model, so every figure that involves it is an
@@ -133,7 +129,7 @@ packages that the project's scripts use.
 | `make synth`, `make synth-vc6` | router synthesis, and a cell count at six virtual channels |
 | `make router` | the router through scan, clock tree, routing and the ECO round to `build/router/final.gds` |
 | `make router-final-report` | the routed router's timing and fork loop from its extracted parasitics, and its picture |
-| `make noc_row` | the router views, the row's synthesis, floorplan, grid, placement with scan, clock trunk, routing, ECO round and GDS |
+| `make noc_row` | the router views, the row's synthesis, floorplan, grid, placement with scan, clock trunk, routing, the two ECO rounds (repair and whole reroute, then threshold swaps on the rerouted wires) and GDS |
 | `make final-source`, `make final-synth` | the sources with the final drop's patches in `build/final/src`, and the patched router's synthesis beside the base's |
 | `make final-router`, `make final-noc_row` | the final revision's router to GDS with its views, and its row, by the base flow in `build/final/ws` |
 | `make handoff` | the hand-off views of both levels and both revisions, written from the routed databases into `build/handoff/REVISION/LEVEL/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and SDC of each mode, then a table of the files, failing on any that is missing or empty (`HANDOFF_REVISIONS` and `HANDOFF_LEVELS` choose a part; the final revision is built in `build/final/ws` first) |
