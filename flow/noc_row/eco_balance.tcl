@@ -19,8 +19,9 @@ read_parasitics $build/route.spef
 # row's inputs into the routers are timed from the row's mean register arrival through one input buffer, and a
 # router clocked after the mean misses their hold (the base row's last misses: -1.1 ps at FF into router 7 with
 # the offsets centred over the corners on 0, and -1.3 ps with them centred on -2.5 ps, where routers 4 to 7 stood
-# +0.9 to +4.3 ps from the row's mean at FF).
-set target -1.0
+# +0.9 to +4.3 ps from the row's mean at FF). With -1 ps at the latest corner, the flow read +1.5 ps of hold at FF
+# and signoff's extraction -2.6 ps, on row inputs into router 6 (ninth pass), so the target keeps 4 ps more.
+set target -5.0
 set tolerance 0.5
 set setup_guard 25.0
 set hold_margin 3.0
