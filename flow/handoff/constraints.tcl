@@ -10,6 +10,9 @@ if {$mode ni {func scan}} {
 }
 if {$level eq "noc_row"} {
   source flow/noc_row/config.tcl
+  # The row's second ECO round swaps some cells for their RVT and SLVT twins, so all three flavours are read
+  set ::env(VT_FLAVORS) {L R SL}
+  source flow/common/platform.tcl
 }
 source flow/common/session.tcl
 file mkdir $work

@@ -1,5 +1,8 @@
 # Row block timing views
 source flow/noc_row/config.tcl
+# The row's second ECO round swaps some cells for their RVT and SLVT twins, so all three flavours are read
+set ::env(VT_FLAVORS) {L R SL}
+source flow/common/platform.tcl
 source flow/common/session.tcl
 set work $::env(HANDOFF_WORK)
 file mkdir $work
