@@ -155,25 +155,22 @@ Inside the block, ``clk`` runs from its pin along a trunk of BUFx12 buffers in t
      - value
      - run
    * - router ``clk`` pins, routers 0 to 7, routed and extracted
-     - 693.0, 689.3, 677.9, 676.7, 696.8, 714.4, 703.2 and 703.0 ps
-     - ``noc_row-seventh-pass``
+     - 807.4, 808.9, 805.3, 804.4, 797.1, 797.3, 804.6 and 802.7 ps
+     - ``noc_row-ninth-pass`` (``build/noc_row/reports/final_clock.rpt``)
    * - adjacent router ``clk`` pins, largest difference
-     - 20.2 ps (routers 3 and 4), 9.5 ps at FF, 12.5 ps at TT
-     - ``noc_row-seventh-pass``
-   * - insertion of the router's own tree, earliest and latest register
-     - 182.2 and 251.6 ps (the row balances to their midpoint, 216.9 ps)
-     - ``router-seventh-pass`` (its SS timing view)
-   * - mean register arrival of the row, after the tree on placement parasitics
-     - 1,022.6 ps
-     - ``noc_row-second-pass-gr``
+     - 7.3 ps (routers 3 and 4), 2.7 ps at FF, 4.5 ps at TT
+     - ``noc_row-ninth-pass`` (``make checks-skew``)
+   * - insertion of the router's own tree, midpoint of earliest and latest register (the router view's)
+     - 217.8 ps; the mean of the router's registers lies about 40 ps later
+     - ``router-eighth-pass`` (its SS timing view)
    * - mean register arrival of the row, routed and extracted
-     - 905.5 ps (635.0 ps at FF, 737.1 ps at TT)
-     - ``noc_row-seventh-pass`` (``build/noc_row/reports/final_clock.rpt``)
-   * - ``pclk`` insertion
-     - not recorded
-     -
+     - 1,026.2 ps (722.5 ps at FF, 838.8 ps at TT)
+     - ``noc_row-ninth-pass``
+   * - ``clk`` and ``pclk`` insertion in the row's hand-off views (midpoint of the view's shortest and longest clock path)
+     - ``clk`` 1,127.6 ps at SS, 895.4 ps at TT, 756.1 ps at FF; ``pclk`` 121.5, 91.4 and 74.6 ps (final revision: ``clk`` 1,016.4, 794.8 and 666.0 ps)
+     - ``make handoff`` on the databases of 38e4f74 (second ECO round 5 ps ahead; ``runs/noc_row_route.rst``)
 
-Every port budget of the row counts from the mean clock arrival at the row's own registers, not from its clock pin. Your chip clock tree must therefore deliver ``clk`` to the row's ``clk`` pin earlier than to the registers of the row's link partners (the tiles, the rows above and below and the edge agents) by the row's insertion, about 0.91 ns at SS on the seventh pass (1.15 ns on the fifth). Any difference between the partners' arrival and the row's mean arrival comes out of the port budgets, in setup on one side and in hold on the other. The part of the chip tree that the row and a partner do not share carries the 5% derate on both branches. Take the FF and TT figures from the delivered database and its parasitics as well. ``pclk`` is handled the same way against the APB master's registers, with a budget of 4 ns.
+Every port budget of the row counts from the mean clock arrival at the row's own registers, not from its clock pin. Your chip clock tree must therefore deliver ``clk`` to the row's ``clk`` pin earlier than to the registers of the row's link partners (the tiles, the rows above and below and the edge agents) by the row's insertion, about 1.03 ns at SS on the ninth pass (its mean register arrival). Any difference between the partners' arrival and the row's mean arrival comes out of the port budgets, in setup on one side and in hold on the other. The part of the chip tree that the row and a partner do not share carries the 5% derate on both branches. Take the FF and TT figures from the delivered database and its parasitics as well. ``pclk`` is handled the same way against the APB master's registers, with a budget of 4 ns.
 
 Power
 -----
