@@ -49,3 +49,5 @@ noc_row-eighth-pass-eco2,final,11.7,,-25.7,,2,,,,
 noc_row-final-second-eco2,final,37.8,,-7.7,,2,,,,
 noc_row-ninth-pass,final,11.9,,-2.6,,0,,,,
 noc_row-final-third,final,34.4,,0.1,,0,,,,
+noc_row-ninth-pass-b,final,9.4,,-1.9,,0,,,,
+noc_row-final-third-b,final,34.4,,3.3,,0,,,,

@@ -3,18 +3,36 @@ noc_row,bench_class0_throughput_pct,100
 noc_row,bench_class1_throughput_pct,100
 noc_row,bench_hop_latency_cycles,5
 noc_row,bench_port_throughput_pct,100
-noc_row,cell_area_um2,3672.95
+noc_row,cell_area_um2,3690.85
 noc_row,core_area_um2,144132
 noc_row,die_area_um2,144722
 noc_row,excepted_endpoints,8028
 noc_row,exceptions,17
-noc_row,hold_slack_ns,-0.030754
+noc_row,hold_slack_ns,-0.001921
 noc_row,max_delays_ns,16
 noc_row,period_ns,1
-noc_row,power_mw,706.575
-noc_row,setup_slack_ns,-0.473791
+noc_row,power_mw,587.415
+noc_row,setup_slack_ns,0.009439
 noc_row,synth_cells,17842
-noc_row,wire_length_um,245048
+noc_row,timed_endpoints,36831
+noc_row,wire_length_um,244295
+noc_row_final,bench_class0_throughput_pct,100
+noc_row_final,bench_class1_throughput_pct,100
+noc_row_final,bench_hop_latency_cycles,5
+noc_row_final,bench_port_throughput_pct,100
+noc_row_final,cell_area_um2,3682.28
+noc_row_final,core_area_um2,144132
+noc_row_final,die_area_um2,144722
+noc_row_final,excepted_endpoints,8028
+noc_row_final,exceptions,17
+noc_row_final,hold_slack_ns,0.003291
+noc_row_final,max_delays_ns,16
+noc_row_final,period_ns,1
+noc_row_final,power_mw,594.286
+noc_row_final,setup_slack_ns,0.034417
+noc_row_final,synth_cells,17845
+noc_row_final,timed_endpoints,36959
+noc_row_final,wire_length_um,246433
 router,bench_class0_throughput_pct,100
 router,bench_class1_throughput_pct,100
 router,bench_hop_latency_cycles,5

@@ -26,7 +26,11 @@ FF on 7 row inputs into router 6, and its figures are not yet recorded. The fina
 (`noc_row-final-third`) ends SIGNOFF OPEN with 29 checks passing, setup +34.4 ps and hold +0.1 ps; it misses the
 slew limit on 58 `SE` pins of one `scan_en` branch (0.398 ns against 0.32 ns, behind a hold buffer that the first
 ECO round put there), and has no recorded figures. Adjacent router `clk` pins now stand within 7.3 ps at SS (46.9 ps
-on the eighth pass). Every miss that is known stands in `signoff/pending`, and the project's own targets below say
+on the eighth pass). The rows were then rebuilt at 38e4f74 with the routers set 5 ps ahead of the row's mean and signed
+off with `--record` outside `make signoff` (`noc_row-ninth-pass-b`, `noc_row-final-third-b`): the base misses hold by
+1.9 ps on 4 row inputs into router 4 and passes every other check, the final revision's hold is +3.3 ps and only its
+slew stays open, and both rows' figures are recorded in `runs/signoff.csv`. `make handoff` wrote all 48 views of both
+levels and both revisions from these databases (PASS). Every miss that is known stands in `signoff/pending`, and the project's own targets below say
 where they stand.
 
 ## RTL freeze
@@ -60,14 +64,14 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 | block testbench | every base test and the ten drop tests pass on the final RTL at both levels, in nine runs | `signoff run signoff/noc_row_final.toml --only lock,design,bench` and `router_final.toml` (`runs/function.rst`) |
 | reservation model | no hang in 325,353 states; the order with north first hangs | `make model`, `make model-selftest` |
 | router layout | 46.97% utilization (`make final-checks-utilization`, limit 48%), setup +57.0 ps (SS), hold +7.5 ps (FF), fork loop +120.5 ps against the base's +144.2 ps; `signoff` 29 checks passing and `record` failing until its figures were recorded, IR passing, pins, pin order and outline unchanged against the base, mutants 96.7% (29 of 30) | `router-final-second` (`make signoff`, `runs/router_route.rst`) |
-| row layout and sign-off | SIGNOFF OPEN, 29 checks passing: setup +34.4 ps, hold +0.1 ps, `drc`, `lvs`, `routing`, IR 1.87% and mutants 93.3% passing; 58 slew pins on a `scan_en` branch (0.398 ns against 0.32 ns), no recorded figures | `noc_row-final-third` (`make signoff` at fb63edd, `runs/noc_row_route.rst`) |
+| row layout and sign-off | SIGNOFF OPEN, 29 checks passing: setup +34.4 ps, hold +3.3 ps (+0.1 ps at fb63edd), `drc`, `lvs`, `routing`, IR 1.87% and mutants 93.3% passing; 58 slew pins on a `scan_en` branch (0.398 ns against 0.32 ns), no recorded figures | `noc_row-final-third-b` (38e4f74), `noc_row-final-third` (`make signoff` at fb63edd, `runs/noc_row_route.rst`) |
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +107.2 ps (SS), hold +5.7 ps (FF), both modes; final revision +62.6 ps and +6.0 ps | `router-eighth-pass`, `router-final-third` (signoff in `make signoff`) |
-| | | row SIGNOFF OPEN, 28 checks passing: setup +11.9 ps (SS), hold -2.6 ps (FF) on 7 row inputs into router 6, func and scan; eighth pass: hold -25.7 ps; the fifth pass met func setup +7.2 ps and hold +1.9 ps | `noc_row-ninth-pass` (`make signoff` at fb63edd), `noc_row-eighth-pass`, `noc_row-fifth-pass` |
+| | | row: 28 checks passing, setup +9.4 ps (SS), hold -1.9 ps (FF) on 4 row inputs into router 4, func and scan (`noc_row-ninth-pass-b`); at fb63edd setup +11.9 ps, hold -2.6 ps on 7 into router 6; eighth pass: hold -25.7 ps; the fifth pass met func setup +7.2 ps and hold +1.9 ps | `noc_row-ninth-pass` (`make signoff` at fb63edd), `noc_row-eighth-pass`, `noc_row-fifth-pass` |
 | router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | all 14 met at SS and FF (worst hold +29.8 ps at FF, router 4 west to router 3 east); all paths together miss setup by 22.1 ps and hold by 28.7 ps (FF), and the inbound router port budgets are not covered | `noc_row-ninth-pass` (`make checks-flat-timing`) |
 | fork loop reserve (base) | at least 150 ps of setup slack | +142.9 ps (+144.2 ps on the seventh pass, +146.5 ps before the area map); a balanced tree gave +133.8 ps and was not kept; the final revision keeps +123.9 ps with the drop in the loop | `router-eighth-pass`, `router-seventh-pass`, `router-sixth-pass`, `router-tree-balance`, `router-final-third` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
