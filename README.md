@@ -144,8 +144,7 @@ CI runs `.ci/run` on a clean checkout. It installs the Debian packages with `scr
 both levels beside the flow. The router's checks and its early run read the database after scan stitching
 (`build/router/scan.odb`). The floorplan and scan check needs the router legalized clear of its SRAM keep-outs and
 the row placed with its chains stitched, so CI also takes both levels through detailed placement. A rehearsal from a
-clean clone of 0681699 with an empty `HOME` passed all 12 steps in 19.3 minutes, beside two row builds on the same
-machine (16.1 minutes for 53d5a78 on an idle one).
+clean clone of c02296a with an empty `HOME` passed all 12 steps in 15.2 minutes on an idle machine.
 
 `build/` holds every result and is not part of the repository. Stages rerun when the content of their inputs
 changes, and `THREADS` (default 4) fixes the thread count so that runs repeat. The router's recorded run was made
