@@ -56,21 +56,26 @@ step noc_row-build make THREADS="$THREADS" noc_row &
 step final-noc_row-build make THREADS="$THREADS" final-noc_row &
 wait
 
-# Sign the rows off while the simulations run on the base's final netlists
+# Sign the rows off while the simulations run on both revisions' final netlists and RTL
 step noc_row-signoff signoff run signoff/noc_row.toml -j "$SIGNOFF_JOBS" &
 step noc_row_final-signoff signoff run signoff/noc_row_final.toml -j "$SIGNOFF_JOBS" &
 step reset-sim make THREADS="$THREADS" reset-sim
+step final-reset-sim make THREADS="$THREADS" final-reset-sim
 step scan-shift make THREADS="$THREADS" scan-shift
+step final-scan-shift make THREADS="$THREADS" final-scan-shift
 step sim-selftest make THREADS="$THREADS" sim-selftest
 step allocation-stall make THREADS="$THREADS" allocation-stall
 wait
 
-# Run the project's own checks on the layouts and parasitics of both sign-off runs, and show each one failing
-# on its bad input
+# Run the project's own checks on the layouts and parasitics of the sign-off runs, base and final revision side by
+# side, and show each one failing on its bad input
 for check in utilization slvt channels skew flat-timing; do
   step checks-$check make THREADS="$THREADS" checks-$check
-done
-step final-checks-utilization make THREADS="$THREADS" final-checks-utilization
+done &
+for check in utilization slvt channels skew flat-timing; do
+  step final-checks-$check make THREADS="$THREADS" final-checks-$check
+done &
+wait
 step checks-selftest make THREADS="$THREADS" checks-selftest
 
 # Count the outcomes
