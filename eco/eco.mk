@@ -9,7 +9,9 @@ FINAL_ROUTER := $(FINAL)/router
 FINAL_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 FINAL_INPUTS := $(sort $(shell find rtl tb models designs -type f))
 
-.PHONY: final-source final-synth final-router final-noc_row final-checks-utilization final-work final-patch
+.PHONY: final-source final-synth final-router final-noc_row final-checks-utilization final-work final-patch \
+        final-reset-sim final-scan-shift final-checks-slvt final-checks-channels final-checks-skew \
+        final-checks-flat-timing
 
 # Copy the frozen sources and apply the patches, which must apply exactly
 $(FINAL_STAMPS)/source: $(FINAL_INPUTS) $(FINAL_PATCHES) FORCE
@@ -59,6 +61,31 @@ final-noc_row: final-router
 # Measure the final revision's router utilization against the same 48% limit
 final-checks-utilization: $(FINAL_WS)/ready
 	$(MAKE) -C $(FINAL_WS) THREADS=$(THREADS) checks-utilization
+
+# The final revision's reset simulation, from its patched RTL
+final-reset-sim: $(FINAL)/source.sha256
+	bash scripts/reset_sim.sh --design designs/noc_row_final.json --out $(FINAL)/sim/reset
+
+# The final revision's scan shift, SLVT share and channels, on its own databases and chain files
+# In the workspace, build/ is build/final, so the base targets read the final revision's files.
+final-scan-shift: $(FINAL_WS)/ready
+	$(MAKE) -C $(FINAL_WS) THREADS=$(THREADS) scan-shift
+
+final-checks-slvt final-checks-channels: final-checks-%: $(FINAL_WS)/ready
+	$(MAKE) -C $(FINAL_WS) THREADS=$(THREADS) checks-$*
+
+# The final revision's skew and flat timing, on the netlists and parasitics of its own sign-off runs and its
+# router views
+FINAL_SIGNOFF_RUNS = $(CURDIR)/$(SIGNOFF_RUNS)
+FINAL_TIMING_INPUTS = CHECK_ROUTER_LAYOUT=$(FINAL_SIGNOFF_RUNS)/router_final/layout/final.odb \
+  CHECK_NOC_ROW_LAYOUT=$(FINAL_SIGNOFF_RUNS)/noc_row_final/layout/final.odb \
+  CHECK_ROUTER_NETLIST=$(FINAL_SIGNOFF_RUNS)/router_final/layout/final.v \
+  CHECK_NOC_ROW_NETLIST=$(FINAL_SIGNOFF_RUNS)/noc_row_final/layout/final.v \
+  CHECK_ROUTER_SPEF=$(FINAL_SIGNOFF_RUNS)/router_final/parasitics/{corner}.spef \
+  CHECK_NOC_ROW_SPEF=$(FINAL_SIGNOFF_RUNS)/noc_row_final/parasitics/{corner}.spef
+
+final-checks-skew final-checks-flat-timing: final-checks-%: $(FINAL_WS)/ready
+	$(MAKE) -C $(FINAL_WS) THREADS=$(THREADS) $(FINAL_TIMING_INPUTS) checks-$*
 
 # Make an editable copy of the patched RTL, once; final-patch writes eco/rtl.patch back from it
 final-work:

@@ -173,7 +173,7 @@ diff -ruN a/rtl/router/input_vc.sv b/rtl/router/input_vc.sv
 diff -ruN a/rtl/router/reservation.sv b/rtl/router/reservation.sv
 --- a/rtl/router/reservation.sv
 +++ b/rtl/router/reservation.sv
-@@ -0,0 +1,135 @@
+@@ -0,0 +1,133 @@
 +// Output reservation of one message class
 +module reservation #(
 +  parameter  int HALF  = 2,
@@ -231,16 +231,14 @@ diff -ruN a/rtl/router/reservation.sv b/rtl/router/reservation.sv
 +  end
 +
 +  // Pick the oldest starving VC
-+  always_comb begin
-+    for (int i = 0; i < SLOTS; i++) begin
-+      for (int j = 0; j < SLOTS; j++) begin
-+        if (j < i) begin
-+          ahead[i][j] = lower_ahead[i * (i - 1) / 2 + j];
-+        end else if (j > i) begin
-+          ahead[i][j] = !lower_ahead[j * (j - 1) / 2 + i];
-+        end else begin
-+          ahead[i][j] = 1'b0;
-+        end
++  for (genvar i = 0; i < SLOTS; i++) begin : gen_ahead
++    for (genvar j = 0; j < SLOTS; j++) begin : gen_pair
++      if (j < i) begin : gen_lower
++        assign ahead[i][j] = lower_ahead[i * (i - 1) / 2 + j];
++      end else if (j > i) begin : gen_upper
++        assign ahead[i][j] = !lower_ahead[j * (j - 1) / 2 + i];
++      end else begin : gen_self
++        assign ahead[i][j] = 1'b0;
 +      end
 +    end
 +  end

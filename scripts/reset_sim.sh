@@ -4,12 +4,15 @@ set -u -o pipefail
 
 # Read the options
 # A --replace file stands in for the RTL file of the same name, so that a broken copy from tests/cases can run.
+# --design names the file list, designs/noc_row.json by default (designs/noc_row_final.json for the final revision).
 out=build/sim/reset
+design=designs/noc_row.json
 replacements=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --replace) replacements+=("$2"); shift 2 ;;
     --out) out="$2"; shift 2 ;;
+    --design) design="$2"; shift 2 ;;
     *) echo "reset_sim: unknown argument $1"; echo "RESET SIM FAIL"; exit 1 ;;
   esac
 done
@@ -24,14 +27,14 @@ fail() {
 for tool in iverilog vvp python3; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
-for file in designs/noc_row.json models/fakeregfile_64x64.sv tb/cells/clock_gate_cells.v tb/reset_tb.sv \
+for file in "$design" models/fakeregfile_64x64.sv tb/cells/clock_gate_cells.v tb/reset_tb.sv \
             "${replacements[@]}"; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
 # Collect the RTL, swapping in replacements by file name
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("designs/noc_row.json"))["files"]))') \
-  || fail "cannot read the file list of designs/noc_row.json"
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list of $design"
 files=()
 while read -r file; do
   [ -f "$file" ] || fail "$file is missing"
