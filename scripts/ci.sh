@@ -49,6 +49,24 @@ function_checks() {
     --out "$CI_OUT/router-function"
 }
 
+# Run the function checks of the final revision's two configurations, from the sources with the final drop's
+# patches, in the background beside the base's
+final_function_checks() {
+  step noc_row_final-function signoff run signoff/noc_row_final.toml -j "$SIGNOFF_JOBS" \
+    --only lock,design,bench,coverage,mutants --out "$CI_OUT/noc_row_final-function"
+  step router_final-function signoff run signoff/router_final.toml -j "$SIGNOFF_JOBS" \
+    --only lock,design,bench,coverage,mutants --out "$CI_OUT/router_final-function"
+}
+
+# Take the final revision's router through scan stitching and synthesize its row, in the final workspace, and run
+# the router's early sign-off
+final_flow() {
+  step final-router-flow make -C build/final/ws THREADS="$THREADS" router-scan
+  step router_final-early signoff run signoff/router_final.toml -j "$THREADS" --early build/final/router/scan.odb \
+    --out "$CI_OUT/router_final-early"
+  step final-noc_row-synth make -C build/final/ws THREADS="$THREADS" noc_row-synth
+}
+
 # Check the stitched router and run its early sign-off, beside its detailed placement
 router_checks() {
   step router-checks make THREADS="$THREADS" -o build/router/scan.odb router-checks
@@ -59,14 +77,22 @@ router_checks() {
 function_checks &
 function_pid=$!
 
+# Apply the final drop's patches and lay out the final workspace, once, before anything reads them
+step final-source make build/final/ws/ready
+final_function_checks &
+final_function_pid=$!
+
 step cases check_cases
 step reset-sim make reset-sim
+step final-reset-sim make final-reset-sim
 step sim-selftest make THREADS="$THREADS" sim-selftest
 
 # Take the router through global placement and scan stitching
 step router-flow make THREADS="$THREADS" router-scan
 router_checks &
 checks_pid=$!
+final_flow &
+final_flow_pid=$!
 
 # Place the router and the row for the floorplan and scan check
 # The check needs the router legalized clear of its SRAM keep-outs, and the row placed with its chains stitched.
@@ -77,7 +103,14 @@ step noc_row-early signoff run signoff/noc_row.toml -j "$THREADS" --early build/
 step floorplan env BLOCK_DB=build/noc_row/place.odb ROUTER_DB=build/router/place.odb \
   openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 wait "$checks_pid"
+
+# Run the final row's early sign-off on its synthesized netlist
+# The final router keeps the base router's pins, so this run reads the base router's views of its placed database.
+wait "$final_flow_pid"
+step noc_row_final-early signoff run signoff/noc_row_final.toml -j "$THREADS" --early build/final/noc_row/synth/noc_row.v \
+  -D router_views=build/router/views --out "$CI_OUT/noc_row_final-early"
 wait "$function_pid"
+wait "$final_function_pid"
 
 # Count the steps
 passed=0
