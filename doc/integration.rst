@@ -145,7 +145,7 @@ clock       ``func``                              ``scan``                      
 
 In ``func``, ``test_mode`` and ``scan_en`` are low. In ``scan``, ``test_mode`` is high, ``scan_en`` is free, and the tester shifts ``clk`` and ``pclk`` together and pulses only one of them in each capture cycle. The row is timed with 30 ps of setup and 8 ps of hold uncertainty and 5% of early and late derate, at SS (0.63 V, 100 C) for setup and at SS and FF for hold.
 
-Inside the block, ``clk`` runs from its pin along a trunk of BUFx12 buffers in the spine, a binary tree over the eight router ``clk`` pins. The row logic's register tree hangs on the trunk beside router 0. Each router adds its own tree behind its pin.
+Inside the block, ``clk`` runs from its pin along a trunk of BUFx24 buffers in the spine, one every router pitch, to the middle of the row and from there as a binary tree over the eight router ``clk`` pins. The trunk's branches are routed with a rule of double spacing. The row logic's register tree hangs on the trunk beside router 0. Each router adds its own tree behind its pin.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,7 @@ Resets
    * - overlap of partners' resets
      - with 16 cycles low and at most 12 cycles apart, the two resets of a link overlap by at least 4 cycles
    * - start-up credits
-     - each input port returns its credits from ``SETTLE_CYCLES`` = 16 cycles after its reset ends, and senders reset their credit counters to zero
+     - each input port's first start-up credit is on ``credit_valid`` 27 cycles after the cycle in which ``rst_n`` rises (Interface, Credits), and senders reset their credit counters to zero
    * - ``presetn`` low time
      - at least two ``pclk`` cycles, with ``pclk`` running
    * - APB after a core reset

@@ -66,7 +66,7 @@ Credits
 
 Every input VC owns 16 entries of its port's 64-entry buffer. A sender holds one credit counter per downstream VC, which starts at zero after reset and may send a flit on a VC only while that counter is above zero. The receiver returns one credit for every entry that it frees, at most one credit per cycle on a link.
 
-After its reset ends, counted from the first ``clk`` edge that samples its ``rst_n`` high, an input port waits ``SETTLE_CYCLES`` = 16 cycles and then owes its sender the whole allowance of 16 credits on every VC. Owed credits of all VCs are returned one per cycle, in rotation over the VCs that are owed, so the start-up credits and the credits of freed entries never collide. Until a VC has returned its first credit after reset, every flit that arrives on that VC is discarded and frees nothing. A flit that arrives in the cycle in which its VC's first credit is on the ``credit_valid`` pin is accepted.
+After its reset ends, an input port waits ``SETTLE_CYCLES`` = 16 cycles and then owes its sender the whole allowance of 16 credits on every VC. Taking cycle 0 as the first cycle in which the router's ``rst_n`` is high, the first of these credits is on ``credit_valid`` in cycle 17, which is 27 cycles after the cycle in which the block's ``rst_n`` rises. The rest follow one per cycle, on VC 0, 1, 2, 3, 0 and so on. Owed credits of all VCs are returned one per cycle, in rotation over the VCs that are owed, so the start-up credits and the credits of freed entries never collide. Until a VC has returned its first credit after reset, every flit that arrives on that VC is discarded and frees nothing. A flit that arrives in the cycle in which its VC's first credit is on the ``credit_valid`` pin is accepted.
 
 A link partner must enter reset and leave reset no more than 12 cycles apart from the port that receives from it, so that it counts every start-up credit and sends nothing into a port that is still in reset. Every link partner of the row takes the same chip reset, which meets this rule. A flit that is on a link while either end is in reset is lost.
 
@@ -87,7 +87,7 @@ local      the tile bit of (``x``, ``y``)
 
 An edge agent is routed as a tile of column -1 (west) or column 8 (east). Its bit travels XY to router (0, ``r``) or (7, ``r``) and leaves there on ``west_out`` or ``east_out``. Tile bits and agent bits are independent, so one packet can reach tile (0, 2) and the west agent of row 2, or tile (0, 5) and the west agent of row 2.
 
-Every branch with at least one bit, tile or agent, gets one replica of the packet. A head replica's bits 79:0 are the head's bits 79:0 ANDed with its branch's bits, and bits 127:80 are copied. A packet whose destination bits select no branch is consumed without output, and its entries are freed. A router sends a replica back on the link that it arrived on only where a tile or edge agent addresses itself or a sender broke the dimension order, which the routing above never does.
+Every branch with at least one bit, tile or agent, gets one replica of the packet. A head replica's bits 79:0 are the head's bits 79:0 ANDed with its branch's bits, and bits 127:80 are copied. A packet whose destination bits select no branch is consumed without output. It is allocated without VCs, and its flits take the input's switch offers like other flits, leaving on no output. Each entry's credit returns as for a flit that moves. A router sends a replica back on the link that it arrived on only where a tile or edge agent addresses itself or a sender broke the dimension order, which the routing above never does.
 
 A tile or edge agent may address itself, and the replica then leaves on its own output link, five cycles after it arrived on an idle router.
 
@@ -117,7 +117,7 @@ packets of one input VC to one output                  they leave in the order i
 packets of one source to one destination               their order is free when they travel on different VCs
 =====================================================  ==================================================================================
 
-The router ranks its five inputs in two shared priority orders, both starting with ``local`` after reset. The switch order rotates by one place in each cycle in which its top-ranked input moves a flit or has no eligible flit. The highest-ranked input that has an eligible flit therefore wins every output that it needs, so in every cycle in which any flit is eligible, some flit moves, and an eligible flit that stays eligible moves within 20 cycles.
+The router ranks its five inputs in two shared priority orders, both starting with ``local`` after reset. Each input offers at most one flit to the switch in a cycle, picked in the cycle before by the rule in the specification (Switch allocator and switch order). The switch order rotates by one place in each cycle in which its top-ranked input moves a flit or offers none. The highest-ranked input that offers a flit therefore wins every output that it needs, so in every cycle in which any flit is eligible, some flit moves, and an eligible flit that stays eligible moves within 20 cycles while ``out_enable`` does not change. The first cycle in which a new ``out_enable`` value takes effect is an exception. In that cycle a flit that needs a newly disabled output can still be offered, without moving, and a flit whose output is enabled again is not offered until the cycle after, so a flit can be eligible while none moves.
 
 The allocation order rotates by one place in each cycle in which its top-ranked input is allocated its VCs or has no head waiting for VCs. The highest-ranked input whose head can be allocated (each of its branches has a free VC of its class with at least five credits) gets its VCs on all branches in that cycle. An input with a waiting head therefore keeps the top rank until it is allocated.
 
@@ -232,7 +232,7 @@ A write to ``CFG`` reaches the routers one after another, router 0 first and eac
 APB transfers
 ~~~~~~~~~~~~~
 
-A transfer has its setup phase and then an access phase in which ``apb_pready`` is low while the request crosses to the ``clk`` domain and back. ``apb_pready`` rises for one cycle when the transfer ends. With ``clk`` at 1.0 GHz, a transfer takes five ``pclk`` cycles with its setup phase, six when it follows the previous transfer without an idle cycle, and two when it ends with an error for its address or for a core in reset. The address, data and direction must stay stable during the access phase, as APB3 requires.
+A transfer has its setup phase and then an access phase in which ``apb_pready`` is low while the request crosses to the ``clk`` domain and back. ``apb_pready`` rises for one cycle when the transfer ends. With ``clk`` at 1.0 GHz, a transfer takes five ``pclk`` cycles with its setup phase, six when it follows an OKAY transfer without an idle cycle, and two when it ends with an error for its address or for a core in reset, but three when its setup phase starts on the first ``pclk`` edge after ``rst_n`` falls. The address, data and direction must stay stable during the access phase, as APB3 requires.
 
 Resets
 ------
@@ -242,10 +242,10 @@ Resets
 ======================  ==========================================================================================
 event                   outcome
 ======================  ==========================================================================================
-``rst_n`` low           every router and the ``clk`` side of the row logic reset at once. ``CFG`` returns to 0x0000001F and every counter to zero. Every output link drops ``valid`` and ``credit_valid``, every input link discards what arrives, and every packet in the routers is lost. The APB side keeps running: a transfer that is in its access phase, or starts, while the core is in reset, ends with ``apb_pslverr`` and changes nothing.
-``rst_n`` rises         the routers leave reset in one cycle, ``SETTLE_CYCLES`` later every input port starts to return its credits, and a sender can start once it holds a credit.
+``rst_n`` low           every router and the ``clk`` side of the row logic reset at once. ``CFG`` returns to 0x0000001F and every counter to zero. By the second ``clk`` edge after ``rst_n`` falls, every output link drops ``valid`` and ``credit_valid``. Every input link discards what arrives, and every packet in the routers is lost. The APB side keeps running: a transfer that is in its access phase, or starts, while the core is in reset, ends with ``apb_pslverr`` and changes nothing.
+``rst_n`` rises         the routers leave reset in one cycle, every input port returns its first credit 27 cycles after the cycle in which ``rst_n`` rises (see Credits), and a sender can start once it holds a credit.
 ``presetn`` low         the APB slave and the ``pclk`` side of the bridge reset. ``apb_pready`` stays low, so no transfer ends. A write whose request had already crossed to the ``clk`` domain may still be carried out there (the order is free); the core domain finishes its side of the handshake and stays consistent.
-``presetn`` rises       the next transfer is served normally, from its first cycle.
+``presetn`` rises       the next transfer is served normally. A transfer whose setup phase is the first ``pclk`` cycle after ``presetn`` rises takes six ``pclk`` cycles.
 ======================  ==========================================================================================
 
 A core reset that starts in the last four ``pclk`` cycles of a transfer may leave it OKAY, because the core finished the access before the reset: a read then returns the value from before the reset, and a write took effect before the reset cleared it. A transfer whose setup phase starts within six ``pclk`` cycles after ``rst_n`` rises may still end with ``apb_pslverr``, since the core's release takes that long to reach the APB side.

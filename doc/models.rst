@@ -148,11 +148,11 @@ What it leaves out
 Decisions
 ~~~~~~~~~
 
-Writing the model settled these points, which the specification leaves open.
+Writing the model settled these points.
 
 * A head that waits for VCs but cannot request keeps the top rank of the allocation order, as the RTL's ``allocation_waiting`` does. The specification's rule "has no head waiting for VCs" is read this way.
-* An input keeps offering the same waiting head to the VC allocator until it is allocated, and its rotation moves past a VC only when that VC is allocated.
-* The switch offer of an input rotates past a VC when that VC moves a flit.
+* An input offers the VC allocator the first head that can request, in rotation from the head it offered last, and starts after a head only once it is allocated. This is the specification's rule (VC allocator).
+* An input's switch offer is the first eligible VC in rotation after the VC that last moved a flit, picked in the cycle that uses it. The RTL picks its offer a cycle ahead and keeps an offer that lost the switch (specification, Switch allocator and switch order). With one VC per input link and no ``out_enable``, both give the same offers.
 * A sender that holds a credit sends its tail in the next cycle. The link rule "without waiting for any other transfer" is read as forbidding an idle cycle while the tail could go. Without this restriction the model reached 558,538 states in 213 s (generated with ``--pack-state off``, otherwise as in Running above).
 
 Link protocol

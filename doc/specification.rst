@@ -76,7 +76,7 @@ owed credits                       input VC     0 to 16     credits the port sti
 
 Freeing a buffer entry adds one owed credit. Each cycle, the port returns one owed credit, choosing round robin among the VCs that are owed. The start-up allowance and the credits of freed entries thus share the return without loss.
 
-The credit loop of one VC is about eight cycles. A flit granted in cycle ``t`` is on the link in cycle ``t`` + 2 and is granted onward by the next router in cycle ``t`` + 5 at the earliest. Its credit is on the return link in cycle ``t`` + 6, and the sender can spend it again in cycle ``t`` + 8. Eight cycles fit well inside 16 credits, and inside 10 at ``VC_COUNT`` = 6, which lets one VC alone keep an output busy.
+The credit loop of one VC is about nine cycles. A flit granted in cycle ``t`` is on the link in cycle ``t`` + 2 and is granted onward by the next router in cycle ``t`` + 5 at the earliest. The owed count rises at that fork and the credit register loads from it a cycle later, so the credit is on the return link in cycle ``t`` + 7, and the sender can spend it again in cycle ``t`` + 9. Nine cycles fit inside 16 credits, and inside 10 at ``VC_COUNT`` = 6, which lets one VC alone keep an output busy for a whole packet.
 
 Router pipeline
 ---------------
@@ -103,12 +103,12 @@ The fork in cycle 3 is one cycle by requirement. The decision for a flit must se
 
 An entry counts as present only from the clock edge after its write. An SRAM word is therefore not read on the edge that writes it. The read in cycle 3 happens whether or not the flit then wins the fork. A lost read changes no state, and the entry is read again when the flit is offered next.
 
-A packet whose destination bits select no branch is removed one flit per cycle without output, and its entries are freed. The branch rules themselves are given in the Interface document (section Routing).
+A packet whose destination bits select no branch is removed without output. It is allocated without VCs, and its flits take the input's switch offers like other flits, leaving on no output. Its entries are freed and their credits returned as for flits that move. The branch rules themselves are given in the Interface document (section Routing).
 
 VC allocator
 ------------
 
-A head waits for allocation when it is at the front of its VC and holds no downstream VCs. It can request only in a cycle in which each branch of its mask has a free VC of its class with at least five credits. Each input offers one such head per cycle, round robin over its VCs. Each output grants one requesting head of each class per cycle, the one whose input ranks highest in the allocation order below. A head is allocated only if all its branches grant it, and then takes one VC on every branch at once. Otherwise nothing is allocated for it in that cycle, and the outputs that granted it allocate nothing in its class either.
+A head waits for allocation when it is at the front of its VC and holds no downstream VCs. Consecutive packets on one input VC therefore leave an idle cycle between them, so a source reaches full rate by spreading consecutive packets over the VCs of a class. A head can request only in a cycle in which each branch of its mask has a free VC of its class with at least five credits. Each input offers one such head per cycle. It offers the first head that can request, in rotation from the head it offered last, and offers it again until it is allocated or can no longer request. After an allocation the rotation starts after the allocated head. Each output grants one requesting head of each class per cycle, the one whose input ranks highest in the allocation order below. A head is allocated only if all its branches grant it, and then takes one VC on every branch at once. Otherwise nothing is allocated for it in that cycle, and the outputs that granted it allocate nothing in its class either.
 
 On each output, the VCs of a class are handed out in rotation, starting after the VC handed out last. Consecutive packets to one output thus use different VCs. A downstream VC belongs to its packet from allocation until the packet's tail leaves on it. A VC freed in a cycle counts as busy for requests in that cycle.
 
@@ -121,15 +121,17 @@ Five credits cover a whole packet of one head and four data flits. An allocated 
 Switch allocator and switch order
 ---------------------------------
 
-A flit is eligible in a cycle when it is present at the head of its input VC, its packet holds downstream VCs on all branches, each of those VCs holds a credit, and each branch output is enabled by ``cfg`` bits 4:0. Each input offers one eligible VC per cycle, round robin over its VCs, starting after the VC that last moved a flit. The flit moves, on all its branches in the same cycle, only if every branch output grants it.
+A flit is eligible in a cycle when it is present at the head of its input VC, its packet holds downstream VCs on all branches, each of those VCs holds a credit, and each branch output is enabled by ``cfg`` bits 4:0. Each input picks in each cycle the VC that it offers in the next, so that the fork starts from flops. It offers the first eligible VC in rotation, starting at the VC it offered last if that VC's flit did not move, and after it if the flit moved. The input thus offers the same VC again while its flit stays eligible and has not moved. A head allocated in a cycle is offered in the next only if no other VC of its input is eligible. The offered flit moves, on all its branches in the same cycle, only if every branch output grants it. After reset each input's credit return, allocation offer and switch offer start at VC 0.
 
 Independent output arbiters would split their grants between two multicast flits. If ``local`` and ``west`` both hold flits that branch east and north, east can grant one and north the other, and neither forks. Round-robin pointers that move only on a fork repeat this forever, and pointers that move on every grant fall out of step. To avoid this, each output arbiter ranks the inputs by one order of the five inputs that is shared across the router, the switch order. After reset it is by port number, with ``local`` first.
 
-The switch order rotates by one place, moving the top-ranked input to the bottom, in each cycle in which the top-ranked input moves a flit or has no eligible request. The highest-ranked input with an eligible flit wins all the outputs it needs, because no input ranked above it requests anything. In any cycle in which some flit is eligible, some flit therefore moves.
+The switch order rotates by one place, moving the top-ranked input to the bottom, in each cycle in which the top-ranked input moves a flit or offers none. The highest-ranked input that offers a flit wins all the outputs it needs, because no input ranked above it requests anything. In any cycle in which some flit is eligible, some flit therefore moves, except in the first cycle in which a new value of ``cfg`` bits 4:0 takes effect (see below).
 
 The second condition of the rotation is there to avoid starvation. If the order rotated only when its top-ranked input moved, an idle top-ranked input would freeze it. An input ranked second would then win each conflict against the input ranked third, and the third would starve.
 
-In the base design the top-ranked input either moves or has no eligible request, and the order in fact moves by one place each cycle. Each input is then top-ranked once in five cycles. A flit stays eligible once it is, because its credits cover its whole packet, so it moves within 5 x ``VC_COUNT`` = 20 cycles while its outputs stay enabled. The rule keeps its general form because an output disabled by ``cfg`` bits 4:0 leaves the top-ranked input with no eligible flit. The final drop does not change switch grants.
+In the base design, while ``cfg`` bits 4:0 do not change, the top-ranked input either moves its offered flit or offers none, and the order in fact moves by one place each cycle. Each input is then top-ranked once in five cycles, and its offered flit moves each time. A flit stays eligible once it is, because its credits cover its whole packet, and each move at its input brings the offer nearer to it in the rotation. Such a flit therefore moves within 5 x ``VC_COUNT`` = 20 cycles while the enables stay unchanged. The rule keeps its general form because an output disabled by ``cfg`` bits 4:0 leaves the top-ranked input with no flit to offer. The final drop does not change switch grants.
+
+Because the pick is a cycle ahead, the first cycle in which a new value of ``cfg`` bits 4:0 takes effect is an exception. A flit whose output is disabled in that cycle is still offered, without moving, and no other VC of its input is offered. A flit whose output is enabled again is offered from the cycle after. In that first cycle a flit can therefore be eligible while no flit moves.
 
 Deadlock freedom
 ----------------
@@ -162,7 +164,7 @@ A. All or none. A head is allocated downstream VCs on all its branches in one cy
 
 B. Whole-packet room. A VC is allocated only when it is free and holds at least five credits, and a packet has at most five flits. An allocated packet does not wait for buffer space downstream, and one tree's progress cannot depend on a worm that is blocked further on.
 
-C. Shared priority orders. The switch allocator grants all outputs of the eligible input ranked highest in the switch order, and the VC allocator allocates the requesting head ranked highest in the allocation order on all its branches. Grants cannot be split, and a flit that holds its VCs moves within 20 cycles.
+C. Shared priority orders. The switch allocator grants all outputs of the eligible input ranked highest in the switch order, and the VC allocator allocates the requesting head ranked highest in the allocation order on all its branches. Grants cannot be split, and a flit that holds its VCs moves within 20 cycles while the output enables do not change.
 
 D. Two message classes. Each class has separate VCs and buffer entries in each router. The classes share only the switch, which rule C does not leave blocked, and the allocation order, which can stall but never blocks a requesting head. A class that is held up at its destinations therefore cannot stop the other, although it can delay it (see the last paragraph of this section).
 
@@ -221,7 +223,7 @@ Credit start-up
 
 Credits are not assumed after reset. A sender's credit counters reset to zero, and an input port owes nothing while it is in reset. Once its reset ends, the port waits ``SETTLE_CYCLES`` = 16 cycles and then adds 16 owed credits to every VC, which it returns one per cycle as above. Until a VC has returned its first credit, every flit that arrives on it is discarded and frees nothing.
 
-Take cycle 0 as the first cycle in which the receiving port is out of reset. Its first credit is on ``credit_valid`` in cycle 16 at the earliest. The sender captures it in its credit input register at the end of that cycle and must be out of reset by then. A sender that leaves reset by cycle 12 meets this with four cycles to spare. Two of them cover one cycle of release uncertainty in the reset synchronizer at each end, and two cover further register or reset stages between a partner's pins and its credit counters. The largest reset skew that the link tolerates is therefore 12 cycles. Every link partner of the row takes the same chip reset, which meets it.
+Take cycle 0 as the first cycle in which the receiving port is out of reset. Its first credit is on ``credit_valid`` in cycle 17. The sender captures it in its credit input register at the end of that cycle and must be out of reset by then. A sender that leaves reset by cycle 12 meets this with five cycles to spare. Two of them cover one cycle of release uncertainty in the reset synchronizer at each end, two cover further register or reset stages between a partner's pins and its credit counters, and one is kept as margin. The largest reset skew that the link tolerates is therefore 12 cycles. Every link partner of the row takes the same chip reset, which meets it.
 
 The discard rule protects against what is left. A flit that reaches a receiver before the receiver's first credit cannot belong to a new packet, because the sender's counters are zero after its reset and only that credit lets it send again. A data flit of an old packet, whose head the receiver lost in reset, is dropped rather than stored.
 
@@ -337,7 +339,7 @@ The bridge survives a reset of either side by three rules.
 
 * The holding registers have no reset. A reset of one domain thus cannot change a value that the other domain is sampling.
 * Each side starts only after it has seen the other side's signal low at its synchronizer's output since its reset ended. The reset value of a synchronizer does not count as seen. The ``clk`` side serves a request only after it has seen the request low, and the ``pclk`` side raises a request only after it has seen the acknowledge low.
-* The core-reset flag ends an access in flight with ``apb_pslverr`` as soon as ``rst_n`` falls, and ends at once any access that starts while the flag is set. Because it is asserted asynchronously, a ``rst_n`` pulse shorter than a ``pclk`` period still sets it. A short core reset therefore cannot return stale or torn data as OKAY.
+* The core-reset flag is set as soon as ``rst_n`` falls and reaches the APB slave through a two-flop synchronizer, which keeps ``apb_pready`` and ``apb_pslverr`` on one level. An access in flight when ``rst_n`` falls, or whose setup phase starts on the first ``pclk`` edge after the fall, ends with ``apb_pslverr`` by the fourth ``pclk`` edge after the fall, unless it ends OKAY first as described in the Interface document (section Resets). An access whose setup phase starts on the second ``pclk`` edge after the fall or later, while the flag is set, ends with ``apb_pslverr`` in two cycles. Because the flag is set asynchronously, a ``rst_n`` pulse shorter than a ``pclk`` period still sets it. A short core reset therefore cannot return stale or torn data as OKAY.
 
 The register file, the addresses and the counter rules are specified in the Interface document (section Registers). The row logic's 13,000 cells are mostly the 2,560 counter flops and their incrementers and read multiplexer (estimate).
 
@@ -422,7 +424,7 @@ Timing budgets
 
 Block port budgets are the specification's: 350 ps on the local ports, 450 ps on the west and east end ports, 500 ps on the north and south mesh ports, 4 ns on APB against ``pclk``, and 4 ns on all ports in ``scan``. A router's budget adds 40 ps for the block's port buffer and wire, estimated at 22 to 34 ps, and 10 ps for the clock offset between router and block registers. The block's tree clocks each router ``clk`` pin early by the router's insertion delay, so router registers sit within 10 ps of the block's mean arrival.
 
-The block's clock runs as a trunk of BUFx12 buffers in the spine, a binary tree over the eight router ``clk`` pins with a buffer every half router pitch. The row logic's own register tree hangs on the trunk beside router 0, and each spine group on the trunk under its router. The row's registers thus share the trunk's delay at every corner, and short chains of small buffers make up only the difference between a router's own insertion and the register tree's. A chain long enough to match the whole trunk would scale apart from it between corners.
+The block's clock runs along a trunk of BUFx24 buffers in the spine, one every router pitch, from the ``clk`` pin to the middle of the row and from there as a binary tree over the eight router ``clk`` pins. The trunk's branches have a routing rule of double spacing, so that the delay of each segment depends less on the wires beside it. The row logic's own register tree hangs on the trunk beside router 0, and each spine group on the trunk under its router. The row's registers thus share the trunk's delay at every corner, and short chains of small buffers make up only the difference between a router's own insertion and the register tree's. A chain long enough to match the whole trunk would scale apart from it between corners.
 
 ===========================  ===============  ==================================  =============
 router port                  block budget     sum                                 router budget
@@ -493,7 +495,7 @@ Test plan
 
 The block testbench runs these cases on the final revision, with their traffic generated into ``tests/cases/`` by the reference model like the others. Each case writes the threshold into ``CFG`` before its traffic starts, and a case whose checks depend on the model's timing starts after a core reset, in the first cycle in which both orders of every router rank ``local`` first, as the model's cycle 0 does. Every check is made at the block pins. In every case the testbench also requires each packet to arrive whole, each head to leave on a VC with at least five credits, and each sender to hold its whole allowance once the row is idle.
 
-A packet's bound counts from the cycle in which its tail enters the block. It is the bound of ``+test=collision`` (the hop latency for each router passed, plus 20 cycles), plus the threshold, plus 20 cycles for each output that the reservation takes. Twenty cycles cover one packet on the output and the credit loop of about eight cycles. Where the reservation must first wait for a sink that holds its credits, the bound counts from the sink's release instead, and where it must wait for a ``CFG`` write, from the write's start plus 83 cycles, and the threshold is then left out. The 83 cycles are up to 10 to the next ``pclk`` falling edge, six ``pclk`` cycles for the transfer, 12 to reach the last router and one to take effect. A head that waits behind another reservation of its class adds 20 cycles for each output that the other takes. For the last four cases below, the generator runs the case in the model and requires every check to pass, and where a ``CFG`` write decides the timing, it does so once with the write taking effect at router 0 10 cycles after its start and once 75 cycles after it.
+A packet's bound counts from the cycle in which its tail enters the block. It is the bound of ``+test=collision`` (the hop latency for each router passed, plus 20 cycles), plus the threshold, plus 20 cycles for each output that the reservation takes. Twenty cycles cover one packet on the output and the credit loop of about nine cycles. Where the reservation must first wait for a sink that holds its credits, the bound counts from the sink's release instead, and where it must wait for a ``CFG`` write, from the write's start plus 83 cycles, and the threshold is then left out. The 83 cycles are up to 10 to the next ``pclk`` falling edge, six ``pclk`` cycles for the transfer, 12 to reach the last router and one to take effect. A head that waits behind another reservation of its class adds 20 cycles for each output that the other takes. For the last four cases below, the generator runs the case in the model and requires every check to pass, and where a ``CFG`` write decides the timing, it does so once with the write taking effect at router 0 10 cycles after its start and once 75 cycles after it.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +551,7 @@ The block testbench prints two figures, which the sign-off reads as ``bench_port
      - definition
      - goal
    * - ``FIGURE port_throughput_pct``
-     - Flits sent per cycle on a block output link, in percent, over the steady-state window of ``+test=workload``, and the lowest over all 26 block output links (eight local, eight north, eight south, west and east). The workload loads each output with one flit per cycle without output conflicts, includes multicast and uses both classes. The window opens 100 cycles after the last output has sent its first flit, closes when the first source stops, and is at least 1,000 cycles long.
+     - Flits sent per cycle on a block output link, in percent, over the steady-state window of ``+test=workload``, and the lowest over all 26 block output links (eight local, eight north, eight south, west and east). The workload loads each output with one flit per cycle without output conflicts and includes multicast. Each source sends its five-flit packets back to back on VCs 0, 1, 2 and 3 in turn, so consecutive packets use different VCs and both classes are used. The window opens 100 cycles after the last output has sent its first flit, closes when the first source stops, and is at least 1,000 cycles long.
      - at least 99
    * - ``FIGURE hop_latency_cycles``
      - The largest head latency per router over the single-flit probes of ``+test=latency``, each sent through idle routers. A probe's latency counts from the cycle its head is on a block input to the cycle it is on a block output, divided by the number of routers it passes.
