@@ -51,3 +51,5 @@ noc_row-ninth-pass,final,11.9,,-2.6,,0,,,,
 noc_row-final-third,final,34.4,,0.1,,0,,,,
 noc_row-ninth-pass-b,final,9.4,,-1.9,,0,,,,
 noc_row-final-third-b,final,34.4,,3.3,,0,,,,
+router-tenth-pass,final,107.0,0,5.6,0,0,,23050,142.6,
+router-final-fourth,final,109.5,0,0.9,0,0,,25107,126.1,

@@ -58,10 +58,10 @@ router_final,core_area_um2,14821.4
 router_final,die_area_um2,15352
 router_final,excepted_endpoints,0
 router_final,exceptions,3
-router_final,hold_slack_ns,0.006379
+router_final,hold_slack_ns,0.000927
 router_final,period_ns,1
 router_final,power_mw,73.0265
-router_final,setup_slack_ns,0.058756
+router_final,setup_slack_ns,0.109472
 router_final,synth_cells,24853
 router_final,timed_endpoints,27294
 router_final,wire_length_um,309240

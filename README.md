@@ -96,7 +96,11 @@ SRAMs. Runs up to the fifth pass also added the 1.5 mW on top.
 ## Checks of the project's own
 
 `signoff` is the sign-off. These scripts cover what it does not measure. Each prints its progress, ends in one
-PASS or FAIL line, and is shown failing on a bad input in `tests/cases`.
+PASS or FAIL line, and is shown failing on a bad input in `tests/cases`. Each has a `final-` twin (`make
+final-checks-skew`, `make final-scan-shift`, `make final-reset-sim` and so on) that runs the same script on the final
+revision: its RTL file list (`designs/noc_row_final.json`), its databases and chain files in `build/final`, its router
+views, and the netlists and parasitics of its own `signoff` runs (`build/signoff/router_final`,
+`build/signoff/noc_row_final`).
 
 | command | what it checks | bad input |
 | --- | --- | --- |
@@ -105,7 +109,7 @@ PASS or FAIL line, and is shown failing on a bad input in `tests/cases`.
 | `make checks-channels` | gaps between adjacent routers at most 8 um | `noc_row_wide_channel.def` |
 | `make checks-skew` | port registers within 10 ps of the mean arrival, adjacent router `clk` pins within 40 ps, router registers within 10 ps of the row's mean, at SS, FF and TT | `router_skewed_clock.v`, `noc_row_late_router_clock.tcl` |
 | `make checks-flat-timing` | the row with its eight routers in `sta`, both modes at SS and FF, the 14 inter-router link groups, the spine, and each router port budget against the block budget plus buffer, wire and clock offset | `noc_row_slow_link.tcl` |
-| `make scan-shift` | order, polarity and a shift through every chain of both final netlists | `tests/cases/scan_shift` |
+| `make scan-shift` | order, polarity and a shift through every chain of the router's and the row's final netlists | `tests/cases/scan_shift` |
 | `make reset-sim` | no control output of the row unknown after reset, in Icarus from all X | `tests/cases/reset_sim` |
 | `make allocation-stall` | the R11 case on the row testbench (expected to fail, listed in `signoff/pending`) | |
 
@@ -126,8 +130,8 @@ packages that the project's scripts use.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: reference model and test cases, the reset simulation and the simulation self-tests, `signoff --only lock,design,bench,coverage,mutants` at both levels, the router through global placement and scan stitching with its constraint, SRAM and supply checks (`flow/router/checks.tcl`, both modes) and `signoff --early` on that database, the router's detailed placement and the row through placement for the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff --early` on the row's synthesized netlist |
-| `make signoff THREADS=8` | both levels from the committed files to GDS, the full `signoff` run of each, and every check above; a step listed as `step:NAME` in a pending list counts as open |
+| `make ci` | the test command: reference model and test cases, the reset simulation of both revisions and the simulation self-tests, `signoff --only lock,design,bench,coverage,mutants` at both levels of both revisions, the router through global placement and scan stitching with its constraint, SRAM and supply checks (`flow/router/checks.tcl`, both modes) and `signoff --early` on that database, the router's detailed placement and the row through placement for the floorplan and scan check (`scripts/check_floorplan.tcl`), `signoff --early` on the row's synthesized netlist, and the final revision's router through scan stitching and its row's synthesis with `signoff --early` on each |
+| `make signoff THREADS=8` | both levels of both revisions from the committed files to GDS, the full `signoff` run of each, and every check above on each revision; a step listed as `step:NAME` in a pending list counts as open |
 | `make bench` | the block testbench through `signoff` |
 | `make mutants` | the mutant runs of both levels |
 | `make synth`, `make synth-vc6` | router synthesis, and a cell count at six virtual channels |
@@ -141,10 +145,13 @@ packages that the project's scripts use.
 
 CI runs `.ci/run` on a clean checkout. It installs the Debian packages with `scripts/install_tools.sh` and runs
 `make ci` on four flow threads (`THREADS`) and four `signoff` jobs (`SIGNOFF_JOBS`), with the function checks of
-both levels beside the flow. The router's checks and its early run read the database after scan stitching
-(`build/router/scan.odb`). The floorplan and scan check needs the router legalized clear of its SRAM keep-outs and
-the row placed with its chains stitched, so CI also takes both levels through detailed placement. A rehearsal from a
-clean clone of c02296a with an empty `HOME` passed all 12 steps in 15.2 minutes on an idle machine.
+both levels of both revisions beside the flow. The final revision's checks run on `make final-source`'s patched
+copy, and its flow in the final workspace (`build/final/ws`). The router's checks and its early run read the database
+after scan stitching (`build/router/scan.odb`). The floorplan and scan check needs the router legalized clear of its
+SRAM keep-outs and the row placed with its chains stitched, so CI also takes both levels through detailed placement.
+The final row's early run reads the base router's views of its placed database, since the final router keeps the
+base's pins. A rehearsal from a clean clone of 6dda1e4 with an empty `HOME` passed all 20 steps in 19.8 minutes,
+at low priority beside a `make signoff` that held 14 threads, so that time is not an idle machine's.
 
 `build/` holds every result and is not part of the repository. Stages rerun when the content of their inputs
 changes, and `THREADS` (default 4) fixes the thread count so that runs repeat. The router's recorded run was made
