@@ -235,3 +235,25 @@ needs a reservation at router 5's south input to complete while another head at 
 the next cycle and ranks ahead in the round robin, which no case sets up yet. In control logic, router 5's east VC 1
 wait flag and router 4's north VC 3 entry mask survive. Coverage and gate-level simulation were not run with the new
 tests.
+
+Final revision in CI
+--------------------
+
+CI now runs the function checks of both final configurations on the sources of ``make final-source``. In the
+rehearsal from a clean clone of 6dda1e4 (``.ci/run`` with an empty ``HOME``, at low priority beside a ``make
+signoff``), with the final drop's reservation order in its generate form:
+
+========================================  ==========================  ==========================
+figure                                    ``noc_row_final``           ``router_final``
+========================================  ==========================  ==========================
+``design``, ``bench``                     14 and 14 items pass        pass
+lines / branches                          100% / 99.5%                100% / 100%
+mutants, all / control logic              93.3% / 90%                 96.7% / 100%
+port throughput, hop latency              100%, 5 cycles              100%, 5 cycles
+time                                      824 s                       366 s
+========================================  ==========================  ==========================
+
+The final revision's four-state reset simulation (``make final-reset-sim``) passed in the same rehearsal, with 0 of
+the row's control outputs unknown 300 cycles after release. Before the generate form, Icarus stopped on the
+reservation order's loop in ``always_comb`` (a variable index into a two-dimensional packed array, 96 elaboration
+errors), so that simulation could not run on the final revision.

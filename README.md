@@ -10,28 +10,24 @@ logic holds the APB3 register interface on its own clock, the configuration broa
 
 ![Routed row](runs/noc_row_final.png)
 
-The router signs off in both revisions; the row does not yet, and release 1.0 is not marked. The last whole build is
-the ninth pass, `make signoff THREADS=7 SIGNOFF_JOBS=4` at fb63edd in the clone and build folder of the eighth pass,
-whose stages rerun only where their inputs' content changed: the routers and the rows up to the first ECO round
-came from the eighth pass (started at f890ed5 in a fresh clone with an empty build folder), and the rows' second ECO
-round, their GDS and every `signoff` run from this one (`runs/noc_row_route.rst`). The routers end SIGNOFF PASS
-(`router-eighth-pass` 28 checks, `router-final-third` 29; both also passed `signoff run --release` with the locked
-limits compared on the eighth pass): base 44.84% utilization, setup +107.2 ps at SS, hold +5.7 ps at FF, IR 0.72%;
-final revision 46.97%, +62.6 ps, +6.0 ps, with pins, pin order and outline unchanged against the base. The rows'
-ECO stage now has a second round that measures the rerouted row on its own extraction and changes no wire: it
-balances the router clocks and mends hold by swapping cells for their RVT and SLVT twins, and takes out the rail
-stacks beside the reroute's M3 markers. The base row (`noc_row-ninth-pass`) ends SIGNOFF OPEN with 28 checks
-passing, `drc`, `lvs`, `routing`, `ir`, `electrical`, `levels` and `mutants` among them; it misses hold by 2.6 ps at
-FF on 7 row inputs into router 6, and its figures are not yet recorded. The final revision's row
-(`noc_row-final-third`) ends SIGNOFF OPEN with 29 checks passing, setup +34.4 ps and hold +0.1 ps; it misses the
-slew limit on 58 `SE` pins of one `scan_en` branch (0.398 ns against 0.32 ns, behind a hold buffer that the first
-ECO round put there), and has no recorded figures. Adjacent router `clk` pins now stand within 7.3 ps at SS (46.9 ps
-on the eighth pass). The rows were then rebuilt at 38e4f74 with the routers set 5 ps ahead of the row's mean and signed
-off with `--record` outside `make signoff` (`noc_row-ninth-pass-b`, `noc_row-final-third-b`): the base misses hold by
-1.9 ps on 4 row inputs into router 4 and passes every other check, the final revision's hold is +3.3 ps and only its
-slew stays open, and both rows' figures are recorded in `runs/signoff.csv`. `make handoff` wrote all 48 views of both
-levels and both revisions from these databases (PASS). Every miss that is known stands in `signoff/pending`, and the project's own targets below say
-where they stand.
+The router signs off in both revisions; the row does not yet, and release 1.0 is not marked. The latest build is
+the tenth pass, `make signoff THREADS=7 SIGNOFF_JOBS=4` at 5f052d8 in a fresh clone with an empty build folder on a
+new machine (`runs/router_route.rst`, `runs/noc_row_route.rst`). Its routers end SIGNOFF PASS: `router-tenth-pass`
+with 28 checks (setup +107.0 ps at SS, hold +5.6 ps at FF, IR 0.72%), and `router-final-fourth` with 29 checks once
+its slack figures, which the final drop's new form of the reservation order moved, were recorded (+109.5 ps, +0.9 ps,
+IR 0.71%), with pins, pin order and outline unchanged against the base. In that pass the base row's whole reroute in
+its first ECO round was killed when the machine ran out of memory (34 GB in the seventh stubborn-tiles iteration,
+with no swap space), and the base row was built again from that stage.
+
+The row results in this file are those of the ninth pass, on the previous machine, unless a row names the tenth
+pass. Its base row (`noc_row-ninth-pass`, `make signoff` at fb63edd) ended SIGNOFF OPEN with 28 checks passing,
+`drc`, `lvs`, `routing`, `ir`, `electrical`, `levels` and `mutants` among them, and missed hold by 2.6 ps at FF on 7
+row inputs into router 6. Rebuilt at 38e4f74 with the routers set 5 ps ahead of the row's mean and signed off with
+`--record` (`noc_row-ninth-pass-b`), it missed hold by 1.9 ps on 4 row inputs into router 4 and passed every other
+check. The final revision's row (`noc_row-final-third-b`) had setup +34.4 ps and hold +3.3 ps, and missed the slew
+limit on 58 `SE` pins of one `scan_en` branch (0.398 ns against 0.32 ns, behind a hold buffer that the first ECO
+round put there). `make handoff` wrote all 48 views of both levels and both revisions from those databases (PASS).
+Every miss that is known stands in `signoff/pending`, and the project's own targets below say where they stand.
 
 ## RTL freeze
 
@@ -60,33 +56,37 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 
 | item | result | run |
 | --- | --- | --- |
-| synthesized router | 24,863 cells and 5,643.9 um2 with the area map, against the base's 23,060 and 5,404.8 um2 (+239.1 um2) | `make final-synth` |
-| block testbench | every base test and the ten drop tests pass on the final RTL at both levels, in nine runs | `signoff run signoff/noc_row_final.toml --only lock,design,bench` and `router_final.toml` (`runs/function.rst`) |
+| synthesized router | 25,117 cells and 5,657.2 um2 with the area map, against the base's 23,060 and 5,404.8 um2 (+252.4 um2) | `make final-synth` (tenth pass) |
+| block testbench | every base test and the ten drop tests pass on the final RTL at both levels; coverage row 100% / 99.5%, router 100% / 100%; mutants row 93.3%, router 96.7% | CI function checks of both final configurations (rehearsal at 6dda1e4, `runs/function.rst`) |
 | reservation model | no hang in 325,353 states; the order with north first hangs | `make model`, `make model-selftest` |
-| router layout | 46.97% utilization (`make final-checks-utilization`, limit 48%), setup +57.0 ps (SS), hold +7.5 ps (FF), fork loop +120.5 ps against the base's +144.2 ps; `signoff` 29 checks passing and `record` failing until its figures were recorded, IR passing, pins, pin order and outline unchanged against the base, mutants 96.7% (29 of 30) | `router-final-second` (`make signoff`, `runs/router_route.rst`) |
+| router layout | SIGNOFF PASS, 29 checks: setup +109.5 ps (SS), hold +0.9 ps (FF), fork loop +126.1 ps against the base's +142.6 ps, IR 0.712%, pins, pin order and outline unchanged against the base, mutants 96.7% (29 of 30) | `router-final-fourth` (`runs/router_route.rst`) |
 | row layout and sign-off | SIGNOFF OPEN, 29 checks passing: setup +34.4 ps, hold +3.3 ps (+0.1 ps at fb63edd), `drc`, `lvs`, `routing`, IR 1.87% and mutants 93.3% passing; 58 slew pins on a `scan_en` branch (0.398 ns against 0.32 ns), no recorded figures | `noc_row-final-third-b` (38e4f74), `noc_row-final-third` (`make signoff` at fb63edd, `runs/noc_row_route.rst`) |
 
 ## Targets and results
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core clock `clk` | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | router setup WNS +107.2 ps (SS), hold +5.7 ps (FF), both modes; final revision +62.6 ps and +6.0 ps | `router-eighth-pass`, `router-final-third` (signoff in `make signoff`) |
-| | | row: 28 checks passing, setup +9.4 ps (SS), hold -1.9 ps (FF) on 4 row inputs into router 4, func and scan (`noc_row-ninth-pass-b`); at fb63edd setup +11.9 ps, hold -2.6 ps on 7 into router 6; eighth pass: hold -25.7 ps; the fifth pass met func setup +7.2 ps and hold +1.9 ps | `noc_row-ninth-pass` (`make signoff` at fb63edd), `noc_row-eighth-pass`, `noc_row-fifth-pass` |
-| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | all 14 met at SS and FF (worst hold +29.8 ps at FF, router 4 west to router 3 east); all paths together miss setup by 22.1 ps and hold by 28.7 ps (FF), and the inbound router port budgets are not covered | `noc_row-ninth-pass` (`make checks-flat-timing`) |
-| fork loop reserve (base) | at least 150 ps of setup slack | +142.9 ps (+144.2 ps on the seventh pass, +146.5 ps before the area map); a balanced tree gave +133.8 ps and was not kept; the final revision keeps +123.9 ps with the drop in the loop | `router-eighth-pass`, `router-seventh-pass`, `router-sixth-pass`, `router-tree-balance`, `router-final-third` (`make router-final-report`) |
-| port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | bench `+test=workload`, `+test=one_class` |
-| head-flit hop latency | at most 6 cycles | 5 cycles | bench `+test=latency` |
-| router utilization | about 44% in the base, at most 48% with the final drop | 44.84% base; 46.97% with the drop (46.48% and 48.90% before the area map) | `router-eighth-pass`, `router-final-third` (`make checks-utilization`, `make final-checks-utilization`) |
-| router cells | planned 22,000 | 23,050 synthesized (signoff's count) | `router-seventh-pass` |
-| row logic cells | planned 13,000 | 17,869 synthesized | `noc_row-place-resynth` |
-| channels between routers | at most 8 um | 7.452 um | `noc_row-ninth-pass` (`make checks-channels`) |
-| SLVT share | at most 35% of cells | router 4.69%, row 0.01% (4 SLVT and 20 RVT cells from the second ECO round) | `router-eighth-pass`, `noc_row-ninth-pass` (`make checks-slvt`) |
-| port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | `router-sixth-pass` (`make checks-skew`) |
-| adjacent router `clk` pins | within 40 ps at every corner | 7.3 ps (SS), 2.7 ps (FF), 4.5 ps (TT), routers 3 and 4; eighth pass before the second ECO round: 46.9 ps (SS) | `noc_row-ninth-pass` (`make checks-skew`) |
-| router registers against the row's mean arrival | within 10 ps | router means +28.1 to +39.9 ps (SS), +8.2 to +12.2 ps (FF), +13.0 to +21.3 ps (TT); the flow balances on the router view's clock insertion, about 40 ps below the routers' mean register arrival at SS | `noc_row-ninth-pass` (`make checks-skew`) |
-| static IR drop | 0.75% router, 2.25% block grid | router 0.72% (VDD), 0.71% (VSS) on the seventh pass, 0.720% and 0.724% (worst rail) on the eighth pass base and final revision; row passes on both rails in both revisions, 1.98% and 1.87% on the ninth pass, 1.89% and 1.87% on the eighth (sixth pass: VSS 4.98%, VDD 5.13%, inside the routers) | `router-seventh-pass`, `noc_row-ninth-pass`, `noc_row-final-third`, `noc_row-eighth-pass`, `noc_row-final-second`, `noc_row-seventh-pass`, `noc_row-final-first` (signoff `ir`) |
-| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | `make scan-shift` on both final netlists of the ninth pass (pass; sixth pass too) |
-| coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | `noc_row-fifth-pass`, `router-fifth-pass` (signoff `coverage`) |
+Each figure names the run that made it. The final revision's own checks have run under `make signoff` since the
+tenth pass; a cell that says "not run" has no figure for that revision yet.
+
+| target | specification | base | final revision | run |
+| --- | --- | --- | --- | --- |
+| core clock `clk`, router | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +107.0 ps (SS), hold +5.6 ps (FF), both modes | +109.5 ps, +0.9 ps | `router-tenth-pass`, `router-final-fourth` (signoff) |
+| core clock `clk`, row | as above | setup +9.4 ps, hold -1.9 ps (FF) on 4 row inputs into router 4 (`noc_row-ninth-pass-b`); at fb63edd +11.9 ps, -2.6 ps | setup +34.4 ps, hold +3.3 ps (`noc_row-final-third-b`); at fb63edd +34.4 ps, +0.1 ps | `noc_row-ninth-pass`, `noc_row-final-third` (signoff) |
+| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | all 14 met (worst hold +29.8 ps at FF, router 4 west to router 3 east); all paths together miss setup by 22.1 ps and hold by 28.7 ps (FF), and the inbound router port budgets are not covered | not run | `noc_row-ninth-pass` (`make checks-flat-timing`) |
+| fork loop reserve | at least 150 ps of setup slack in the base | +142.6 ps (+146.5 ps before the area map; a balanced tree gave +133.8 ps) | +126.1 ps with the drop in the loop | `router-tenth-pass`, `router-final-fourth`, `router-sixth-pass`, `router-tree-balance` (`make router-final-report`) |
+| port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | 100% | bench `+test=workload`, `+test=one_class` (CI function checks of both revisions) |
+| head-flit hop latency | at most 6 cycles | 5 cycles | 5 cycles | bench `+test=latency` |
+| router utilization | about 44% in the base, at most 48% with the final drop | 44.84% | 46.97% | `router-eighth-pass`, `router-final-third` (`make checks-utilization`, `make final-checks-utilization`) |
+| router cells | planned 22,000 | 23,050 synthesized (signoff's count) | 25,107 | `router-tenth-pass`, `router-final-fourth` |
+| row logic cells | planned 13,000 | 17,869 synthesized | the same row logic | `noc_row-place-resynth` |
+| channels between routers | at most 8 um | 7.452 um | not run | `noc_row-ninth-pass` (`make checks-channels`) |
+| SLVT share | at most 35% of cells | router 4.69%, row 0.01% | not run | `router-eighth-pass`, `noc_row-ninth-pass` (`make checks-slvt`) |
+| port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | not run | `router-sixth-pass` (`make checks-skew`) |
+| adjacent router `clk` pins | within 40 ps at every corner | 7.3 ps (SS), 2.7 ps (FF), 4.5 ps (TT), routers 3 and 4 | not run | `noc_row-ninth-pass` (`make checks-skew`) |
+| router registers against the row's mean arrival | within 10 ps | router means +28.1 to +39.9 ps (SS), +8.2 to +12.2 ps (FF), +13.0 to +21.3 ps (TT); the flow balances on the router view's clock insertion, about 40 ps below the routers' mean register arrival at SS | not run | `noc_row-ninth-pass` (`make checks-skew`) |
+| static IR drop | 0.75% router, 2.25% block grid | router 0.720%, row 1.98% | router 0.712%, row 1.87% | `router-tenth-pass`, `router-final-fourth`, `noc_row-ninth-pass`, `noc_row-final-third` (signoff `ir`) |
+| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | not run | `noc_row-ninth-pass` (`make scan-shift`) |
+| reset | no control output unknown after reset | 0 of the row's control outputs unknown | 0 | `make reset-sim`, `make final-reset-sim` (CI rehearsal at 6dda1e4) |
+| coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | row 100% / 99.5%, router 100% / 100% | `noc_row-fifth-pass`, `router-fifth-pass`, CI rehearsal at 6dda1e4 (signoff `coverage`) |
 
 The SRAM timing comes from the kit's abstract `fakeregfile_64x64` model, so every figure that involves it is an
 estimate. The SRAM power that `signoff` counts is the kit model's own internal power, about 5.6 mW for each SRAM at
