@@ -15,19 +15,22 @@ the tenth pass, `make signoff THREADS=7 SIGNOFF_JOBS=4` at 5f052d8 in a fresh cl
 new machine (`runs/router_route.rst`, `runs/noc_row_route.rst`). Its routers end SIGNOFF PASS: `router-tenth-pass`
 with 28 checks (setup +107.0 ps at SS, hold +5.6 ps at FF, IR 0.72%), and `router-final-fourth` with 29 checks once
 its slack figures, which the final drop's new form of the reservation order moved, were recorded (+109.5 ps, +0.9 ps,
-IR 0.71%), with pins, pin order and outline unchanged against the base. In that pass the base row's whole reroute in
-its first ECO round was killed when the machine ran out of memory (34 GB in the seventh stubborn-tiles iteration,
-with no swap space), and the base row was built again from that stage.
+IR 0.71%), with pins, pin order and outline unchanged against the base. The final revision's row
+(`noc_row-final-fourth`) misses setup by 205.5 ps at SS on 11 endpoints and scan-mode output setup by 122.6 ps, and
+breaks the slew limit on 20 pins and the capacitance limit on 3, all behind a few row logic nets that the first ECO
+round's whole reroute lengthened; hold is met. The project's own scripts ran on the final revision for the first
+time: its scan shift and four-state reset simulation pass, its flat timing meets all 14 link groups, and its skew and
+all-paths timing miss as the base's do. The base row's whole reroute in the same pass was killed when the machine
+ran out of memory (34 GB, with no swap space), so the base row's results in this file are those of the ninth pass,
+on the previous machine.
 
-The row results in this file are those of the ninth pass, on the previous machine, unless a row names the tenth
-pass. Its base row (`noc_row-ninth-pass`, `make signoff` at fb63edd) ended SIGNOFF OPEN with 28 checks passing,
-`drc`, `lvs`, `routing`, `ir`, `electrical`, `levels` and `mutants` among them, and missed hold by 2.6 ps at FF on 7
-row inputs into router 6. Rebuilt at 38e4f74 with the routers set 5 ps ahead of the row's mean and signed off with
-`--record` (`noc_row-ninth-pass-b`), it missed hold by 1.9 ps on 4 row inputs into router 4 and passed every other
-check. The final revision's row (`noc_row-final-third-b`) had setup +34.4 ps and hold +3.3 ps, and missed the slew
-limit on 58 `SE` pins of one `scan_en` branch (0.398 ns against 0.32 ns, behind a hold buffer that the first ECO
-round put there). `make handoff` wrote all 48 views of both levels and both revisions from those databases (PASS).
-Every miss that is known stands in `signoff/pending`, and the project's own targets below say where they stand.
+The ninth pass's base row (`noc_row-ninth-pass`, `make signoff` at fb63edd) ended SIGNOFF OPEN with 28 checks
+passing, `drc`, `lvs`, `routing`, `ir`, `electrical`, `levels` and `mutants` among them, and missed hold by 2.6 ps at
+FF on 7 row inputs into router 6. Rebuilt at 38e4f74 with the routers set 5 ps ahead of the row's mean and signed off
+with `--record` (`noc_row-ninth-pass-b`), it missed hold by 1.9 ps on 4 row inputs into router 4 and passed every
+other check. `make handoff` wrote all 48 views of both levels and both revisions from the ninth pass's databases
+(PASS); it has not been run on the tenth pass's. Every miss that is known stands in `signoff/pending`, and the
+project's own targets below say where they stand.
 
 ## RTL freeze
 
@@ -65,27 +68,27 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 ## Targets and results
 
 Each figure names the run that made it. The final revision's own checks have run under `make signoff` since the
-tenth pass; a cell that says "not run" has no figure for that revision yet.
+tenth pass. The base row's figures are the ninth pass's, whose row was not rebuilt on the tenth.
 
 | target | specification | base | final revision | run |
 | --- | --- | --- | --- | --- |
 | core clock `clk`, router | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +107.0 ps (SS), hold +5.6 ps (FF), both modes | +109.5 ps, +0.9 ps | `router-tenth-pass`, `router-final-fourth` (signoff) |
-| core clock `clk`, row | as above | setup +9.4 ps, hold -1.9 ps (FF) on 4 row inputs into router 4 (`noc_row-ninth-pass-b`); at fb63edd +11.9 ps, -2.6 ps | setup +34.4 ps, hold +3.3 ps (`noc_row-final-third-b`); at fb63edd +34.4 ps, +0.1 ps | `noc_row-ninth-pass`, `noc_row-final-third` (signoff) |
-| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | all 14 met (worst hold +29.8 ps at FF, router 4 west to router 3 east); all paths together miss setup by 22.1 ps and hold by 28.7 ps (FF), and the inbound router port budgets are not covered | not run | `noc_row-ninth-pass` (`make checks-flat-timing`) |
+| core clock `clk`, row | as above | setup +9.4 ps, hold -1.9 ps (FF) on 4 row inputs into router 4 (`noc_row-ninth-pass-b`); at fb63edd +11.9 ps, -2.6 ps | setup -205.5 ps (SS) on 11 endpoints behind over-loaded row logic nets, -8.1 ps at TT, scan output setup -122.6 ps; hold met (+9.3 ps, scan at FF) | `noc_row-ninth-pass`, `noc_row-final-fourth` (signoff) |
+| router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | all 14 met (worst hold +29.8 ps at FF, router 4 west to router 3 east); all paths together miss setup by 22.1 ps and hold by 28.7 ps (FF), and the inbound router port budgets are not covered | all 14 met (worst hold +1.9 ps at FF, router 4 west to router 3 east); all paths miss setup by 205.5 ps and hold by 40.2 ps (FF), and the inbound port budgets are not covered | `noc_row-ninth-pass`, `noc_row-final-fourth` (`make checks-flat-timing`, `make final-checks-flat-timing`) |
 | fork loop reserve | at least 150 ps of setup slack in the base | +142.6 ps (+146.5 ps before the area map; a balanced tree gave +133.8 ps) | +126.1 ps with the drop in the loop | `router-tenth-pass`, `router-final-fourth`, `router-sixth-pass`, `router-tree-balance` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | 100% | bench `+test=workload`, `+test=one_class` (CI function checks of both revisions) |
 | head-flit hop latency | at most 6 cycles | 5 cycles | 5 cycles | bench `+test=latency` |
-| router utilization | about 44% in the base, at most 48% with the final drop | 44.84% | 46.97% | `router-eighth-pass`, `router-final-third` (`make checks-utilization`, `make final-checks-utilization`) |
+| router utilization | about 44% in the base, at most 48% with the final drop | 44.84% | 47.00% | `router-eighth-pass`, `router-final-fourth` (`make checks-utilization`, `make final-checks-utilization`) |
 | router cells | planned 22,000 | 23,050 synthesized (signoff's count) | 25,107 | `router-tenth-pass`, `router-final-fourth` |
 | row logic cells | planned 13,000 | 17,869 synthesized | the same row logic | `noc_row-place-resynth` |
-| channels between routers | at most 8 um | 7.452 um | not run | `noc_row-ninth-pass` (`make checks-channels`) |
-| SLVT share | at most 35% of cells | router 4.69%, row 0.01% | not run | `router-eighth-pass`, `noc_row-ninth-pass` (`make checks-slvt`) |
-| port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | not run | `router-sixth-pass` (`make checks-skew`) |
-| adjacent router `clk` pins | within 40 ps at every corner | 7.3 ps (SS), 2.7 ps (FF), 4.5 ps (TT), routers 3 and 4 | not run | `noc_row-ninth-pass` (`make checks-skew`) |
-| router registers against the row's mean arrival | within 10 ps | router means +28.1 to +39.9 ps (SS), +8.2 to +12.2 ps (FF), +13.0 to +21.3 ps (TT); the flow balances on the router view's clock insertion, about 40 ps below the routers' mean register arrival at SS | not run | `noc_row-ninth-pass` (`make checks-skew`) |
-| static IR drop | 0.75% router, 2.25% block grid | router 0.720%, row 1.98% | router 0.712%, row 1.87% | `router-tenth-pass`, `router-final-fourth`, `noc_row-ninth-pass`, `noc_row-final-third` (signoff `ir`) |
-| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | not run | `noc_row-ninth-pass` (`make scan-shift`) |
-| reset | no control output unknown after reset | 0 of the row's control outputs unknown | 0 | `make reset-sim`, `make final-reset-sim` (CI rehearsal at 6dda1e4) |
+| channels between routers | at most 8 um | 7.452 um | 7.452 um | `noc_row-ninth-pass`, `noc_row-final-fourth` (`make checks-channels`, `make final-checks-channels`) |
+| SLVT share | at most 35% of cells | router 4.69%, row 0.01% | router 6.83%, row 0.10% | `router-eighth-pass`, `noc_row-ninth-pass`, `noc_row-final-fourth` (`make checks-slvt`, `make final-checks-slvt`) |
+| port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | router up to 24.1 ps (SS) | `router-sixth-pass`, `router-final-fourth` (`make checks-skew`, `make final-checks-skew`) |
+| adjacent router `clk` pins | within 40 ps at every corner | 7.3 ps (SS), 2.7 ps (FF), 4.5 ps (TT), routers 3 and 4 | 16.6 ps (SS), 17.1 ps (FF), 3.8 ps (TT), routers 3 and 4 | `noc_row-ninth-pass`, `noc_row-final-fourth` (`make checks-skew`, `make final-checks-skew`) |
+| router registers against the row's mean arrival | within 10 ps | router means +28.1 to +39.9 ps (SS), +8.2 to +12.2 ps (FF), +13.0 to +21.3 ps (TT); the flow balances on the router view's clock insertion, about 40 ps below the routers' mean register arrival at SS | +6.3 to +23.0 ps (SS), -14.3 to +4.1 ps (FF), -1.7 to +5.7 ps (TT) | `noc_row-ninth-pass`, `noc_row-final-fourth` (`make checks-skew`, `make final-checks-skew`) |
+| static IR drop | 0.75% router, 2.25% block grid | router 0.720%, row 1.98% | router 0.712%, row passes (figure in the run record) | `router-tenth-pass`, `router-final-fourth`, `noc_row-ninth-pass`, `noc_row-final-fourth` (signoff `ir`) |
+| scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | router 8 chains of 607 to 608 flops; row chains 0 to 3 of 9,720 stages through 16 router chains each, 4 to 6 of 1,183 to 1,185, chain 7 of 84 pclk flops; every chain shifts | `noc_row-ninth-pass`, `noc_row-final-fourth` (`make scan-shift`, `make final-scan-shift`) |
+| reset | no control output unknown after reset | 0 of the row's control outputs unknown | 0 | `make reset-sim`, `make final-reset-sim` (tenth pass) |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | row 100% / 99.5%, router 100% / 100% | `noc_row-fifth-pass`, `router-fifth-pass`, CI rehearsal at 6dda1e4 (signoff `coverage`) |
 
 The SRAM timing comes from the kit's abstract `fakeregfile_64x64` model, so every figure that involves it is an
@@ -124,7 +127,9 @@ The project needs these tools on the path: `signoff` (the sign-off command; only
 Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3. It reads the
 ASAP7 platform of the OpenROAD flow scripts where it is installed (`$FLOW_HOME/platforms/asap7`). `make model`
 also needs the Debian package `rumur`. `scripts/install_tools.sh` checks the tools and installs the Debian
-packages that the project's scripts use.
+packages that the project's scripts use. The rows' whole reroute in the first ECO round reached 34 GB of memory
+on the tenth pass, with the other revision's reroute beside it, so give a 48 GB machine swap space before `make
+signoff`.
 
 ## Use
 
