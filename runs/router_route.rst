@@ -399,7 +399,7 @@ hold at FF, func                       +5.7 ps                     +6.0 ps
 utilization                            44.84%                      46.97%
 static IR drop (worst rail)            0.720%                      0.724%
 power                                  72.1 mW                     73.0 mW
-fork loop (``make router-final-report``)  +142.9 ps                 +123.9 ps
+fork loop (router-final-report)        +142.9 ps                   +123.9 ps
 mutants, all / control                 96.7% / 100%                96.7% / 100%
 =====================================  ==========================  ==========================
 
@@ -446,7 +446,7 @@ setup at SS, func                      +107.0 ps                   +109.5 ps
 hold at FF, func                       +5.6 ps                     +0.9 ps
 static IR drop (worst rail)            0.720%                      0.712%
 power                                  72.1 mW                     73.0 mW
-fork loop (``make router-final-report``)  +142.6 ps                 +126.1 ps
+fork loop (router-final-report)        +142.6 ps                   +126.1 ps
 mutants, all / control                 96.7% / 100%                96.7% / 100%
 =====================================  ==========================  ==========================
 
