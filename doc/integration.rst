@@ -384,8 +384,8 @@ Revisions
 
 Two revisions of the block exist, with the same outline, pins and SRAM count.
 
-The base is the revision frozen at RTL freeze. Its router signs off (``router-eighth-pass``, SIGNOFF PASS in
-``make signoff`` and with ``signoff run --release``), and its row does not yet. The seventh pass rebuilt both levels:
+The base is the revision frozen at RTL freeze. Its router signs off (``router-tenth-pass``, SIGNOFF PASS in
+``make signoff``; the eighth pass's also passed ``signoff run --release``), and its row does not yet. The seventh pass rebuilt both levels:
 the router with its logic mapped for area (44.84% utilization) and its SRAM clock buffers moved off the rail ends,
 and the row with a new clock trunk that the ECO round trims on the extracted clock, the router abstract's supply
 straps in pieces, and no cells in the rows along the north and south edges. The eighth pass gave the trunk a
@@ -401,17 +401,20 @@ build whose ``signoff`` run is recorded in ``runs/noc_row_route.rst``.
 
 The final revision adds the final drop, multicast anti-starvation, to the router as a patch on the frozen RTL. It
 adds no pin at either level, and its threshold is the field ``cfg[23:16]``. Its sign-off configurations hold the
-pins, pin order and outline of both levels to the base databases. Its router signs off (``router-final-third``,
-SIGNOFF PASS, also with ``--release``, 46.97% utilization, setup +62.6 ps at SS, hold +6.0 ps at FF, fork loop
-+123.9 ps), with its pins, pin order and outline unchanged against the base (``runs/revisions.rst``). Its row
-(``noc_row-final-third``, ninth pass) passes 29 checks, setup +34.4 ps and hold +0.1 ps among them, and does not
-sign off: 58 ``SE`` pins of one ``scan_en`` branch miss the slew limit (0.398 ns against 0.32 ns).
+pins, pin order and outline of both levels to the base databases. Its router signs off (``router-final-fourth``,
+tenth pass, SIGNOFF PASS, 47.00% utilization, setup +109.5 ps at SS, hold +0.9 ps at FF, fork loop +126.1 ps), with
+its pins, pin order and outline unchanged against the base. Its row (``noc_row-final-fourth``, tenth pass) does not
+sign off: it misses setup by 205.5 ps at SS on 11 endpoints and scan-mode output setup by 122.6 ps, and breaks the
+slew limit on 20 pins and the capacitance limit on 3, behind row logic nets that the first ECO round's whole reroute
+lengthened. Its hold is met, and its scan shift and reset simulation pass. The ninth pass's final row
+(``noc_row-final-third``) passed setup (+34.4 ps) and missed only the slew limit on 58 ``SE`` pins.
 
 Open items
 ----------
 
-Each row of ``signoff/pending`` is one open item. The list below summarizes them as they stand after the ninth
-pass, whose ``make signoff`` ran every group on both rows.
+Each row of ``signoff/pending`` is one open item. The list below summarizes them as they stand after the tenth
+pass, whose ``make signoff`` ran every group on the final revision's row; the base row's figures are the ninth
+pass's.
 
 .. list-table::
    :header-rows: 1
@@ -421,23 +424,20 @@ pass, whose ``make signoff`` ran every group on both rows.
      - miss
      - run
    * - ``target:router_fork_loop``
-     - fork loop setup slack +142.9 ps at SS against the 150 ps reserve for the final drop (+123.9 ps with the drop, which meets timing)
-     - ``router-eighth-pass``, ``router-final-third``
-   * - ``step:checks-skew``
-     - adjacent router ``clk`` pins within 7.3 ps (passes); router port registers up to 23.4 ps from the router's mean, and the routers' mean registers +28.1 to +39.9 ps from the row's mean at SS, against 10 ps (the row is balanced on the router view's clock insertion)
-     - ``noc_row-ninth-pass``
+     - fork loop setup slack +142.6 ps at SS against the 150 ps reserve for the final drop (+126.1 ps with the drop, which meets timing)
+     - ``router-tenth-pass``, ``router-final-fourth``
+   * - ``step:checks-skew``, ``step:final-checks-skew``
+     - adjacent router ``clk`` pins within 7.3 ps and 16.6 ps (pass); router port registers up to 23.4 and 24.1 ps from the router's mean, and the routers' mean registers +28.1 to +39.9 ps (base) and +6.3 to +23.0 ps (final) from the row's mean at SS, against 10 ps (the row is balanced on the router view's clock insertion)
+     - ``noc_row-ninth-pass``, ``noc_row-final-fourth``
    * - ``step:allocation-stall``
      - the multicast head from ``local3`` leaves 2,320 cycles after the 20-cycle bound in the base (design review finding R11); the final drop bounds it
      - ``make allocation-stall``
    * - ``noc_row:slack:*``
-     - hold -2.6 ps at FF on 7 row inputs into router 6, func and scan; setup met (+11.9 ps); eighth pass -25.7 ps
-     - ``noc_row-ninth-pass``, ``noc_row-eighth-pass``
-   * - ``noc_row:record:*``
-     - the row's figures are not recorded since the fifth pass
-     - ``noc_row-ninth-pass``
-   * - ``step:checks-flat-timing``
-     - all 14 link groups and the spine meet setup and hold at SS and FF; all paths together miss setup by 22.1 ps and hold by 20.5 ps (SS) and 28.7 ps (FF); the inbound port budgets are not covered (input buffer and wire 106.5 to 185.9 ps, clock offset 32.6 to 43.2 ps)
-     - ``noc_row-ninth-pass``
-   * - ``noc_row_final:electrical:*``, ``noc_row_final:record:*``
-     - the final revision's row: 58 slew pins on one ``scan_en`` branch (0.398 ns against 0.32 ns) behind a hold buffer of the first ECO round; no recorded figures
-     - ``noc_row-final-third``
+     - hold -1.9 ps at FF on 4 row inputs into router 4, func and scan; setup met (+9.4 ps)
+     - ``noc_row-ninth-pass-b``
+   * - ``step:checks-flat-timing``, ``step:final-checks-flat-timing``
+     - all 14 link groups and the spine meet setup and hold at SS and FF in both revisions; all paths together miss setup by 22.1 ps (base) and 205.5 ps (final) and hold by up to 28.7 and 40.2 ps (FF); the inbound port budgets are not covered
+     - ``noc_row-ninth-pass``, ``noc_row-final-fourth``
+   * - ``noc_row_final:slack:*``, ``noc_row_final:electrical:*``
+     - the final revision's row: setup -205.5 ps at SS on 11 endpoints, scan output setup -122.6 ps, 20 slew and 3 capacitance pins, behind nets lengthened by the first ECO round's whole reroute
+     - ``noc_row-final-fourth``
