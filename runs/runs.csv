@@ -54,4 +54,4 @@ noc_row-final-third-b,final,34.4,,3.3,,0,,,,
 router-tenth-pass,final,107.0,0,5.6,0,0,,23050,142.6,
 router-final-fourth,final,109.5,0,0.9,0,0,,25107,126.1,
 noc_row-tenth-pass,eco_route,,,,0,,,,,
-noc_row-final-fourth,final,-205.5,-681.9,9.3,0,14,,,,
+noc_row-final-fourth,final,-205.5,-681.9,2.8,0,0,,,,

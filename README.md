@@ -73,7 +73,7 @@ tenth pass. The base row's figures are the ninth pass's, whose row was not rebui
 | target | specification | base | final revision | run |
 | --- | --- | --- | --- | --- |
 | core clock `clk`, router | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +107.0 ps (SS), hold +5.6 ps (FF), both modes | +109.5 ps, +0.9 ps | `router-tenth-pass`, `router-final-fourth` (signoff) |
-| core clock `clk`, row | as above | setup +9.4 ps, hold -1.9 ps (FF) on 4 row inputs into router 4 (`noc_row-ninth-pass-b`); at fb63edd +11.9 ps, -2.6 ps | setup -205.5 ps (SS) on 11 endpoints behind over-loaded row logic nets, -8.1 ps at TT, scan output setup -122.6 ps; hold met (+9.3 ps, scan at FF) | `noc_row-ninth-pass`, `noc_row-final-fourth` (signoff) |
+| core clock `clk`, row | as above | setup +9.4 ps, hold -1.9 ps (FF) on 4 row inputs into router 4 (`noc_row-ninth-pass-b`); at fb63edd +11.9 ps, -2.6 ps | setup -205.5 ps (SS) on 11 endpoints behind over-loaded row logic nets, -8.1 ps at TT, scan output setup -122.6 ps; hold +2.8 ps (FF) | `noc_row-ninth-pass`, `noc_row-final-fourth` (signoff) |
 | router-to-router links, flat | setup and hold met on all 14 link groups at SS and FF | all 14 met (worst hold +29.8 ps at FF, router 4 west to router 3 east); all paths together miss setup by 22.1 ps and hold by 28.7 ps (FF), and the inbound router port budgets are not covered | all 14 met (worst hold +1.9 ps at FF, router 4 west to router 3 east); all paths miss setup by 205.5 ps and hold by 40.2 ps (FF), and the inbound port budgets are not covered | `noc_row-ninth-pass`, `noc_row-final-fourth` (`make checks-flat-timing`, `make final-checks-flat-timing`) |
 | fork loop reserve | at least 150 ps of setup slack in the base | +142.6 ps (+146.5 ps before the area map; a balanced tree gave +133.8 ps) | +126.1 ps with the drop in the loop | `router-tenth-pass`, `router-final-fourth`, `router-sixth-pass`, `router-tree-balance` (`make router-final-report`) |
 | port throughput | at least 99% on every output | 100% (both classes, each class alone 100%) | 100% | bench `+test=workload`, `+test=one_class` (CI function checks of both revisions) |
@@ -86,7 +86,7 @@ tenth pass. The base row's figures are the ninth pass's, whose row was not rebui
 | port registers against the mean clock arrival | within 10 ps | router up to 25.6 ps (SS) | router up to 24.1 ps (SS) | `router-sixth-pass`, `router-final-fourth` (`make checks-skew`, `make final-checks-skew`) |
 | adjacent router `clk` pins | within 40 ps at every corner | 7.3 ps (SS), 2.7 ps (FF), 4.5 ps (TT), routers 3 and 4 | 16.6 ps (SS), 17.1 ps (FF), 3.8 ps (TT), routers 3 and 4 | `noc_row-ninth-pass`, `noc_row-final-fourth` (`make checks-skew`, `make final-checks-skew`) |
 | router registers against the row's mean arrival | within 10 ps | router means +28.1 to +39.9 ps (SS), +8.2 to +12.2 ps (FF), +13.0 to +21.3 ps (TT); the flow balances on the router view's clock insertion, about 40 ps below the routers' mean register arrival at SS | +6.3 to +23.0 ps (SS), -14.3 to +4.1 ps (FF), -1.7 to +5.7 ps (TT) | `noc_row-ninth-pass`, `noc_row-final-fourth` (`make checks-skew`, `make final-checks-skew`) |
-| static IR drop | 0.75% router, 2.25% block grid | router 0.720%, row 1.98% | router 0.712%, row passes (figure in the run record) | `router-tenth-pass`, `router-final-fourth`, `noc_row-ninth-pass`, `noc_row-final-fourth` (signoff `ir`) |
+| static IR drop | 0.75% router, 2.25% block grid | router 0.720%, row 1.98% | router 0.712%, row 1.88% | `router-tenth-pass`, `router-final-fourth`, `noc_row-ninth-pass`, `noc_row-final-fourth` (signoff `ir`) |
 | scan | 8 chains per router, 4 at the top | router 8 chains of 568 to 569 flops; row chains 4 to 6 of 1,183 to 1,185 clk flops, chain 7 of 84 pclk flops | router 8 chains of 607 to 608 flops; row chains 0 to 3 of 9,720 stages through 16 router chains each, 4 to 6 of 1,183 to 1,185, chain 7 of 84 pclk flops; every chain shifts | `noc_row-ninth-pass`, `noc_row-final-fourth` (`make scan-shift`, `make final-scan-shift`) |
 | reset | no control output unknown after reset | 0 of the row's control outputs unknown | 0 | `make reset-sim`, `make final-reset-sim` (tenth pass) |
 | coverage | 90% of lines and branches | row 100% / 99.4%, router 100% / 100% | row 100% / 99.5%, router 100% / 100% | `noc_row-fifth-pass`, `router-fifth-pass`, CI rehearsal at 6dda1e4 (signoff `coverage`) |
