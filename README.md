@@ -16,7 +16,8 @@ new machine (`runs/router_route.rst`, `runs/noc_row_route.rst`). Its routers end
 with 28 checks (setup +107.0 ps at SS, hold +5.6 ps at FF, IR 0.72%), and `router-final-fourth` with 29 checks once
 its slack figures, which the final drop's new form of the reservation order moved, were recorded (+109.5 ps, +0.9 ps,
 IR 0.71%), with pins, pin order and outline unchanged against the base. The final revision's row
-(`noc_row-final-fourth`) misses setup by 205.5 ps at SS on 11 endpoints and scan-mode output setup by 122.6 ps, and
+(`noc_row-final-fourth`) ends SIGNOFF FAIL with 26 checks passing (`drc`, `lvs`, `routing`, IR 1.88%, `gatesim` and
+mutants 93.3% among them, hold +2.8 ps). It misses setup by 205.5 ps at SS on 11 endpoints and scan-mode output setup by 122.6 ps, and
 breaks the slew limit on 20 pins and the capacitance limit on 3, all behind a few row logic nets that the first ECO
 round's whole reroute lengthened; hold is met. The project's own scripts ran on the final revision for the first
 time: its scan shift and four-state reset simulation pass, its flat timing meets all 14 link groups, and its skew and
@@ -63,7 +64,7 @@ the base Makefile and flow in a workspace of that copy (`eco/README.rst`). Its r
 | block testbench | every base test and the ten drop tests pass on the final RTL at both levels; coverage row 100% / 99.5%, router 100% / 100%; mutants row 93.3%, router 96.7% | CI function checks of both final configurations (rehearsal at 6dda1e4, `runs/function.rst`) |
 | reservation model | no hang in 325,353 states; the order with north first hangs | `make model`, `make model-selftest` |
 | router layout | SIGNOFF PASS, 29 checks: setup +109.5 ps (SS), hold +0.9 ps (FF), fork loop +126.1 ps against the base's +142.6 ps, IR 0.712%, pins, pin order and outline unchanged against the base, mutants 96.7% (29 of 30) | `router-final-fourth` (`runs/router_route.rst`) |
-| row layout and sign-off | SIGNOFF OPEN, 29 checks passing: setup +34.4 ps, hold +3.3 ps (+0.1 ps at fb63edd), `drc`, `lvs`, `routing`, IR 1.87% and mutants 93.3% passing; 58 slew pins on a `scan_en` branch (0.398 ns against 0.32 ns), no recorded figures | `noc_row-final-third-b` (38e4f74), `noc_row-final-third` (`make signoff` at fb63edd, `runs/noc_row_route.rst`) |
+| row layout and sign-off | SIGNOFF FAIL, 26 checks passing: `drc`, `lvs`, `routing`, IR 1.88%, `gatesim`, mutants 93.3%, hold +2.8 ps; setup -205.5 ps (SS) and scan output setup -122.6 ps behind row logic nets that the first ECO round's whole reroute lengthened, 20 slew and 3 capacitance pins; `frozen` without a base row to compare, `levels` and `record` as listed in `signoff/pending`. The ninth pass's row (`noc_row-final-third-b`) had setup +34.4 ps and hold +3.3 ps, with 58 slew pins open | `noc_row-final-fourth` (`make signoff` at 5f052d8, `runs/noc_row_route.rst`) |
 
 ## Targets and results
 
