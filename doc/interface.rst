@@ -232,7 +232,7 @@ A write to ``CFG`` reaches the routers one after another, router 0 first and eac
 APB transfers
 ~~~~~~~~~~~~~
 
-A transfer has its setup phase and then an access phase in which ``apb_pready`` is low while the request crosses to the ``clk`` domain and back. ``apb_pready`` rises for one cycle when the transfer ends. With ``clk`` at 1.0 GHz, a transfer takes five ``pclk`` cycles with its setup phase, six when it follows an OKAY transfer without an idle cycle, and two when it ends with an error for its address or for a core in reset, but three when its setup phase starts on the first ``pclk`` edge after ``rst_n`` falls. The address, data and direction must stay stable during the access phase, as APB3 requires.
+A transfer has its setup phase and then an access phase in which ``apb_pready`` is low while the request crosses to the ``clk`` domain and back. ``apb_pready`` rises for one cycle when the transfer ends. With ``clk`` at 1.0 GHz, a transfer takes five ``pclk`` cycles with its setup phase, six when it follows an OKAY transfer without an idle cycle, and two when it ends with an error for its address or for a core in reset, but three when it is to a register and its setup phase starts on the first ``pclk`` edge after ``rst_n`` falls. The address, data and direction must stay stable during the access phase, as APB3 requires.
 
 Resets
 ------
@@ -245,7 +245,7 @@ event                   outcome
 ``rst_n`` low           every router and the ``clk`` side of the row logic reset at once. ``CFG`` returns to 0x0000001F and every counter to zero. By the second ``clk`` edge after ``rst_n`` falls, every output link drops ``valid`` and ``credit_valid``. Every input link discards what arrives, and every packet in the routers is lost. The APB side keeps running: a transfer that is in its access phase, or starts, while the core is in reset, ends with ``apb_pslverr`` and changes nothing.
 ``rst_n`` rises         the routers leave reset in one cycle, every input port returns its first credit 27 cycles after the cycle in which ``rst_n`` rises (see Credits), and a sender can start once it holds a credit.
 ``presetn`` low         the APB slave and the ``pclk`` side of the bridge reset. ``apb_pready`` stays low, so no transfer ends. A write whose request had already crossed to the ``clk`` domain may still be carried out there (the order is free); the core domain finishes its side of the handshake and stays consistent.
-``presetn`` rises       the next transfer is served normally. A transfer whose setup phase is the first ``pclk`` cycle after ``presetn`` rises takes six ``pclk`` cycles.
+``presetn`` rises       the next transfer is served normally. A transfer whose setup phase is the first ``pclk`` cycle after ``presetn`` rises takes six ``pclk`` cycles, or three when it ends with ``apb_pslverr``.
 ======================  ==========================================================================================
 
 A core reset that starts in the last four ``pclk`` cycles of a transfer may leave it OKAY, because the core finished the access before the reset: a read then returns the value from before the reset, and a write took effect before the reset cleared it. A transfer whose setup phase starts within six ``pclk`` cycles after ``rst_n`` rises may still end with ``apb_pslverr``, since the core's release takes that long to reach the APB side.
